@@ -1,0 +1,220 @@
+Waialeale-IXF specification
+===========================
+
+Waialeale-IXF is the instruction-extension fabric of an edge vision and
+voice SoC. It sits beside the SoC's RV32 core, which issues custom
+instructions to it at up to one per cycle. Each instruction reads three
+128-bit registers from the fabric's register file, runs through a
+configured datapath in four identical tiles, and writes one 128-bit result
+back. The datapath comes from a context, one of sixteen held in eight
+SRAMs, which is loaded into the tiles on demand. An AXI4-Lite port writes
+the contexts and reads the analog team's thermal and process sensor.
+
+The block is built in sky130 (sky130_fd_sc_hd cells) at 111.375 MHz as two
+levels: the tile ``ixf_tile``, hardened once and placed four times, and
+the top ``ixf_top``, which holds the rest. What the core and software see
+is defined in the interface page (``interface.rst``), and this page
+explains how the design produces it.
+
+Clocks and modes
+----------------
+
+======= ============ ========== ==========================================
+Clock   Frequency    Period     Use
+======= ============ ========== ==========================================
+clk     111.375 MHz  8.978 ns   fabric, 1.5 times the 74.25 MHz camera
+                                pixel clock, shared with the core
+axi_clk 55.6875 MHz  17.956 ns  AXI4-Lite and the sensor; ``clk`` divided
+                                by two outside, synchronous to it
+======= ============ ========== ==========================================
+
+Both clocks come from the chip PLL and are timed together. There are two
+modes: ``func``, and ``shift`` (scan shift at 25 MHz, both clocks at 40
+ns). Setup uncertainty is 3% of each period (0.27 ns, 0.54 ns and 1.2 ns
+in shift), and hold uncertainty is 50 ps.
+
+Pipeline
+--------
+
+A one-row ALU instruction takes these edges, counted from its handshake
+at E0:
+
+===== =====================================================================
+Edge  Event
+===== =====================================================================
+E0    handshake: the instruction enters the issue register (Q0)
+E1    hazard check, register-file read and the operand bus in one cycle;
+      every tile captures the 384 operand bits with no logic ahead of its
+      flip-flops
+E2    row 0 computes, and its row register holds the result
+E3    each tile's result leaves it from a mux of row registers with a
+      registered select, and the top's writeback register takes each
+      nibble from the tile that the class names
+E4    register file written; ``core_done_valid`` is high in the cycle
+      before this edge
+===== =====================================================================
+
+So the one-row latency is 4 cycles against the limit of 5, and a stream of
+N independent instructions of one loaded context completes in N + 4
+cycles. Each further row adds a cycle, each row that uses its multiplier
+adds one more, and each hop along the chain between tiles adds one capture
+cycle. The rule that a context must obey is given with the context image
+in the interface page.
+
+Issue and interlocks
+~~~~~~~~~~~~~~~~~~~~
+
+The issue buffer (Q0 and Q1), the load entry and the store entry each
+record their age, as a count of older entries in the issue buffer and one
+bit between the load and the store. The checks of the interface page run
+in the cycle after a request enters its buffer, on flip-flop outputs only:
+the reservation vector (one bit per register), the fields of the four
+entries, and the retirement schedule. Every ready on the west edge is a
+flip-flop, so no path runs from a core input to a core output in one
+cycle. The budget for such a path would be 8.978 - 3.6 - 3.6 - 0.27 = 1.5
+ns.
+
+The register file's read ports 0 to 2 take their addresses straight from
+Q0's source fields, so the read starts at the clock edge and the hazard
+check runs beside it. The dispatch decision gates only the tiles'
+``issue_valid``, the reservation set, the schedule and the buffer shift.
+
+The retirement schedule is a shift register of 64 entries, each holding a
+valid bit, the destination and the class of a write that completes at a
+given future edge. An instruction of latency *L* that dispatches in cycle
+*n* sets the entry for edge *n+L*, and waits in Q0 while that entry is
+already valid. Three taps of the schedule drive the tiles' ``result_row``
+(cycle *n+L-3*), the writeback nibble selects (cycle *n+L-2*), and the
+write, ``core_done_valid`` and the release of the reservation (cycle
+*n+L-1*).
+
+Stores read port 3 in their execute cycle into a data register, and a
+second register at the west edge drives ``core_store_data``. The store
+path therefore has two cycles, because the register file is about 1,200 um
+of wire from the west edge and a read in the same cycle as the handshake
+would not meet the 3.6 ns budgets at both ends.
+
+Register file
+~~~~~~~~~~~~~
+
+Sixteen 128-bit registers with four read ports (operands A, B, C and the
+store) and two write ports (fabric results and loads). Each register has
+its own clock gate, enabled by either write port. The interlocks never let
+both ports write one register at one edge. The register file is not reset.
+
+Tile
+----
+
+Each tile is ``ROWS`` rows (a package constant, 4) behind a capture
+register and ahead of a result mux.
+
+Capture. The operands (384 bits), ``issue_valid``, ``issue_variant`` and
+the chain (133 bits) land on flip-flops at every edge. The configuration
+bus (valid, word and 64 bits of data) lands on flip-flops, and the word is
+written into the configuration registers at the next edge.
+
+Row. A row takes a 128-bit word with two carries, a valid bit and the
+variant, and has eight 4-bit ALU slices on two 16-bit carry chains, a
+two-stage 16x16 multiplier and a 133-bit row register. Its stage is one
+input mux level, a slice and its 16-bit chain as a parallel-prefix adder,
+and one output mux level, about 6.5 ns at ss, 1.60 V, 100 C against the
+7.2 ns left after clock-to-output, the setup of a scan flip-flop,
+uncertainty and the 5% derate. Row 0 takes its slice and multiplier inputs
+from the captured nibbles in one mux level, and its pass nibbles are
+chosen in parallel with the slices.
+
+Multiplier. Radix-4 Booth recoding of a 17-bit operand (signed, or
+unsigned with a zero top bit) gives nine partial products. The stage
+register sits after the first levels of the carry-save reduction, where
+the two stages balance, and the second stage finishes the reduction and
+the 32-bit final adder. In a row with the multiplier enabled, the rest of
+the word, the carries, valid and variant pass through a stage register of
+their own, so that the row register always holds one coherent word.
+
+Chain. The last row register leaves the tile as ``chain_out``. The top
+wires tile *t*'s ``chain_out`` to tile *t+1*'s ``chain_in`` (tile 3 to
+tile 0), rotating the word by one lane, so that it arrives in the
+receiving tile's frame. A chained tile takes valid and variant from the
+chain, because the operand bus by then carries a later instruction.
+
+Result. The top presents ``result_row`` for the tile in the cycle before
+the instruction reaches that row. The tile registers it, and in the next
+cycle ``result`` is the selected row register. Every tile input lands on
+a flip-flop and every output comes from a flip-flop or from a mux of
+flip-flops with a registered select, so no combinational path crosses a
+tile edge.
+
+Lanes. The top rotates the operand buses by 32 bits per tile, so that
+each tile finds its lane in its local word 0. The writeback undoes the
+rotation when it takes each nibble from its source tile.
+
+Contexts and memories
+---------------------
+
+Each of the eight SRAMs (``sky130_sram_1kbyte_1rw1r_32x256_8`` behind
+``ixf_sram``) holds 256 words of 32 bits, and word {context, w} of all
+eight is one 256-bit slice of a context. Only port 0 is used, clocked by
+``clk``. Port 1 is held deselected.
+
+The loader reads the 16 words of a context on 16 consecutive cycles. The
+SRAM inputs come from flip-flops, so a load decided in cycle *c* presents
+word *w* at edge *c+1+w*. The SRAM registers it at edge *c+2+w*, its data
+are registered at edge *c+3+w*, reach the tiles' input flip-flops at edge
+*c+4+w* and their configuration registers at edge *c+5+w*. The last word
+is in place at edge *c+20*, when the instruction that caused the load can
+dispatch. The top's class registers take the descriptors (image words 14
+and 15 of each tile) from the registered SRAM data as they pass.
+
+AXI context accesses use the same port when the loader is idle. The
+loader has priority in a cycle in which both would start.
+
+Clock domain crossing
+---------------------
+
+``axi_clk`` is ``clk`` divided by two and synchronous to it, so paths
+between the two are timed as ordinary paths and need no synchronizer.
+Context accesses cross by a four-phase handshake: the AXI side raises a
+request with the address, data and strobes held in its flip-flops; the
+fabric side samples the request at every ``clk`` edge and acts once on a
+request that it has not yet acknowledged; it raises its acknowledge with
+read data; the AXI side drops the request; the fabric drops the
+acknowledge. Each side acts on a level change once, so the two-to-one
+ratio never counts a transfer twice.
+
+The fabric's reset state reaches the AXI side through a two-stage
+synchronizer (``ixf_sync``), because ``rst_n`` is asserted asynchronously.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain (``ixf_reset_sync``), which ``test_mode``
+bypasses. Control flip-flops that feed an SRAM or the other clock domain
+use the synchronized reset synchronously, so that these signals change
+only at clock edges, where they are timed. A reset arriving at any
+moment then cannot present a partly cleared request or address to the
+other domain or to an SRAM.
+
+Scan and clock gating
+---------------------
+
+The design is full scan. Clock gates (``ixf_clock_gate``, the kit's
+``sdlclkp`` cell) have their test enable on ``scan_en``. The tile has six
+chains, enough for about 2,900 flip-flops at four rows and 3,200 at five
+with at most 700 each. The top has seven chains on ``clk`` and one on
+``axi_clk``, and brings the tiles' chains out beside its own. Chains keep
+to one clock domain and never end on a synchronizer's first stage.
+
+Sensor
+------
+
+``thermal_sensor`` is 120 by 90 um, clocked by ``axi_clk``. Its inputs
+(``enable``, ``select``, ``start``) need 2.0 ns setup and 0.4 ns hold, and
+its outputs (``code[9:0]`` and ``done``) change 1.0 to 6.0 ns after the
+edge. Its supply pins are on met4 and draw 1.2 mA. The sensor has no
+reset, so the top captures each code on ``done`` with a valid bit that
+``axi_rst_n`` clears, and ignores completions for 256 cycles after that
+reset. The threshold and the monitor bit reset to a safe trip point with
+monitoring on, so the alarm returns by itself after an AXI reset.
+
+.. include:: floorplan.rst

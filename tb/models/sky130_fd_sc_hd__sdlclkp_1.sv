@@ -1,0 +1,17 @@
+// Behavioral clock gate for simulation: latch open while the clock is low
+module sky130_fd_sc_hd__sdlclkp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
