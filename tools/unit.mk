@@ -1,0 +1,10 @@
+# Unit tests in the four-state simulator (poppy)
+
+UNIT_BUILD ?= build/unit
+
+unit-periph-4state:
+	mkdir -p $(UNIT_BUILD)/periph
+	cd $(UNIT_BUILD)/periph && poppy sim -F $(CURDIR)/tests/unit/periph/files.f --top tb_periph --threads 1 --seed 1 > poppy.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(UNIT_BUILD)/periph/poppy.log
+
+.PHONY: unit-periph-4state
