@@ -174,7 +174,11 @@ I1 (rd r1) at edge 10, store r1 at edge 11   I1 dispatches in cycle 10 and
                                              returns I1's result.
 store r5 and I1 (rd r5) at edge 10           The store is older. It
                                              executes in cycle 10 and
-                                             returns the old r5.
+                                             returns the old r5. I1
+                                             waits while the store is
+                                             buffered, dispatches in
+                                             cycle 11 and writes at
+                                             edge 15.
 I1 (rs1 r5) and load r5 at edge 10           I1 is older. It reads the old
                                              r5 in cycle 10. The load
                                              executes in cycle 11.
@@ -361,7 +365,8 @@ results are undefined where a rule is broken.
   row. The latency is at least 4.
 * A chained tile's row 0 selects only CH for slices, multiplier and pass.
   The chain of tiles has no loop of chained tiles.
-* A tile that is not chained uses carry-in 0 or 1 in row 0.
+* A tile that is not chained uses carry-in 0 or 1 in row 0, and never
+  selects CH in row 0.
 * Output select 3 (product) is used only in a row with its multiplier
   enabled.
 * Unused bits are zero.
@@ -441,18 +446,20 @@ Resets
 ============== =============================================================
 Event          Outcome
 ============== =============================================================
-``rst_n`` low  Issue, load and store readies go low. Buffered and in-flight
-               instructions, loads and stores are dropped, and no result or
-               store data appears for them. A load that executed writes.
-               No context is loaded afterwards. The register file keeps its
+``rst_n`` low  When ``rst_n`` falls in cycle *n*, the readies,
+               ``core_done_valid`` and ``core_store_data_valid`` are low
+               from cycle *n*. Buffered and in-flight instructions, loads
+               and stores are dropped: nothing accepted before writes the
+               register file at edge *n+1* or later, and no result or store
+               data appears for them. No context is loaded afterwards. The register file keeps its
                contents. Context accesses from AXI are refused: a new one
                waits with its ready low, and an outstanding one completes
                with SLVERR. A write answered so may or may not have been
                performed, so the word holds its old or its new value.
                Reads of registers at 0x2000 and up go on.
 ``rst_n`` high The core readies rise at the third ``clk`` edge after
-               ``rst_n`` rises. A request handshaken at that edge is taken
-               as usual.
+               ``rst_n`` rises, so the first handshake can be at the
+               fourth. It is taken as usual.
 ``axi_rst_n``  All AXI readies and response valids go low. An outstanding
 low            transaction is dropped without a response. A write that was
                already passed to the fabric may have been performed.
@@ -460,7 +467,8 @@ low            transaction is dropped without a response. A write that was
                values, and ``sensor_alarm`` goes low. The core interface
                goes on.
 ``axi_rst_n``  The AXI readies can rise from the third ``axi_clk`` edge
-high           after ``axi_rst_n`` rises. Measurements start after 256
+high           after ``axi_rst_n`` rises, so the first handshake can be
+               at the fourth. Measurements start after 256
                cycles.
 ============== =============================================================
 
