@@ -8,3 +8,10 @@ unit-periph-4state:
 	grep -q '^[0-9]* passed, 0 failed$$' $(UNIT_BUILD)/periph/poppy.log
 
 .PHONY: unit-periph-4state
+
+unit-tile-4state:
+	mkdir -p $(UNIT_BUILD)/tile
+	poppy sim -f tests/unit/tile/tile.f --top tb_tile --seed 1 > $(UNIT_BUILD)/tile/poppy.log
+	grep -q '^tile: [0-9]* passed, 0 failed$$' $(UNIT_BUILD)/tile/poppy.log
+
+.PHONY: unit-tile-4state
