@@ -264,7 +264,7 @@ Bits            Field   Description
                         the chain
 64:1            pass    row 0 pass select for nibble *i* in bits
                         [1+2i +: 2]: 0 A, 1 B, 2 C, 3 chain
-65+175r +: 175  row r   row *r* fields, r = 0 to ROWS-1 (ROWS = 4)
+65+175r +: 175  row r   row *r* fields, r = 0 to ROWS-1 (ROWS = 5)
 941:65+175ROWS  --      unused, write zero
 1023:942        class   descriptor of class *t* (tile *t*'s image holds
                         class *t*)
@@ -371,9 +371,11 @@ results are undefined where a rule is broken.
   enabled.
 * Unused bits are zero.
 
-Example: the review's chained class runs tile 0 rows 0 to 3 and tile 1 row
-0. Tile 0 row 3 has depth 4 + 3 = 7 and tile 1 (chained) row 0 has depth
-7 + 2 + 0 = 9, so the class latency is 9.
+Example: a chained class that computes in tile 0 rows 0 to 3, passes its
+word through tile 0 row 4 (pass selects, logical slices so the carries
+pass too) and finishes in tile 1 row 0. Tile 0 row 4 has depth 4 + 4 = 8
+and tile 1 (chained) row 0 has depth 8 + 2 + 0 = 10, so the class latency
+is 10. With four rows per tile the same class would have latency 9.
 
 AXI4-Lite slave
 ---------------

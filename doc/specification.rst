@@ -105,7 +105,7 @@ both ports write one register at one edge. The register file is not reset.
 Tile
 ----
 
-Each tile is ``ROWS`` rows (a package constant, 4) behind a capture
+Each tile is ``ROWS`` rows (a package constant, 5) behind a capture
 register and ahead of a result mux.
 
 Capture. The operands (384 bits), ``issue_valid``, ``issue_variant`` and

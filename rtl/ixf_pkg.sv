@@ -2,7 +2,7 @@
 package ixf_pkg;
 
   // sizing
-  localparam int ROWS = 4;
+  localparam int ROWS = 5;
   localparam int TILES = 4;
   localparam int REGS = 16;
   localparam int WORD_BITS = 128;

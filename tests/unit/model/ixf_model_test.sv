@@ -75,7 +75,7 @@ module ixf_model_test;
   endfunction
 
   // Tile 0 adds A and B into its nibbles 8 to 15 and passes C in nibbles
-  // 16 to 23, rows 1 to 3 pass word and carries. Tile 1 is chained and adds
+  // 16 to 23, the later rows pass word and carries. Tile 1 is chained and adds
   // (variant 0) or subtracts (variant bit 0) the two halves of the chain word
   // with the chain's carries.
   function automatic ixf_image chained_image();
@@ -122,7 +122,7 @@ module ixf_model_test;
       image.out_sel[1][0][i] = OUT_PASS;
 
     for (int k = 0; k < CLASSES; k++) begin
-      image.latency[k] = 6'd9;
+      image.latency[k] = 6'(ROWS + 5);
       image.result_row[k][1] = 3'd0;
       for (int g = 0; g < NIBBLES; g++)
         image.source[k][g] = 2'd1;
@@ -294,11 +294,11 @@ module ixf_model_test;
                  {4{32'h1357_FFFF}}, {4{32'h2468_FFFF}}, '0),
                  {32'hFFFF_0001, 32'hFFFF_0001, 32'h0000_0001, 32'hFFFE_0001});
 
-    // chained class of latency 9 with carries across the hop
+    // chained class (latency 10 at five rows) with carries across the hop
     image = chained_image();
     expect_legal("chained", image);
-    expect_int("chained depth tile 0 row 3", image.depth(0, 3), 7);
-    expect_int("chained depth tile 1 row 0", image.depth(1, 0), 9);
+    expect_int("chained depth tile 0 last row", image.depth(0, ROWS - 1), ROWS + 3);
+    expect_int("chained depth tile 1 row 0", image.depth(1, 0), ROWS + 5);
     expect_value("chained add with carries", image.compute(0, 2'd0,
                  128'h8001_FFFF, 128'h8000_0003, 128'h1111_2222 << 64),
                  128'h0000_0000_1111_2222_1113_2225_0000_0000);
