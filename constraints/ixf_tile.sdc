@@ -1,0 +1,52 @@
+# Waialeale-IXF tile: functional mode, also read by the layout flow
+
+# fabric clock
+create_clock -name clk -period 8.978 -waveform {0 4.489} [get_ports clk]
+set_clock_uncertainty -setup 0.27 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# design rules
+set_max_transition 0.75 [current_design]
+
+# port drivers and loads
+# The flow writes the timing views from a copy without the driver line, so it
+# must stay on one line.
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival clk]
+
+# operand bus, issue, result row, configuration and chain inputs
+# Each lands on a flip-flop near its pin, after the top's register-file read
+# and bus, or the previous tile's chain across the die.
+set late_inputs [get_ports {operand_* issue_* result_row* config_* chain_in*}]
+set_input_delay {*}$fabric -max 7.2 $late_inputs
+set_input_delay {*}$fabric -min 0.0 $late_inputs
+
+# reset, released by the top's synchronizer on a clk edge
+set_input_delay {*}$fabric -max 4.5 [get_ports rst_n]
+set_input_delay {*}$fabric -min 0.0 [get_ports rst_n]
+
+# result, from the row registers through the mux with a registered select
+set_output_delay {*}$fabric -max 5.0 [get_ports {result[*]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {result[*]}]
+
+# chain, from the last row register
+set_output_delay {*}$fabric -max 7.2 [get_ports {chain_out[*]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {chain_out[*]}]
+
+# scan and test ports, 30% of the period outside
+# scan_en and test_mode are left free here so that the flow repairs the shift
+# paths too.
+set scan_budget [expr {0.3 * 8.978}]
+set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[*] scan_en test_mode}]
+set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[*]}]
