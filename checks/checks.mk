@@ -1,0 +1,27 @@
+# The project's own checks
+
+CHECK_BUILD ?= build/checks
+
+# synchronous resets at the SRAM and clock-domain boundaries
+
+SYNC_RESET_NETLIST ?= $(TOP_BUILD)/synth.v
+
+.PHONY: check-sync-reset check-sync-reset-selftest
+
+check-sync-reset: $(SYNC_RESET_NETLIST)
+	python3 checks/sync_reset.py $(SYNC_RESET_NETLIST) --top ixf_top --liberty $(SLOW_LIB) \
+	  --clock clk --clock axi_clk --srams 8 --rtl $(RTL_SOURCES)
+
+# The hand-written case holds exactly two violations among accepted cases.
+check-sync-reset-selftest:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 checks/sync_reset.py tests/cases/sync_reset_bad.v --top ixf_top --liberty $(SLOW_LIB) \
+	  --clock clk --clock axi_clk --srams 1 --exempt-instance u_reset_sync --exempt-instance u_fabric_reset_sync \
+	  > $(CHECK_BUILD)/sync_reset_selftest.log; status=$$?; cat $(CHECK_BUILD)/sync_reset_selftest.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL: 2 violations, 0 errors" $(CHECK_BUILD)/sync_reset_selftest.log \
+	    && grep -q "^VIOLATION u_ctx_loader.sram_addr" $(CHECK_BUILD)/sync_reset_selftest.log \
+	    && grep -q "^VIOLATION u_axi_slave.ctx_req" $(CHECK_BUILD)/sync_reset_selftest.log; then \
+	    echo "sync_reset selftest: PASS (the bad case fails as expected)"; \
+	  else \
+	    echo "sync_reset selftest: FAIL (exit $$status)"; exit 1; \
+	  fi
