@@ -158,7 +158,7 @@ MACRO thermal_sensor
       LAYER met3 ;
       RECT 0.000 0.000 120.000 90.000 ;
       LAYER met4 ;
-      RECT 0.000 0.000 46.010 2.400 ;
+      RECT 0.000 0.000 45.910 2.400 ;
       RECT 46.910 0.000 47.850 2.400 ;
       RECT 48.750 0.000 49.690 2.400 ;
       RECT 50.590 0.000 51.530 2.400 ;
@@ -173,7 +173,7 @@ MACRO thermal_sensor
       RECT 67.150 0.000 68.090 2.400 ;
       RECT 68.990 0.000 69.930 2.400 ;
       RECT 70.830 0.000 71.770 2.400 ;
-      RECT 72.670 0.000 120.000 2.400 ;
+      RECT 72.770 0.000 120.000 2.400 ;
       RECT 0.000 2.400 120.000 5.600 ;
       RECT 0.000 84.400 120.000 90.000 ;
       RECT 0.000 5.600 11.600 84.400 ;
