@@ -1,0 +1,73 @@
+# Top level ixf_top on sky130hd
+
+ifndef IXF_ROOT
+IXF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+IXF_BUILD ?= $(IXF_ROOT)/build
+
+export DESIGN_NAME = ixf_top
+export DESIGN_NICKNAME = ixf_top
+export PLATFORM = sky130hd
+export FLOW_VARIANT ?= base
+export NUM_CORES = 3
+export IXF_FLOW = $(IXF_ROOT)/flow
+export IXF_FLOW_DIR = $(IXF_ROOT)/flow/ixf_top
+
+# inputs
+IXF_TOP_NETLIST ?= $(IXF_BUILD)/ixf_top/synth.v
+IXF_TOP_SDC ?= $(IXF_ROOT)/constraints/ixf_top.sdc
+IXF_TILE_LEF ?= $(IXF_BUILD)/ixf_tile/ixf_tile.lef
+IXF_TILE_SLOW_LIB ?= $(IXF_BUILD)/ixf_tile/ixf_tile_slow.lib
+IXF_TILE_FAST_LIB ?= $(IXF_BUILD)/ixf_tile/ixf_tile_fast.lib
+IXF_SENSOR_LEF ?= $(IXF_ROOT)/views/thermal_sensor.lef
+IXF_SENSOR_SLOW_LIB ?= $(IXF_ROOT)/views/thermal_sensor_ss_100C_1v60.lib
+IXF_SENSOR_FAST_LIB ?= $(IXF_ROOT)/views/thermal_sensor_ff_n40C_1v95.lib
+IXF_SRAM_VIEWS ?= $(IXF_BUILD)/ixf_top/views
+IXF_SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+
+export SYNTH_NETLIST_FILES = $(IXF_TOP_NETLIST)
+export SDC_FILE = $(IXF_TOP_SDC)
+export ADDITIONAL_LEFS = $(IXF_TILE_LEF) $(IXF_SRAM_VIEWS)/$(IXF_SRAM).lef $(IXF_SENSOR_LEF)
+export ADDITIONAL_GDS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(IXF_SRAM).gds
+
+# corners
+CELL_LIB_DIR = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(IXF_SRAM_VIEWS)/$(IXF_SRAM).lib $(wildcard $(IXF_TILE_SLOW_LIB)) $(IXF_SENSOR_SLOW_LIB)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(IXF_SRAM_VIEWS)/$(IXF_SRAM).lib $(wildcard $(IXF_TILE_FAST_LIB)) $(IXF_SENSOR_FAST_LIB)
+
+# floorplan
+export DIE_AREA = 0 0 2450 1960
+export CORE_AREA = 10 10 2440 1950
+export MACRO_PLACEMENT_TCL = $(IXF_ROOT)/flow/ixf_top/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(IXF_ROOT)/flow/ixf_top/tapcell.tcl
+export PDN_TCL = $(IXF_ROOT)/flow/ixf_top/pdn.tcl
+export POST_FLOORPLAN_TCL = $(IXF_ROOT)/flow/ixf_top/post_floorplan.tcl
+export PRE_IO_PLACEMENT_TCL = $(IXF_ROOT)/flow/ixf_top/pins.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# placement
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(IXF_ROOT)/flow/ixf_top/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(IXF_ROOT)/flow/common/tie_padding.tcl
+
+# clock tree and repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.15
+export SKIP_REPORT_METRICS = 1
+
+# routing: signals up to met5, the tiles keep met1 to met4 below the grid
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met5
+export FASTROUTE_TCL = $(IXF_ROOT)/flow/ixf_top/fastroute.tcl

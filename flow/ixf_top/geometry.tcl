@@ -1,0 +1,74 @@
+# Floorplan geometry of ixf_top, shared by the hooks and the rule check
+
+# Every figure is in um. The die, the core and the tile's size come from
+# the database, because the tile flow sets the tile's outline.
+
+set die [ord::get_die_area]
+set core [ord::get_core_area]
+set ::fp(die_w) [expr {[lindex $die 2] - [lindex $die 0]}]
+set ::fp(die_h) [expr {[lindex $die 3] - [lindex $die 1]}]
+lassign $core ::fp(core_lx) ::fp(core_ly) ::fp(core_ux) ::fp(core_uy)
+
+# sizes of the macros
+set ::fp(site_w) 0.46
+set ::fp(row_h) 2.72
+# the widest gap of at most 40 um on the site grid
+set ::fp(tile_gap) [expr {floor(40.0 / $::fp(site_w)) * $::fp(site_w)}]
+set ::fp(sram_w) 479.78
+set ::fp(sram_h) 397.5
+set ::fp(sram_channel) 60.0
+set ::fp(sensor_w) 120.0
+set ::fp(sensor_h) 90.0
+set ::fp(sensor_ring) 20.0
+
+set tile_master [[ord::get_db] findMaster ixf_tile]
+if {$tile_master eq "NULL"} {
+  utl::error FLW 900 "no ixf_tile abstract is loaded"
+}
+set ::fp(tile_w) [ord::dbu_to_microns [$tile_master getWidth]]
+set ::fp(tile_h) [ord::dbu_to_microns [$tile_master getHeight]]
+
+# Macros go on the site grid in x and on row edges in y.
+proc snap_x {x} {
+  return [expr {ceil($x / $::fp(site_w) - 1e-6) * $::fp(site_w)}]
+}
+proc snap_y {y} {
+  set rows [expr {ceil(($y - $::fp(core_ly)) / $::fp(row_h) - 1e-6)}]
+  return [expr {$::fp(core_ly) + $rows * $::fp(row_h)}]
+}
+
+# tile row along the north edge, centred
+set row_w [expr {4 * $::fp(tile_w) + 3 * $::fp(tile_gap)}]
+set ::fp(tile_lx) [snap_x [expr {($::fp(die_w) - $row_w) / 2.0}]]
+set ::fp(tile_ly) [expr {$::fp(core_uy) - $::fp(tile_h)}]
+
+# SRAM band: the lower row unturned, the upper row turned by 90 degrees
+set ::fp(lower_ly) $::fp(core_ly)
+set ::fp(upper_ly) [snap_y [expr {$::fp(lower_ly) + $::fp(sram_h) + $::fp(sram_channel)}]]
+set ::fp(band_uy) [expr {$::fp(upper_ly) + $::fp(sram_w)}]
+
+# sensor centred at 65% of the width and 40% of the height
+set ::fp(sensor_cx) [expr {0.65 * $::fp(die_w)}]
+set ::fp(sensor_cy) [expr {0.40 * $::fp(die_h)}]
+set ::fp(sensor_lx) [snap_x [expr {$::fp(sensor_cx) - $::fp(sensor_w) / 2.0}]]
+set ::fp(sensor_ly) [expr {$::fp(core_ly) + $::fp(row_h) * round(($::fp(sensor_cy) - $::fp(sensor_h) / 2.0 - $::fp(core_ly)) / $::fp(row_h))}]
+set ::fp(keepout) [list \
+  [expr {$::fp(sensor_lx) - $::fp(sensor_ring)}] \
+  [expr {$::fp(sensor_ly) - $::fp(sensor_ring)}] \
+  [expr {$::fp(sensor_lx) + $::fp(sensor_w) + $::fp(sensor_ring)}] \
+  [expr {$::fp(sensor_ly) + $::fp(sensor_h) + $::fp(sensor_ring)}]]
+
+# Spine and bus channels. The register file, issue and writeback sit under
+# tiles 1 and 2, and the buses to tiles 0 and 3 run west and east of them in
+# cell-free channels along the tile row.
+set ::fp(channel_h) 260.0
+set ::fp(spine_ly) $::fp(band_uy)
+set ::fp(spine_uy) $::fp(tile_ly)
+set ::fp(channel_ly) [expr {$::fp(tile_ly) - $::fp(channel_h)}]
+set ::fp(spine_lx) [expr {$::fp(tile_lx) + $::fp(tile_w) + $::fp(tile_gap) / 2.0}]
+set ::fp(spine_ux) [expr {$::fp(tile_lx) + 3 * $::fp(tile_w) + 2.5 * $::fp(tile_gap)}]
+set ::fp(west_channel) [list $::fp(core_lx) $::fp(channel_ly) $::fp(spine_lx) $::fp(tile_ly)]
+set ::fp(east_channel) [list $::fp(spine_ux) $::fp(channel_ly) $::fp(core_ux) $::fp(tile_ly)]
+
+# south-east corner for the AXI slave, the loader and the sensor interface
+set ::fp(axi_lx) [expr {$::fp(core_lx) + 4 * $::fp(sram_w) + 3 * $::fp(sram_channel)}]

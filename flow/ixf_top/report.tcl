@@ -1,0 +1,55 @@
+# Timing and area of a saved step of the top, and its DEF
+
+define_corners slow fast
+foreach lib $::env(IXF_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(IXF_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(IXF_TOP_STEP).odb
+write_def $::env(IXF_TOP_STEP).def
+if {[string match 2_* $::env(IXF_TOP_STEP)]} {
+  exit
+}
+read_sdc $::env(IXF_TOP_STEP).sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {[string match 3_* $::env(IXF_TOP_STEP)]} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
+
+puts -nonewline "setup worst slack: "
+report_worst_slack -max -digits 3
+puts -nonewline "setup TNS: "
+report_tns -max -digits 3
+puts -nonewline "hold worst slack: "
+report_worst_slack -min -digits 3
+puts -nonewline "hold TNS: "
+report_tns -min -digits 3
+puts "cells: [llength [get_cells *]], flops [llength [get_cells -filter {is_sequential == true}]]"
+report_design_area
+
+puts "\nworst setup paths"
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout capacitance slew} -digits 3
+puts "\nsetup endpoints"
+report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -format end
+puts "\nworst hold paths"
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3
+
+# The flow's constraints leave test_mode free, and the reset bypass behind it
+# reaches the synchronous resets of many flops. Functional mode holds
+# test_mode at 0, so slack is also given as that mode sees it.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+puts -nonewline "func setup worst slack: "
+report_worst_slack -max -digits 3
+puts -nonewline "func setup TNS: "
+report_tns -max -digits 3
+puts "\nworst functional setup paths"
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout capacitance slew} -digits 3

@@ -1,0 +1,31 @@
+# A good top layout spoiled in four ways that the floorplan rule check must
+# catch: the sensor 30 um east of its spot, tile 2 mirrored, a cell in the
+# sensor ring and the met2 blockage over the ring taken away.
+
+set block [ord::get_db_block]
+
+set sensor [$block findInst u_sensor]
+$sensor setPlacementStatus PLACED
+lassign [$sensor getLocation] x y
+$sensor setLocation [expr {$x + [ord::microns_to_dbu 30]}] $y
+
+set tile [$block findInst u_tile2]
+set box [$tile getBBox]
+$tile setPlacementStatus PLACED
+$tile setOrient MY
+$tile setLocation [$box xMin] [$box yMin]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+    set box [$sensor getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[$box xMin] - [ord::microns_to_dbu 10]}] [$box yMin]
+    break
+  }
+}
+
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "met2"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
