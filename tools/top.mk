@@ -1,0 +1,15 @@
+# The top's layout steps: OpenROAD-flow-scripts make with laypnr as its
+# OpenROAD, and laypnr sessions on its saved steps
+
+TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(IXF_TOP_CONFIG) IXF_ROOT=$(IXF_ROOT) WORK_HOME=$(IXF_TOP_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(IXF_TOP_THREADS) $(IXF_TOP_SETTINGS)
+
+# laypnr's databases are read back only by laypnr, so a step's DEF carries
+# its layout to the rule check, the pictures and signoff --early.
+top_report = cd $(IXF_TOP_RESULTS) && IXF_TOP_STEP=$(1) \
+  IXF_SLOW_LIBS="$$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+  IXF_FAST_LIBS="$$($(TOP_FLOW) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+  $(LAYPNR) -no_init -exit -threads $(IXF_TOP_THREADS) $(IXF_ROOT)/flow/ixf_top/report.tcl \
+  > $(IXF_TOP_REPORTS)/$(1).rpt 2>&1 || { tail -20 $(IXF_TOP_REPORTS)/$(1).rpt; exit 1; }
