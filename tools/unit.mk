@@ -15,3 +15,10 @@ unit-tile-4state:
 	grep -q '^tile: [0-9]* passed, 0 failed$$' $(UNIT_BUILD)/tile/poppy.log
 
 .PHONY: unit-tile-4state
+
+unit-core-4state:
+	mkdir -p $(UNIT_BUILD)/core
+	poppy sim -F tests/unit/core/core.f --top ixf_core_tb --threads 1 --seed 1 > $(UNIT_BUILD)/core/poppy.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(UNIT_BUILD)/core/poppy.log
+
+.PHONY: unit-core-4state
