@@ -1,0 +1,57 @@
+Runs
+====
+
+Each run that decided something has a record beside this page. Slack is in
+ns at the slow corner (ss, 100 C, 1.60 V) with 5% derate and the
+constraints' uncertainty. Hold is the worst of both corners. Placed and
+clock-tree figures use wire estimates from placement. Routed figures use
+the router's own extraction from r04 on, and the global routes in r03.
+All of them are estimates until sign-off extracts the layout. Overflow counts tracks over the global
+router's adjusted capacity. Area is the standard-cell area with taps and
+the utilization of the core.
+
+========================= ======== ============== ======= ======= ======= ======== ===== =====================
+Run                       Level    Stage reached  WNS     TNS     Hold    Overflow DRC   Area (um2, util.)
+========================= ======== ============== ======= ======= ======= ======== ===== =====================
+r01                       tile     synthesis      -1.08   -240.7  --      --       --    142,876 (synthesis)
+r01                       top      synthesis      -1.87   -78.0   --      --       --    166,009 own cells
+r02                       tile     clock tree     -0.41   -39.0   0.150   --       --    177,617 (72%)
+r03                       tile     detailed route +0.034  0.000   0.131   10,475   0     201,530 (80%)
+r04                       tile     detailed route -0.070  -0.323  0.132   25       0     196,211 (78%)
+r05                       tile     detailed route -0.073  -0.704  0.132   --       0     not recorded
+r06                       tile     detailed route +0.079  0.000   0.053   253      0     200,398 (79%)
+r07                       tile     GDS            -0.060  -0.310  0.075   942      0     244,916 (79%)
+r08                       tile     GDS            -0.078  -0.090  0.061   91       0     246,040 (79%)
+r09                       tile     GDS            -0.105  -0.105  0.006   165      0     241,751 (78%)
+r10                       tile     GDS            +0.098  0.000   -0.008  287      0     247,330 (80%)
+r11                       tile     GDS            +0.165  0.000   0.005   94       0     246,429 (79%)
+r12                       tile     GDS            +0.103  0.000   0.005   163      0     242,698 (78%)
+r13                       tile     GDS            +0.047  0.000   0.027   310      0     244,789 (79%)
+t01                       top      clock tree     -0.051  --      --      --       --    296,583 own (23.8%)
+t02                       top      global route   -0.165  --      --      48,203   --    297,291 own (23.8%)
+t03                       top      global route   -0.759  -47.6   --      13,667   --    not recorded
+t04                       top      global route   -0.767  --      --      14,608   --    not recorded
+t05                       top      global route   -0.210  -3.5    --      26,927   --    312,507 own (23.7%)
+t06                       top      global route   -1.213  --      --      12,126   --    not recorded
+========================= ======== ============== ======= ======= ======= ======== ===== =====================
+
+Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
+``r04_route_layers.rst``, ``r06_setup_margin.rst``, ``r07_five_rows.rst``,
+``r09_chain_pins.rst``, ``r11_repair_margins.rst`` and
+``r13_input_hold.rst``. From r07 on the tile has five rows. The sign-off
+timing checks alone gave r11 +0.204 ns of setup and +0.002 ns of hold,
+r12 +0.194 and -0.007, and r13 +0.100 and +0.012.
+
+r01 used scratch constraints, because the constraints did not exist yet,
+and r02 as well. Its clock-tree figure is not a real miss (see r03). r05
+built the clock tree from clock buffers only (``CTS_BUF_LIST``). The
+latency stayed at 1.82 to 1.92 ns and the skew rose from 72 to 98 ps, and
+the change was kept only because clock cells are the customary choice.
+
+The t runs are the top's, recorded in ``t01_top_first_place.rst``,
+``t02_top_congestion.rst`` (t02 to t04) and ``t05_top_taller_tile.rst``
+(t05 and t06). Their WNS is after the clock tree and its repair, their
+overflow is the global router's total congestion at the end of its
+iterations, and their area is the top's own standard cells with the share
+of the rows they fill. The top's global routing fails in every run so far,
+so none has a routed figure.
