@@ -3,8 +3,11 @@
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
--include tools/sim.mk
--include flow/ixf_top/top.mk
+include tools/sim.mk
+include tools/unit.mk
+include tools/equiv.mk
+include flow/ixf_top/top.mk
+include checks/checks.mk
 
 .PHONY: help
 help:
@@ -17,4 +20,19 @@ help:
 	@echo "  tile-route      tile global and detailed routing"
 	@echo "  tile-final      tile GDS, final DEF and netlist"
 	@echo "  tile-views      tile abstract (LEF) and timing views (Liberty, slow and fast)"
+	@echo "  top-place       top floorplan, power grid, placement, placed.def"
+	@echo "  top-grt         top clock tree and global routing"
+	@echo "  top-images      pictures of the top's last saved step"
+	@echo "  sim             every testbench run in Verilator"
+	@echo "  reset-sim       four-state reset simulation of the top"
+	@echo "  equiv           equivalence of each level's netlist with the RTL"
+	@echo "  check-floorplan floorplan and scan rules, and their spoiled case"
+	@echo "  check-sync-reset synchronous resets at SRAM and clock-domain boundaries"
+	@echo "  ci              what CI runs on every landing"
 	@echo "Settings: TILE_SDC and TOP_SDC name the constraints (default constraints/ixf_tile.sdc, constraints/ixf_top.sdc)."
+
+.PHONY: check-floorplan ci
+check-floorplan: top-check top-check-case
+
+ci:
+	bash checks/ci.sh

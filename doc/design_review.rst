@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported the faults that they could show.
+The table keeps each failing case, the fix that followed, and the test or
+run that covers it. Bench runs are named by their plusargs
+(``test=hazards``), layout runs by their record in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Destinations reserved only at dispatch: a store of r1 one cycle
+       after I1 (rd r1) returned the old r1, and a load behind a context
+       miss overwrote a source of the waiting instruction.
+     - serious
+     - Requests carry an age. An instruction waits for older loads and
+       stores that conflict with it, and loads and stores wait for older
+       instructions still in the issue buffer, besides the reservation of
+       in-flight destinations.
+     - ``test=hazards``
+   * - 2
+     - A 128-bit chain lost valid, variant and carries, so a latency-9
+       chained class met a later instruction's operands at tile 1.
+     - serious
+     - The chain is 133 bits. A chained tile takes valid and variant from
+       the chain, and its row 0 selects only chain nibbles.
+     - ``test=chain``
+   * - 3
+     - One tile's row supplied the whole result, so A xor B xor C over 128
+       bits could not be formed.
+     - serious
+     - All four tiles work as 32-bit lanes, and each class names a result
+       row per tile and a source tile per result nibble.
+     - ``test=datapath``
+   * - 4
+     - With a registered ready and one issue register, a stalled I2 let
+       I3 be accepted with nowhere to go.
+     - moderate
+     - Two-entry issue buffer, ready from the skid entry's valid bit.
+     - ``test=hazards``, ``test=workload`` (N instructions in N + 4
+       cycles)
+   * - 5
+     - A ready that depended on the register presented in the same cycle
+       had 1.5 ns from pin to pin, and a one-cycle store read over 1,200
+       um came to about 9 ns.
+     - serious
+     - Every west-edge ready is a flip-flop, load and store checks act a
+       cycle after the handshake, and store data arrive two cycles after
+       the read.
+     - ``test=hazards``, placed timing of the top
+   * - 6
+     - Toggle handshakes lost a write at ``rst_n`` and performed an
+       access that no master issued after ``axi_rst_n``.
+     - serious
+     - Four-phase level handshakes, a synchronized copy of the fabric's
+       reset state on the AXI side, SLVERR for an access outstanding at
+       ``rst_n``.
+     - ``test=resets``
+   * - 7
+     - About 2,900 tile flip-flops did not fit four chains of 700.
+     - moderate
+     - Six tile chains.
+     - floorplan and scan rule script, scan shift simulation
+   * - 8
+     - The alarm register loaded an unknown comparison after
+       ``axi_rst_n``, and a hot die's alarm stayed low after an AXI reset.
+     - moderate
+     - The code is captured with a valid bit, monitoring is on from
+       reset and measures by itself.
+     - four-state reset simulation, ``test=sensor``
+   * - 9
+     - Seven SRAMs fitted in the plan's arrangement.
+     - serious
+     - The upper SRAM row is turned by 90 degrees.
+     - floorplan script, placement check
+   * - 10
+     - Two select levels ahead of row 0's slices and a six-level 3:2 tree
+       in one multiplier stage missed the period.
+     - serious
+     - One input mux level in row 0, radix-4 Booth with the stage register
+       where the reduction balances.
+     - tile synthesis and placed timing at ss (runs/)
+   * - 11
+     - The plan's die left the top's logic at 17.5% utilization, and the
+       rule's own outline could not hold four tiles in a row.
+     - serious
+     - The outline rule counts SRAMs with their halo, the sensor ring and
+       the tile gaps.
+     - floorplan chapter, utilization script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A load waiting behind a context miss was overtaken by a younger
+       instruction reading its register, and a waiting store by a younger
+       writer of its register.
+     - serious
+     - Requests carry an age, with a stated order within one edge (store,
+       instruction, load). A request waits for older conflicting requests,
+       never for younger ones.
+     - ``test=hazards``
+   * - 2
+     - An asynchronous reset arriving just before a ``clk`` edge could
+       clear request and address flip-flops at different times, so the
+       fabric could write another context's word.
+     - serious
+     - Flip-flops that drive the SRAM pins or cross to the other clock
+       domain take the synchronized reset synchronously and change only at
+       clock edges.
+     - ``make check-sync-reset`` on the synthesized top (142 boundary
+       flip-flops, none with an asynchronous pin)
+   * - 3
+     - A process measurement, or a measurement begun before ``axi_rst_n``,
+       could clear a real alarm or raise a false one.
+     - serious
+     - Each measurement keeps its select, only temperature results
+       change the alarm, and completions are discarded for 256 cycles
+       after an AXI reset.
+     - ``test=sensor``
+   * - 4
+     - The spine between the tiles and the SRAM rows had fewer horizontal
+       tracks than the buses crossing it.
+     - serious
+     - See the floorplan chapter.
+     - top global routing (runs/)
+   * - 5
+     - A context write answered with SLVERR after ``rst_n`` may already
+       have been performed.
+     - moderate
+     - The interface now says that such a word holds its old or its new
+       value, and the model accepts both.
+     - ``test=resets``
