@@ -66,3 +66,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow, while the RTL leaves scan_in unread and ties scan_out low"
+
+# The tile has no synchronizer to bypass, but keeps the port so that its
+# abstract carries the same test interface as the top.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test port of the shared abstract; the tile has no reset synchronizer for it to bypass"
