@@ -385,7 +385,10 @@ and ``s_axi_wready`` together, for one cycle, once both write channels are
 valid and the target can take the write, and ``s_axi_arready`` once a read
 is valid and its target can take it. When a read and a write are both
 waiting, the one of the other kind than the last transaction goes first.
-The response follows the access. Unaligned addresses are taken as aligned
+The readies rise in the cycle after the valids are seen, so a handshake
+takes at least two ``axi_clk`` cycles. A register access answers at the
+handshake edge, and a context access when the fabric has performed it (a
+few ``clk`` cycles later). Unaligned addresses are taken as aligned
 (address bits 1:0 are ignored).
 
 Address map
@@ -412,7 +415,8 @@ Address         Name        Access Description
 =============== =========== ====== ============================================
 
 Any other address, a write to a read-only register, or a context access
-that is refused (below) answers SLVERR, with read data 0. Register writes
+that is refused (below) answers SLVERR, with read data 0. A write to
+MEASURE with bit 0 clear answers OKAY and starts nothing. Register writes
 ignore the byte strobes. Unused register bits read as 0.
 
 Context memory accesses
