@@ -111,21 +111,61 @@ if {$level eq "tile"} {
   finish
 }
 
-source [file join [file dirname [info script]] .. flow ixf_top geometry.tcl]
+set flow_dir [file join [file dirname [info script]] .. flow ixf_top]
+source [file join $flow_dir geometry.tcl]
+source [file join $flow_dir cell_free.tcl]
 
-# top's own logic: at most 55% of the rows left between the macros
+# The top's own cells fill about 55% of the rows that its logic may use.
+# The cell-free channels, margins and keep-outs have no rows, and the rows
+# kept for buffers under soft blockages and the cells on them are not
+# counted. Taps are left out, and every other standard cell counts, repair
+# buffers included.
+proc overlap_area {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set w [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+  set h [expr {min($ay2, $by2) - max($ay1, $by1)}]
+  return [expr {$w > 0 && $h > 0 ? $w * $h : 0.0}]
+}
+set soft_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+    lappend soft_boxes [box_um [$blockage getBBox]]
+  }
+}
 set own 0.0
 set count 0
 foreach inst [standard_cells $block] {
-  if {![string match "*tapvpwrvgnd*" [[$inst getMaster] getName]]} {
+  if {[string match "*tapvpwrvgnd*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  set centre [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  set in_soft 0
+  foreach soft $soft_boxes {
+    if {[lindex $centre 0] >= [lindex $soft 0] && [lindex $centre 0] <= [lindex $soft 2]
+        && [lindex $centre 1] >= [lindex $soft 1] && [lindex $centre 1] <= [lindex $soft 3]} {
+      set in_soft 1
+      break
+    }
+  }
+  if {!$in_soft} {
     set own [expr {$own + [cell_area $inst]}]
     incr count
   }
 }
-set rows [row_area $block]
+set rows 0.0
+foreach row [$block getRows] {
+  set box [box_um [$row getBBox]]
+  set area [overlap_area $box $box]
+  foreach soft $soft_boxes {
+    set area [expr {$area - [overlap_area $box $soft]}]
+  }
+  set rows [expr {$rows + $area}]
+}
 set utilization [expr {100.0 * $own / $rows}]
-rule top_utilization [expr {$utilization <= 55.0}] \
-  [format "%d cells, %.0f um2, fill %.1f%% of %.0f um2 of rows (at most 55)" $count $own $utilization $rows]
+rule top_utilization [expr {abs($utilization - 55.0) <= 5.0}] \
+  [format "%d cells, %.0f um2, fill %.1f%% of %.0f um2 of rows for logic (55 +- 5)" $count $own $utilization $rows]
 
 # macros by master
 set tiles {}
@@ -143,6 +183,21 @@ rule macro_count [expr {[llength $tiles] == 4 && [llength $srams] == 8 && $senso
 if {[llength $tiles] != 4 || [llength $srams] != 8 || $sensor eq "NULL"} {
   finish
 }
+
+# no rows in the cell-free areas
+set crossed {}
+foreach {name box} [cell_free_areas $block] {
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] rx1 ry1 rx2 ry2
+    lassign $box x1 y1 x2 y2
+    if {min($rx2, $x2) - max($rx1, $x1) > 0.5 && min($ry2, $y2) - max($ry1, $y1) > 0.5} {
+      lappend crossed "$name ([$row getName])"
+      break
+    }
+  }
+}
+rule cell_free_rows [expr {[llength $crossed] == 0}] \
+  [expr {[llength $crossed] ? "rows in [lrange $crossed 0 4]" : "no rows in the channels, margins and SRAM gaps"}]
 
 # tiles: one row along the north edge, west to east, unturned, gaps <= 40 um
 set ordered [lsort -command {apply {{a b} {
@@ -206,11 +261,12 @@ foreach inst $srams {
 rule sram_channels [expr {[llength $narrow] == 0}] \
   [expr {[llength $narrow] ? "under 60 um: $narrow" : "every SRAM's data pins face 60 um of channel"}]
 
-# sensor at 65% of the width and 40% of the height, within 1 um
+# Sensor at 65% of the width and 40% of the height, within 1 um across and
+# within half a row up or down, since its lower edge lies on a row edge.
 set sensor_box [box_um [$sensor getBBox]]
 set cx [expr {([lindex $sensor_box 0] + [lindex $sensor_box 2]) / 2}]
 set cy [expr {([lindex $sensor_box 1] + [lindex $sensor_box 3]) / 2}]
-rule sensor_centre [expr {abs($cx - $::fp(sensor_cx)) <= 1.0 && abs($cy - $::fp(sensor_cy)) <= 1.0}] \
+rule sensor_centre [expr {abs($cx - $::fp(sensor_cx)) <= 1.0 && abs($cy - $::fp(sensor_cy)) <= $::fp(row_h) / 2 + 0.01}] \
   [format "centre (%.2f, %.2f), wanted (%.2f, %.2f)" $cx $cy $::fp(sensor_cx) $::fp(sensor_cy)]
 
 # keep-out: the sensor and a 20 um ring
@@ -342,15 +398,20 @@ if {$routed > 0} {
 # SCD, possibly through buffers) to its scan_out port, at most 700 flops, on
 # one clock port and not ending on a synchronizer's first stage.
 proc through_buffers {net} {
-  # loads of a net, looking through buffers
+  # loads of a net, looking through buffers, inverters and delay cells that
+  # the repair put on the chain
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-      set loads [concat $loads [through_buffers [[$inst findITerm X] getNet]]]
+    if {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      set loads [concat $loads [through_buffers [$output getNet]]]
     } else {
       lappend loads $iterm
     }

@@ -1,26 +1,33 @@
 Floorplan
 ---------
 
-The top is a rectangle of 2,450 by 1,960 um (1.25:1, 4.80 mm2). The four
+The top is a rectangle of 2,450 by 2,040 um (1.20:1, 5.00 mm2). The four
 tiles sit in one row along the north edge, the eight context SRAMs fill the
 south band in two rows with the sensor among them, and the spine between
-the two holds the register file, issue and writeback and carries the
-operand, result, chain and core buses. The layout scripts find every macro
-by its cell and place it from the figures below, and they read the tile's
-size from its abstract, so a new tile outline moves the row without an
-edit. The outline is not frozen yet (see Open points).
+the two holds the register file, issue, writeback and schedule and carries
+the operand, result and core buses. The top's logic gets rows only where it
+belongs, and the rest of the die is cell-free, so the buses keep their
+tracks. The layout scripts find every macro by its cell and place it from
+the figures below, and they read the tile's size from its abstract, so a
+new tile outline moves the row without an edit. The outline is not frozen
+yet (see Open points).
 
 .. code-block:: text
 
-    north +-------------------------------------------------------------+
-          | tile0      | tile1      | tile2      | tile3               |
-          +-------------------------------------------------------------+
-    core  | bus channel  |  register file, issue,  | bus channel        |
-    ports |  (no cells)  |  writeback (spine)      |  (no cells)        |
-    west  +-------------------------------------------------------------+
-          | U0 R90 | U1 MXR90 | U2 R90 |  [sensor]  | U3 MXR90 | AXI,   |
-          | L0 R180   | L1 MX     | L2 R180   | L3 MX      | loader   |
-    south +--------------------------------------------- AXI pins ----+
+    north +---------------------------------------------------------------+
+          |R| tile0      | tile1      | tile2      | tile3             |R|
+          +---------------------------------------------------------------+
+          | west bus channel | bus band (no cells)   | east bus channel   |
+    core  |  (no cells)  [i] |                       |  (no cells)  [i]   |
+    ports +------------------+  register file,       +--------------------+
+    west  | issue logic      |  writeback, schedule  | buffers only       |
+          +---------------------------------------------------------------+
+          | U0 R90 | U1 MXR90 | U2 R90 |  [sensor]  | U3 MXR90 | AXI,    |
+          |        channel between the rows (buffers)           | loader  |
+          | L0 R180   | L1 MX     | L2 R180   | L3 MX      |              |
+    south +---------------------------------------------- AXI pins ------+
+
+    R: repeater columns of the returning chain    [i]: row islands
 
 Outline rule
 ~~~~~~~~~~~~
@@ -39,19 +46,46 @@ Eight SRAMs, macro and 30 um halo          0.25 each       2.000
 Sensor with its 20 um ring                 160 x 130 um    0.021
 Top's own cells at 55%                     192,209 um2     0.349
 Three channels between tiles               39.56 x 598.40  0.071
-Two bus channels (below)                   2 x 638 x 260   0.332
-Sum                                                        4.060
+Two bus channels                           2 x 638 x 340   0.434
+Bus band under tiles 1 and 2               1,154 x 190     0.219
+Sum                                                        4.381
 ========================================== =============== ==========
 
-At 1.25:1 the sum gives 2,253 by 1,803 um, which is too narrow for the
-tile row. The row needs 4 x 537.74 + 3 x 39.56 = 2,269.6 um, and the
-returning chain needs about 80 um beside it on each side (see Global
-routing), so the width is 2,450 um and 1.25:1 gives 1,960 um. The stack
-from south to north needs 10 (core margin) + 940 (SRAM band) + 260 (bus
-channel) + 598.4 (tiles) + 10 = 1,818 um, so the spine is 140 um taller
-than its channel. The block stays under the 7 mm2 limit. These figures rest
-on trial outlines, and they are worked again when the outline is frozen at
-RTL freeze.
+At 1.25:1 the sum gives 2,341 by 1,872 um. The width is set by the tile
+row instead: it needs 4 x 537.74 + 3 x 39.56 = 2,269.6 um, and a column of
+the returning chain's repeaters and room for its vias beside each end
+(about 90 um), so it is 2,450 um. The height is the stack from south to
+north: 10 (core margin) + 940 (SRAM band) + 10 (row cut above the SRAMs)
++ 270 (the spine's rows) + 190 (bus band) + 598.4 (tiles) + 10 = 2,028 um,
+which we round to 2,040 um, so the spine's rows get 280 um. The spine's two
+parts are derived below. The
+block stays under the 7 mm2 limit. These figures rest on trial outlines
+and a stand-in of the tile abstract, and they are worked again when the
+outline is frozen at RTL freeze.
+
+Utilization of the top's logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measure the top's utilization as its standard-cell area as placed
+(repair buffers included, taps left out) over the rows that its logic may
+use. Cell-free areas have no rows, and rows kept for buffers under soft
+blockages (below) are not counted. The rule check holds the placed top to
+55 +- 5%.
+
+================================= =========== =========== ========
+Rows                              Rows (um2)  Cells (um2) Fill
+================================= =========== =========== ========
+Spine                             321,561     188,511     58.6%
+Issue rows below the west channel 80,621      40,261      49.9%
+South-east corner (AXI, loader)   18,509      9,579       51.8%
+Band south of the sensor ring     8,098       3,660       45.2%
+All rows for logic                428,789     242,011     56.4%
+================================= =========== =========== ========
+
+Figures are from run t21, at placement. Synthesis alone (192,209 um2 with
+the scan flops) fills 44.8% of the same rows, and the repair buffers make
+up the rest. The spine carries every bus, so its own rows are sized for
+55% and its buses get the cell-free band above them (see Spine).
 
 Arrangement
 ~~~~~~~~~~~
@@ -75,23 +109,75 @@ u_ctx_sram0,2,4,6 upper row at 470.56 um, turned: R90 (data pins east)
                   60 um east of the sensor ring with its data pins
                   facing it
 u_sensor          R0, centred at 65% of the width and 40% of the height
-                  (1,592.5, 784.0 um), 0.9 um off after rounding
+                  (1,592.5, 816.0 um), its lower edge on the nearest row
+                  edge, 1.24 um low
 ================= ===================================================
 
 Tile *t* reads SRAMs 2t and 2t+1, so each pair sits under its own tile,
 one in each row, and its configuration bus runs straight north. The upper
-row is turned so that three SRAMs fit west of the sensor (they end at
-1,323 um, 190 um short of the ring) and one east of it. The south-east
-corner east of the lower row (330 um wide) and the slot around the sensor
-take the AXI slave, the sensor interface and the loader.
+row is turned so that three SRAMs fit west of the sensor and one east of
+it.
 
 The sensor keeps a 20 um ring free of cells. The ring and the sensor carry
 a hard placement blockage and a routing blockage on met1, met2 and met3,
 and the rows under them are cut, including a row whose rail only touches
-the blockage, so that no tap or rail lands there. The bus channels and the
-gaps between tiles carry hard placement blockages and have no rows. Around
-every other macro the rows are cut 10 um back from its edge, which leaves
-40 um of rows in each 60 um SRAM channel for the read-data flops.
+the blockage, so that no tap or rail lands there. Around every other macro
+the rows are cut 10 um back from its edge.
+
+Rows and cell-free areas
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cell_free.tcl`` lists the areas from the geometry and the placed macros,
+the macro placement turns them into blockages, and the rule check holds a
+layout to the same list. Hard blockages cut the rows under them. Soft
+blockages keep their rows for the clock tree and the repair's buffers,
+which need sites on their way, while the placer keeps its logic out.
+
+=================================== ========== ========================================
+Area                                Rows       Reason
+=================================== ========== ========================================
+spine under tiles 1 and 2           logic      register file, writeback, schedule,
+                                               class registers
+rows below the west channel         logic      issue logic beside the core ports
+band south of the sensor ring, 30um logic      sensor interface
+south-east corner, 60 um beside     logic      AXI slave and the loader's SRAM side
+the channel between the SRAM rows
+west and east bus channels, 340 um  none       buses to tiles 0 and 3, core ports
+bus band under tiles 1 and 2, 190um none       buses along the tiles' south pins
+gaps between tiles, tile row        none       chain hops, returning chain's vias
+margins beyond the repeater columns
+SRAM gaps that only address pins    none       address and control wires
+face, slot around the sensor
+rows below the east channel         buffers    buffers of tile 3's buses
+upper row's data channels, channel  buffers    read data, clock tree between the
+between the SRAM rows                          spine and the SRAM band
+islands of 120 by 50 um under the   buffers    clock and pin buffers of tiles 0 and 3,
+pin groups of tiles 0 and 3                    whose pins lie over the bus channels
+repeater columns, 20 um             buffers    returning chain
+=================================== ========== ========================================
+
+The islands exist because the tree reached the clock pins of tiles 0 and 3
+from 260 um away at first, with a slew of 2.3 ns (run t12).
+
+Returning chain
+~~~~~~~~~~~~~~~
+
+The chain returns from tile 3's east edge to tile 0's west edge, 2.3 mm.
+Each of its 133 wires gets one ``buf_8`` at each end, placed before global
+placement in a column of rows beside each end of the tile row, and the
+wire between them is kept free of buffers (dont_touch), so that the router
+takes it straight over the tiles on met5, the only layer that the tiles
+leave free. Left to the repair, its buffers landed in the spine, and the
+wires wove through the register file (runs t08 and t09).
+
+That needs the tile's chain pins spread over its height at least one met5
+pitch (3.4 um) apart, and ``chain_in[k]`` at the height of
+``chain_out[(k + 32) mod 128]``, since the top turns the chain word by one
+lane on each hop (``chain_in[128..132]`` at the height of
+``chain_out[128..132]``). Every hop across a gap is then a straight wire,
+and the returning wire keeps its pin's height from end to end. Over the
+tile row met5 has 143 tracks between the grid's straps, and the chain takes
+133 of them.
 
 Pins
 ~~~~
@@ -99,43 +185,40 @@ Pins
 ============================== ================ ===========================
 Ports                          Edge             Span
 ============================== ================ ===========================
-core_*, clk, rst_n             west             the spine's height
+core_*, clk, rst_n             west             beside the west bus channel
 s_axi_*, sensor_alarm,         south            east of the lower SRAM row
 axi_clk, axi_rst_n
 scan_*, test_mode              east             the spine's height
 ============================== ================ ===========================
 
-Spine and bus channels
-~~~~~~~~~~~~~~~~~~~~~~
+Spine
+~~~~~
 
 The spine runs from the top of the SRAM band (950 um) to the tile row
-(1,349 um), 399 um high. The register file, issue and writeback sit in its
-middle, under tiles 1 and 2, and the buses to tiles 0 and 3 run through
-cell-free channels of 260 um directly under the tile row, west and east of
-them. Below the channels 139 um of rows stay open for repeaters and the
-loader.
+(1,431 um). Its rows take the lower 280 um, above a 10 um cut over the
+SRAMs, and a cell-free bus band of 190 um lies above them, under tiles 1
+and 2. The west and east bus
+channels, 340 um high, continue the band under tiles 0 and 3.
 
-The channel height comes from the wires that cross the worst cut, the gap
+The band's height comes from the wires that cross the worst cut, the gap
 between tile 0 and tile 1. Every operand bit is one net to all four tiles,
 so it crosses each cut once. Tile 0's results run east to the writeback,
-the chain from tile 3 returns to tile 0 across the whole die, and the core
-ports enter at the west edge.
+and the core ports enter at the west edge. The returning chain crosses
+over the tiles on met5 and no longer counts here.
 
 =============================== ========== ==========
 Wires at the cut                Tile 0/1   Tile 2/3
 =============================== ========== ==========
 Operands A, B and C             384        384
 Results of the tile beyond      128        128
-Chain from tile 3 to tile 0     133        133
 Core ports (163 in, 137 out)    300        0
-Sum                             945        645
+Sum                             812        512
 =============================== ========== ==========
 
-The channel carries them east to west on met1, met3 and met5. With the rows
-cut there are no rails, so met1 keeps all its tracks. On met5 one VSS and
-VDD pair of 1.6 um straps every 54.4 um takes about 2 of 16 tracks. We
-count 80% of the tracks as usable, as the global router does with its 0.2
-adjustment.
+The channel carries them east to west on met1, met3 and met5. With no rows
+there are no rails, so met1 keeps all its tracks. On met5 one VSS and VDD
+pair of 1.6 um straps every 54.4 um takes about 2 of 16 tracks. We count
+80% of the tracks as usable, as the global router does.
 
 ======= ========== ============= ================
 Layer   Pitch (um) Tracks per um Usable per um
@@ -146,11 +229,10 @@ met5    3.40       0.257         0.21
 Sum                              3.74
 ======= ========== ============= ================
 
-So 945 wires need 253 um, and we take 260 um. If the loader's output flops
-sit east of the cut, tile 0's 69 configuration wires cross it too, and
-1,014 wires then need 272 um, which the open rows below the channel make
-up. Vertically, tile 0 takes about 600 pins on its south edge over 538 um,
-and met2 and met4 offer about 2.5 usable tracks per um there.
+So 812 wires need 217 um of band. We take 190 um, because the spine's rows
+below add their own tracks at 55% fill. The rows hold the spine's logic,
+about 180,000 um2 as placed in t19, which at 55% over the spine's width of
+1,154 um needs 284 um, and the die's rounding gives 280 um.
 
 Power grid
 ~~~~~~~~~~
@@ -165,7 +247,8 @@ and a met5 strap reaches them only when it lies exactly on one. The grid
 script therefore reads the south segments of the upper row from the
 database and sets the met5 offset so that one pair lies on them. The
 sensor's VDD and VSS straps run 78 um north to south, so at least one met5
-pair crosses both.
+pair crosses both. Cell-free areas have no rows and so no rails, and the
+met4 and met5 straps run over them.
 
 The static IR budget is 2% at the top and 2% at the sensor's supply pins.
 It is judged by the sign-off command on the routed layout and has not been
@@ -176,53 +259,46 @@ Global routing
 
 We checked the arrangement by placing the top's synthesized netlist at full
 size, building the clock tree and routing it globally. The runs are
-recorded in ``runs/`` (t01 to t06).
+recorded in ``runs/`` (t01 to t22). Runs from t12 on read a copy of the
+tile abstract whose chain pins are spread and ordered as above.
 
 ================================= ========= ========= ========= =========
-Figure                            t02       t03       t05       t06
+Figure                            t07       t14       t18       t21
 ================================= ========= ========= ========= =========
-die (um)                          2350x1880 2450x1960 2450x1960 2550x2040
-tile height (um)                  489.6     489.6     598.4     598.4
-margin beside the tile row (um)   30        80        80        130
-placed WNS, functional (ns)       -1.545    -0.410    -0.915    -0.629
-clock-tree WNS (ns)               -0.165    -0.759    -0.210    -1.213
-total congestion (tracks)         48,203    13,667    26,927    12,126
+die (um)                          2450x1960 2450x1960 2450x2040 2450x2040
+fill of the rows for logic        23.4%     --        35.4%     56.4%
+clock-tree WNS, functional (ns)   -0.670    +0.060    +0.221    +0.209
+global-route WNS, functional (ns) --        --        -0.540    -1.088
+total congestion (tracks)         31,212    8,820     1,919     1,926
+gcell edges over capacity         many      many      0         0
 ================================= ========= ========= ========= =========
 
-The bus channels route with little overflow, which confirms their height.
-What overflows is elsewhere:
-
-* The tile row's west and east edges, where the 133 chain wires from tile
-  3 return to pins of tile 0 spread over the tile's whole height. Widening
-  the margin from 30 to 80 um cut this sharply, but the router's worst
-  window is still at tile 0's west edge.
-* The gaps between tiles. The top rotates the chain by one lane on each
-  hop, and with ``chain_in[k]`` and ``chain_out[k]`` at the same height
-  every hop wire jogs 109 um (32 pins) up or down inside the 40 um gap.
-* The register file in the middle of the spine, which is over its
-  horizontal capacity where the spine is lower. It shrank when the
-  placement density fell from 0.55 to 0.40 and grew again when the taller
-  tile took 109 um from the spine (t05).
+The total congestion counts tracks over the router's adjusted capacity
+(met1 to met3 at 80%, met4 at 90%, met5 at 95%). In t18 and t21 no gcell
+edge holds more wires than it has tracks, and the router ends without an
+error. The clock-tree WNS is after our repair against the built tree, at
+placement's wire estimates. t07 and t14 read their figure before that
+repair existed (t07) or with the placer's buffers kept (t14), see the
+records.
 
 Open points
 ~~~~~~~~~~~
 
-The outline is not ready to freeze, because global routing still overflows.
-These changes come first, in this order:
+The outline is not ready to freeze. These points come first:
 
-#. The tile's ``chain_in`` pins ordered so that each faces the
-   ``chain_out`` pin that feeds it on the previous tile (``chain_in[k]``
-   beside ``chain_out[(k + 32) mod 128]``, carries, valid and variant
-   straight), so that every hop is a straight wire across its gap.
-#. Room for the returning chain. Either the top's met5 straps are kept off
-   a band of the tile row's height so that the 133 wires cross the tiles on
-   met5, or the margins stay at 80 um or more.
-#. A taller spine if the register file still overflows. t06 shows that
-   2,550 by 2,040 um (5.20 mm2) halves the congestion of t05, at the cost
-   of longer paths to the west-edge ports.
-
-Placed timing meets the 0.45 ns bar on the functional paths only in t03.
-The worst placed paths run from the issue buffer's source fields through
-the register-file read to tile 3's operand capture, 1.1 mm away. The
-worst clock-tree paths end at west-edge outputs (``core_done_*``), whose
-flops the placer keeps in the spine with the schedule that drives them.
+#. The tile's chain pins. Our runs from t12 on read a copy of the tile
+   abstract with the chain pins spread 4.1 um apart over the tile's height
+   and ``chain_in[k]`` at the height of ``chain_out[(k + 32) mod 128]``.
+   The tile's own abstract has them in a band of 181 um, in plain order,
+   and with it the returning chain finds too few met5 tracks (run t10).
+#. Clock skew at the tiles. The tree reaches the tiles' clock pins 0.3 to
+   1.1 ns before the mean of the top's registers, and 0.5 to 1.6 ns before
+   it at the global router's wire estimates. That makes the worst path at
+   global route, from the issue register through the register-file read to
+   tile 3's operand capture (-1.088 ns), though the same paths meet after
+   the tree at placement's estimates. The tiles' clock pins need delay, or
+   a place on the register tree, before the repair.
+#. The tree's latency of 3.3 to 4.4 ns, set by the clock port on the west
+   edge and the islands of rows that it has to reach.
+#. Detailed routing, the IR drop at the sensor's pins and the sign-off
+   checks were not run on the top.

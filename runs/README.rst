@@ -33,6 +33,21 @@ t03                       top      global route   -0.759  -47.6   --      13,667
 t04                       top      global route   -0.767  --      --      14,608   --    not recorded
 t05                       top      global route   -0.210  -3.5    --      26,927   --    312,507 own (23.7%)
 t06                       top      global route   -1.213  --      --      12,126   --    not recorded
+t07                       top      global route   -0.670  --      --      31,212   --    309,656 own (23.4%)
+t08                       top      global route   -1.796  --      --      17,649   --    310,545 own (52.2%)
+t09                       top      global route   -1.252  --      --      31,614   --    not recorded
+t10                       top      global route   -1.957  --      --      13,894   --    not recorded
+t11                       top      global route   -1.927  --      --      39,805   --    314,756 own (52.9%)
+t12                       top      global route   --      --      --      10,275   --    not recorded
+t13                       top      global route   --      --      --      20,542   --    not recorded
+t14                       top      global route   +0.060  0.000   0.137   8,820    --    not recorded
+t15                       top      global route   -0.200  -0.436  0.150   49,314   --    not recorded
+t17                       top      global route   -0.196  -0.529  0.150   27,027   --    not recorded
+t18                       top      global route   -0.120  -0.253  0.150   1,919    --    250,582 own (35.4%)
+t19                       top      global route   -0.476  -3.751  0.087   4,306    --    240,542 own (56.1%)
+t20                       top      placement      --      --      --      --       --    not recorded
+t21                       top      global route   +0.017  0.000   0.146   1,926    --    242,011 own (56.4%)
+t22                       top      clock tree     --      --      --      --       --    not recorded
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -49,9 +64,18 @@ latency stayed at 1.82 to 1.92 ns and the skew rose from 72 to 98 ps, and
 the change was kept only because clock cells are the customary choice.
 
 The t runs are the top's, recorded in ``t01_top_first_place.rst``,
-``t02_top_congestion.rst`` (t02 to t04) and ``t05_top_taller_tile.rst``
-(t05 and t06). Their WNS is after the clock tree and its repair, their
-overflow is the global router's total congestion at the end of its
-iterations, and their area is the top's own standard cells with the share
-of the rows they fill. The top's global routing fails in every run so far,
-so none has a routed figure.
+``t02_top_congestion.rst`` (t02 to t04), ``t05_top_taller_tile.rst`` (t05
+and t06), ``t07_top_rows.rst`` (t07 and t08),
+``t09_top_chain_return.rst`` (t09 to t14) and ``t15_top_spine.rst`` (t15
+to t22). Their WNS is after the clock tree and its repair, their overflow
+is the global router's total congestion at the end of its iterations, and
+their area is the top's own standard cells with the share of the rows
+they fill. Up to t11 the repair was the flow's own, and from t14 on it is
+ours against the built tree, with the WNS over all paths (``scan_en``
+included). From t18 on the die is 2,450 by 2,040 um and the share is that
+of the rows for logic (see the floorplan chapter). t16 repeated t15 with
+the same figures. t18 and t21 end global routing without an error, with no
+gcell edge over its tracks, and their overflow counts tracks over the
+router's adjusted capacity. t12 on read a stand-in of the tile abstract
+with the chain pins spread and ordered for the top. None has a routed
+figure yet.

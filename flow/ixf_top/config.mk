@@ -9,7 +9,7 @@ export DESIGN_NAME = ixf_top
 export DESIGN_NICKNAME = ixf_top
 export PLATFORM = sky130hd
 export FLOW_VARIANT ?= base
-export NUM_CORES = 3
+export NUM_CORES = 4
 export IXF_FLOW = $(IXF_ROOT)/flow
 export IXF_FLOW_DIR = $(IXF_ROOT)/flow/ixf_top
 
@@ -39,8 +39,8 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $(IXF_SRAM_VIEWS)/$(IXF_SRAM).lib $(wildcard $(IXF_TILE_FAST_LIB)) $(IXF_SENSOR_FAST_LIB)
 
 # floorplan
-export DIE_AREA = 0 0 2450 1960
-export CORE_AREA = 10 10 2440 1950
+export DIE_AREA = 0 0 2450 2040
+export CORE_AREA = 10 10 2440 2030
 export MACRO_PLACEMENT_TCL = $(IXF_ROOT)/flow/ixf_top/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(IXF_ROOT)/flow/ixf_top/tapcell.tcl
@@ -52,16 +52,29 @@ export IO_PLACER_V = met2
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # placement
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# The placer weights nets by timing but keeps none of its trial buffers,
+# which took half again the logic's area and pushed the issue logic and the
+# schedule out of the spine. Repair after placement and after the tree
+# buffers on the settled placement instead.
+export GLOBAL_PLACEMENT_ARGS = -keep_resize_below_overflow 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
+export PRE_GLOBAL_PLACE_TCL = $(IXF_ROOT)/flow/ixf_top/chain_repeaters.tcl
 export POST_GLOBAL_PLACE_TCL = $(IXF_ROOT)/flow/ixf_top/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(IXF_ROOT)/flow/common/tie_padding.tcl
 
 # clock tree and repair
+# Repair after the tree runs in our own hook, with the clock propagated, so
+# that port budgets are judged against the built tree.
+export IXF_FLOW_SDC = $(IXF_TOP_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export PRE_CTS_TCL = $(IXF_ROOT)/flow/common/tie_padding.tcl
+export POST_CTS_TCL = $(IXF_ROOT)/flow/ixf_top/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.15
 export SKIP_REPORT_METRICS = 1

@@ -4,14 +4,21 @@
 # the database, because the tile flow sets the tile's outline.
 
 set die [ord::get_die_area]
-set core [ord::get_core_area]
 set ::fp(die_w) [expr {[lindex $die 2] - [lindex $die 0]}]
 set ::fp(die_h) [expr {[lindex $die 3] - [lindex $die 1]}]
-lassign $core ::fp(core_lx) ::fp(core_ly) ::fp(core_ux) ::fp(core_uy)
-
-# sizes of the macros
 set ::fp(site_w) 0.46
 set ::fp(row_h) 2.72
+
+# The core is the die less 10 um, on whole sites and rows, as the floorplan
+# makes it. It is computed here, because a layout read back from DEF takes
+# its core from the rows, which the cell-free areas cut.
+set inset 10.0
+set ::fp(core_lx) [expr {ceil($inset / $::fp(site_w) - 1e-6) * $::fp(site_w)}]
+set ::fp(core_ly) [expr {ceil($inset / $::fp(row_h) - 1e-6) * $::fp(row_h)}]
+set ::fp(core_ux) [expr {$::fp(core_lx) + floor(($::fp(die_w) - $inset - $::fp(core_lx)) / $::fp(site_w) + 1e-6) * $::fp(site_w)}]
+set ::fp(core_uy) [expr {$::fp(core_ly) + floor(($::fp(die_h) - $inset - $::fp(core_ly)) / $::fp(row_h) + 1e-6) * $::fp(row_h)}]
+
+# sizes of the macros
 # the widest gap of at most 40 um on the site grid
 set ::fp(tile_gap) [expr {floor(40.0 / $::fp(site_w)) * $::fp(site_w)}]
 set ::fp(sram_w) 479.78
@@ -41,6 +48,11 @@ proc snap_y {y} {
 set row_w [expr {4 * $::fp(tile_w) + 3 * $::fp(tile_gap)}]
 set ::fp(tile_lx) [snap_x [expr {($::fp(die_w) - $row_w) / 2.0}]]
 set ::fp(tile_ly) [expr {$::fp(core_uy) - $::fp(tile_h)}]
+set ::fp(tile_ux) [expr {$::fp(tile_lx) + $row_w}]
+
+# A 20 um column of rows beside each end of the tile row, 10 um off the
+# tiles, holds the repeaters of the returning chain.
+set ::fp(repeater_column) 30.0
 
 # SRAM band: the lower row unturned, the upper row turned by 90 degrees
 set ::fp(lower_ly) $::fp(core_ly)
@@ -58,17 +70,32 @@ set ::fp(keepout) [list \
   [expr {$::fp(sensor_lx) + $::fp(sensor_w) + $::fp(sensor_ring)}] \
   [expr {$::fp(sensor_ly) + $::fp(sensor_h) + $::fp(sensor_ring)}]]
 
-# Spine and bus channels. The register file, issue and writeback sit under
-# tiles 1 and 2, and the buses to tiles 0 and 3 run west and east of them in
-# cell-free channels along the tile row.
-set ::fp(channel_h) 260.0
+# Spine and bus channels. The register file, writeback and schedule sit
+# under tiles 1 and 2, in rows below a cell-free bus band of 190 um that
+# carries the buses along the tiles' south pins. The buses to tiles 0 and 3
+# run west and east in cell-free channels 340 um high. The rows below the
+# west channel hold the issue logic beside the core ports, and those below
+# the east channel only buffers.
 set ::fp(spine_ly) $::fp(band_uy)
 set ::fp(spine_uy) $::fp(tile_ly)
-set ::fp(channel_ly) [expr {$::fp(tile_ly) - $::fp(channel_h)}]
+set ::fp(channel_h) 340.0
+set ::fp(bus_band_h) 190.0
 set ::fp(spine_lx) [expr {$::fp(tile_lx) + $::fp(tile_w) + $::fp(tile_gap) / 2.0}]
 set ::fp(spine_ux) [expr {$::fp(tile_lx) + 3 * $::fp(tile_w) + 2.5 * $::fp(tile_gap)}]
+set ::fp(channel_ly) [expr {$::fp(tile_ly) - $::fp(channel_h)}]
 set ::fp(west_channel) [list $::fp(core_lx) $::fp(channel_ly) $::fp(spine_lx) $::fp(tile_ly)]
 set ::fp(east_channel) [list $::fp(spine_ux) $::fp(channel_ly) $::fp(core_ux) $::fp(tile_ly)]
+set ::fp(east_strip) [list $::fp(spine_ux) $::fp(spine_ly) $::fp(core_ux) $::fp(channel_ly)]
+set ::fp(bus_band) [list $::fp(spine_lx) [expr {$::fp(tile_ly) - $::fp(bus_band_h)}] \
+  $::fp(spine_ux) $::fp(tile_ly)]
+
+# Tiles 0 and 3 have their clock, reset, scan and configuration pins in the
+# middle of their south edges, from 218 to 310 um along them, over the bus
+# channels. A row island of 120 by 50 um under each group gives the clock
+# tree and the buffers of those pins sites close to them.
+set ::fp(pin_island_w) 120.0
+set ::fp(pin_island_h) 50.0
+set ::fp(pin_island_x) 200.0
 
 # south-east corner for the AXI slave, the loader and the sensor interface
 set ::fp(axi_lx) [expr {$::fp(core_lx) + 4 * $::fp(sram_w) + 3 * $::fp(sram_channel)}]

@@ -3,6 +3,14 @@
 source $::env(IXF_FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
 
+# The rows are still whole here, so the floorplan's core must match ours.
+set core [ord::get_core_area]
+foreach name {core_lx core_ly core_ux core_uy} value $core {
+  if {abs($value - $::fp($name)) > 0.01} {
+    utl::error FLW 906 "core edge $name is $value um, the geometry expects $::fp($name) um"
+  }
+}
+
 proc macros_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -99,17 +107,22 @@ foreach layer_name {met1 met2 met3} {
     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
 }
 
-# Bus channels west and east of the spine, and the gaps between tiles, are
-# kept free of cells. A cell in a gap could reach the spine only through the
-# gap itself, since the tiles take met1 to met4.
-set gaps {}
-for {set t 0} {$t < 3} {incr t} {
-  set x1 [expr {$::fp(tile_lx) + ($t + 1) * $::fp(tile_w) + $t * $::fp(tile_gap)}]
-  lappend gaps [list $x1 $::fp(tile_ly) [expr {$x1 + $::fp(tile_gap)}] $::fp(core_uy)]
+# Cell-free areas. A cell in a gap between tiles could reach the spine only
+# through the gap itself, since the tiles take met1 to met4.
+source $::env(IXF_FLOW_DIR)/cell_free.tcl
+foreach {name box} [cell_free_areas $block] {
+  lassign $box x1 y1 x2 y2
+  if {$x2 - $x1 >= 1.0 && $y2 - $y1 >= 1.0} {
+    odb::dbBlockage_create $block \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  }
 }
-foreach channel [concat [list $::fp(west_channel) $::fp(east_channel)] $gaps] {
-  lassign $channel x1 y1 x2 y2
-  odb::dbBlockage_create $block \
+foreach {name box} [buffer_only_areas $block] {
+  lassign $box x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block \
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
-    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  $blockage setSoft
 }
+

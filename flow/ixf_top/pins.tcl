@@ -14,11 +14,12 @@ proc span {from to} {
   return "[format %.0f $from]-[format %.0f $to]"
 }
 
-# core ports on the west edge across the spine's height, with the fabric
-# clock and reset that the core shares
+# Core ports on the west edge beside the west bus channel, with the fabric
+# clock and reset that the core shares. Their wires run east in the channel
+# and leave the issue logic's rows below it to the logic.
 set west [concat [port_names core_*] [port_names clk] [port_names rst_n]]
 set_io_pin_constraint -pin_names $west \
-  -region left:[span $::fp(spine_ly) $::fp(spine_uy)]
+  -region left:[span $::fp(channel_ly) $::fp(tile_ly)]
 
 # AXI4-Lite and the alarm on the south edge at the south-east corner, where
 # the AXI slave and the sensor interface sit

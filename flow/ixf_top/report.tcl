@@ -12,10 +12,18 @@ write_def $::env(IXF_TOP_STEP).def
 if {[string match 2_* $::env(IXF_TOP_STEP)]} {
   exit
 }
+# Port budgets follow the tree once it is built.
+set placed [string match 3_* $::env(IXF_TOP_STEP)]
+if {!$placed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(IXF_TOP_STEP).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if {[string match 3_* $::env(IXF_TOP_STEP)]} {
+if {$placed} {
+  estimate_parasitics -placement
+} elseif {[string match 4_* $::env(IXF_TOP_STEP)]} {
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]

@@ -4,14 +4,14 @@ IXF_TOP_CONFIG ?= $(IXF_ROOT)/flow/ixf_top/config.mk
 IXF_TOP_WORK ?= $(TOP_BUILD)/orfs
 IXF_TOP_RESULTS = $(IXF_TOP_WORK)/results/sky130hd/ixf_top/base
 IXF_TOP_REPORTS = $(TOP_BUILD)/reports
-IXF_TOP_THREADS = 3
+IXF_TOP_THREADS = 4
 IXF_TOP_SETTINGS ?= IXF_TOP_NETLIST=$(TOP_BUILD)/synth.v IXF_TOP_SDC=$(IXF_ROOT)/$(TOP_SDC)
 SRAM_NAME = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 include $(IXF_ROOT)/tools/top.mk
 
-.PHONY: top-views top-floorplan top-place top-grt top-report top-check top-check-case top-images
+.PHONY: top-views top-floorplan top-place top-cts top-grt top-report top-check top-check-case top-images
 
 # Run-time SRAM views. The LEF gets an antenna gate area on every input so
 # that the router protects the nets into the macro. The Liberty loses the
@@ -39,13 +39,18 @@ top-place: top-floorplan
 	$(TOP_FLOW) do-place
 	$(call top_report,3_place)
 	cp $(IXF_TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
-	@grep -E "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/3_place.rpt
+	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/3_place.rpt | grep -v -e "^--" -e WARNING
 
 # clock tree and global routing, for congestion before the outline is frozen
-top-grt: top-place
-	$(TOP_FLOW) do-cts do-5_1_grt
+top-cts: top-place
+	$(TOP_FLOW) do-cts
+	$(call top_report,4_cts)
+	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/4_cts.rpt | grep -v -e "^--" -e WARNING
+
+top-grt: top-cts
+	$(TOP_FLOW) do-5_1_grt
 	$(call top_report,5_1_grt)
-	@grep -E "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/5_1_grt.rpt
+	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/5_1_grt.rpt | grep -v -e "^--" -e WARNING
 
 IXF_TOP_STEP ?= 3_place
 IXF_TOP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -68,7 +73,7 @@ top-check-case:
 	  openroad -no_init -exit -threads $(IXF_TOP_THREADS) $(IXF_ROOT)/checks/floorplan_rules.tcl \
 	  > $(IXF_TOP_REPORTS)/check_spoiled.txt 2>&1
 	grep -E "^(FAIL|[0-9]+ passed)" $(IXF_TOP_REPORTS)/check_spoiled.txt
-	for rule in sensor_centre tile_orientation sensor_ring_cells sensor_ring_routing_blockage_met2; do \
+	for rule in sensor_centre tile_orientation sensor_ring_cells sensor_ring_routing_blockage_met2 cell_free_rows; do \
 	  grep -q "^FAIL $$rule:" $(IXF_TOP_REPORTS)/check_spoiled.txt || { echo "not caught: $$rule"; exit 1; }; \
 	done
 

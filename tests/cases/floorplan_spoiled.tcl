@@ -1,6 +1,7 @@
-# A good top layout spoiled in four ways that the floorplan rule check must
+# A good top layout spoiled in five ways that the floorplan rule check must
 # catch: the sensor 30 um east of its spot, tile 2 mirrored, a cell in the
-# sensor ring and the met2 blockage over the ring taken away.
+# sensor ring, the met2 blockage over the ring taken away and a row of
+# sites laid into the west bus channel.
 
 set block [ord::get_db_block]
 
@@ -29,3 +30,9 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+set row [lindex [$block getRows] 0]
+set channel_x [ord::microns_to_dbu 100]
+set channel_y [ord::microns_to_dbu [expr {[lindex [ord::get_die_area] 3] * 0.6}]]
+odb::dbRow_create $block spoiled_row [$row getSite] $channel_x $channel_y R0 HORIZONTAL 100 \
+  [[$row getSite] getWidth]

@@ -1,0 +1,132 @@
+# Repeaters of the returning chain
+
+# The chain returns from tile 3's east edge to tile 0's west edge, 2.3 mm
+# across the die. Left to the repair, its buffers land in the spine and the
+# 133 wires weave through the register file. Each wire gets one strong
+# repeater at each end instead, in a column of rows beside each end of the
+# tile row, and the wire between them is kept free of buffers, so that the
+# router can take it straight over the tiles on met5.
+
+source $::env(IXF_FLOW_DIR)/geometry.tcl
+set block [ord::get_db_block]
+set repeater_cell sky130_fd_sc_hd__buf_8
+
+# Sites already taken in each row beside the tile row, by taps and by the
+# repeaters placed so far, as {x_min x_max} spans in database units.
+set ::chain_sites [dict create]
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type ne "CORE_WELLTAP" && !($type eq "CORE" && [$inst isFixed])} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] >= [ord::microns_to_dbu $::fp(tile_ly)]} {
+    dict lappend ::chain_sites [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Places an instance on the free site of the row at y nearest to the given
+# x, searching from x in the given direction (+1 east, -1 west).
+proc put_repeater {block inst x y direction} {
+  set best NULL
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x <= [$box xMax]} {
+      set best $row
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 920 "no row for a chain repeater at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+  }
+  set box [$best getBBox]
+  set site_w [[$best getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set spans [expr {[dict exists $::chain_sites [$box yMin]] ? [dict get $::chain_sites [$box yMin]] : {}}]
+  set x_site [expr {[$box xMin] + (($x - [$box xMin]) / $site_w) * $site_w}]
+  if {$direction < 0} {
+    set x_site [expr {$x_site - $width}]
+  }
+  while {$x_site >= [$box xMin] && $x_site + $width <= [$box xMax]} {
+    set clear 1
+    foreach span $spans {
+      if {$x_site < [lindex $span 1] && $x_site + $width > [lindex $span 0]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      $inst setOrient [$best getOrient]
+      $inst setLocation $x_site [$box yMin]
+      $inst setPlacementStatus FIRM
+      dict lappend ::chain_sites [$box yMin] [list $x_site [expr {$x_site + $width}]]
+      return
+    }
+    incr x_site [expr {$direction * $site_w}]
+  }
+  utl::error FLW 921 "no free site for [$inst getName] in row [$best getName]"
+}
+
+set from_tile [$block findInst u_tile3]
+set to_tile [$block findInst u_tile0]
+set east_x [expr {[[$from_tile getBBox] xMax] + [ord::microns_to_dbu 10.5]}]
+set west_x [expr {[[$to_tile getBBox] xMin] - [ord::microns_to_dbu 10.5]}]
+# Buffers that the floorplan's repair put on the hops go first.
+proc chain_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE"} {
+      lappend found [$inst getName]
+      set found [concat $found [chain_buffers [[$inst findITerm X] getNet]]]
+    }
+  }
+  return $found
+}
+set stale {}
+foreach out [$from_tile getITerms] {
+  if {[string match chain_out* [[$out getMTerm] getName]]} {
+    set stale [concat $stale [chain_buffers [$out getNet]]]
+  }
+}
+if {[llength $stale] > 0} {
+  remove_buffers [get_cells $stale]
+}
+
+# Both repeaters of a wire stand at the height of its pins, which the tile
+# gives one height on both edges, so the wire between them is straight.
+set outs {}
+foreach out [$from_tile getITerms] {
+  if {[string match chain_out* [[$out getMTerm] getName]]} {
+    lappend outs $out
+  }
+}
+
+set count 0
+foreach out $outs {
+  set net [$out getNet]
+  set load NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $to_tile} {
+      set load $iterm
+    }
+  }
+  if {$load eq "NULL" || [llength [$net getITerms]] != 2} {
+    utl::error FLW 922 "[$net getName] is not a plain hop from tile 3 to tile 0"
+  }
+
+  set east [insert_buffer -buffer_cell $repeater_cell -net [get_nets [$net getName]] \
+    -buffer_name chain_east -net_name chain_return]
+  set west [insert_buffer -buffer_cell $repeater_cell \
+    -load_pins [get_pins "[$to_tile getName]/[[$load getMTerm] getName]"] \
+    -buffer_name chain_west -net_name chain_west]
+  set east_inst [$block findInst [get_full_name $east]]
+  set west_inst [$block findInst [get_full_name $west]]
+  put_repeater $block $east_inst $east_x [lindex [$out getAvgXY] 2] 1
+  put_repeater $block $west_inst $west_x [lindex [$load getAvgXY] 2] -1
+
+  set long [[$east_inst findITerm X] getNet]
+  set_dont_touch [get_nets [$long getName]]
+  set_dont_touch [get_cells [list [$east_inst getName] [$west_inst getName]]]
+  incr count
+}
+utl::info FLW 923 "$count chain wires return with a repeater at each end"
