@@ -39,7 +39,10 @@ package ixf_model_pkg;
     protected bit [127:0] row_word [TILES][ROWS];
     protected bit [1:0] row_carry [TILES][ROWS];
 
+    // every field zero, so that no field depends on the simulator's start values
     function new();
+      for (int t = 0; t < TILES; t++)
+        set_tile_bits(t, '0);
     endfunction
 
     // Image layout
@@ -485,6 +488,14 @@ package ixf_model_pkg;
 
     function new();
       image = new();
+      foreach (memory[c, m, w])
+        memory[c][m][w] = '0;
+      foreach (registers[r])
+        registers[r] = '0;
+      queue[0].valid = 0;
+      queue[1].valid = 0;
+      load_entry.valid = 0;
+      store_entry.valid = 0;
       errors = 0;
       cycle_done = -1;
       loaded_context = NO_CONTEXT;

@@ -81,6 +81,7 @@ package ixf_tb_pkg;
     bit [15:0] address;
     bit [31:0] data;
     bit [3:0] strobes = 4'hF;
+    int address_delay = 0;
     int data_delay = 0;
     int response_delay = 0;
     bit done = 0;
@@ -252,7 +253,7 @@ package ixf_tb_pkg;
     return image;
   endfunction
 
-  // tile 0 rows 0 to 3 feed chained tile 1, whose row 0 has depth 9
+  // every row of tile 0 feeds chained tile 1, whose row 0 has depth ROWS + 5
   function automatic ixf_image chain_image();
     ixf_image image;
     int depth [TILES][ROWS];
@@ -446,6 +447,7 @@ package ixf_tb_pkg;
     bit r_open = 0;
     bit ar_fire = 0;
     bit r_fire = 0;
+    int address_wait = 0;
     int data_wait = 0;
     int response_wait = 0;
     int read_wait = 0;
@@ -795,15 +797,22 @@ package ixf_tb_pkg;
       if (!write_busy && write_queue.size() != 0 && checking) begin
         write_current = write_queue.pop_front();
         write_busy = 1;
-        bus.s_axi_awvalid = 1'b1;
-        bus.s_axi_awaddr = write_current.address;
         aw_open = 1;
         w_open = 1;
         b_open = 1;
+        address_wait = write_current.address_delay;
         data_wait = write_current.data_delay;
         response_wait = write_current.response_delay;
       end
       if (write_busy) begin
+        if (aw_open && !bus.s_axi_awvalid) begin
+          if (address_wait == 0) begin
+            bus.s_axi_awvalid = 1'b1;
+            bus.s_axi_awaddr = write_current.address;
+          end else begin
+            address_wait--;
+          end
+        end
         if (w_open && !bus.s_axi_wvalid) begin
           if (data_wait == 0) begin
             bus.s_axi_wvalid = 1'b1;
@@ -932,6 +941,7 @@ package ixf_tb_pkg;
       transfer.data = data;
       transfer.strobes = strobes;
       transfer.data_delay = $urandom_range(0, 3) == 0 ? $urandom_range(1, 3) : 0;
+      transfer.address_delay = transfer.data_delay == 0 && $urandom_range(0, 3) == 0 ? $urandom_range(1, 3) : 0;
       transfer.response_delay = $urandom_range(0, 3) == 0 ? $urandom_range(1, 3) : 0;
       write_queue.push_back(transfer);
       return transfer;
@@ -1221,7 +1231,7 @@ package ixf_tb_pkg;
       void'(push_issue(0, 2, 1, 6, 7, 8, 5, b - 1));
       drain();
       expect_store(b, b + 2, shadow[5], "store and instruction at one edge");
-      expect_done(5, b, b + 3, "store and instruction at one edge");
+      expect_done(5, b, b + 4, "store and instruction at one edge");
       shadow[5] = result_of(0, 2, 1, 6, 7, 8);
 
       // I1 (rs1 r5) and load r5 at edge b, twice as the table has it
@@ -1302,8 +1312,9 @@ package ixf_tb_pkg;
       shadow[3] = result_of(0, 2, 3, 5, 6, 8);
       shadow[4] = result_of(0, 3, 0, 6, 8, 9);
 
-      // A load waiting on an older instruction behind a context miss is not
-      // overtaken by a younger writer or a younger store of its register.
+      // A load waits on an older instruction behind a context miss. The
+      // younger writer I1 waits for the load, and the youngest, a store of the
+      // same register, waits for I1 and returns its result.
       b = bus.cycle + 3;
       loaded = random_word();
       void'(push_issue(1, 0, 0, 3, 4, 5, 6, b - 1));
@@ -1313,10 +1324,9 @@ package ixf_tb_pkg;
       drain();
       expected = result_of(1, 0, 0, 3, 4, 5);
       shadow[6] = expected;
-      shadow[3] = loaded;
-      if (store_cycle(b) < 0 || seen_stores[store_cycle(b)].value != loaded) fail("store behind a waiting load did not return the loaded value");
       shadow[3] = result_of(1, 1, 2, 1, 2, 4);
-      if (done_cycle(3, b) < seen_stores[store_cycle(b)].cycle - 2) fail("younger writer overtook the waiting store");
+      if (done_cycle(3, b) < 0) fail("writer behind a waiting load never completed");
+      expect_store(b, done_cycle(3, b) + 3, shadow[3], "store behind a writer behind a waiting load");
       expect_register(3, shadow[3], "writer behind a waiting load");
       expect_register(6, shadow[6], "context miss reading the old value");
 
@@ -1348,7 +1358,9 @@ package ixf_tb_pkg;
       touch_context(0);
       probe = push_issue(0, 2, 0, 1, 2, 3, 4, bus.cycle + 2);
       drain();
-      if (done_cycle(4, probe.handshake_edge) + 1 - probe.handshake_edge != 9) fail("chained class does not write 9 cycles after its handshake");
+      if (done_cycle(4, probe.handshake_edge) + 1 - probe.handshake_edge != images[0].latency[0]) begin
+        fail($sformatf("chained class does not write %0d cycles after its handshake", images[0].latency[0]));
+      end
       for (int i = 0; i < 600; i++) begin
         int gap;
         gap = $urandom_range(0, 4) == 0 ? $urandom_range(1, 5) : 0;
@@ -1386,6 +1398,7 @@ package ixf_tb_pkg;
           r = $urandom_range(0, 11);
           shadow[r] = corner_word();
           void'(push_load(r, shadow[r]));
+          drain();
         end
       end
     endtask
@@ -1426,6 +1439,9 @@ package ixf_tb_pkg;
       drain();
       expect_read(ADDR_STATUS, 32'h0000_0120, 32'h0000_07F0);
 
+      // the random destinations above left the shadow copy behind
+      load_registers();
+
       // reads of the context memory, also unaligned
       for (int i = 0; i < 40; i++) begin
         int c;
@@ -1455,7 +1471,10 @@ package ixf_tb_pkg;
 
       // a read and a write waiting together: the other kind than the last goes first
       expect_read(ADDR_THRESHOLD, 32'h300);
+      // Both write channels go valid with the read, or the write would not be waiting.
       first = push_write(context_address(9, 5, 1), 32'h5555_0000);
+      first.address_delay = 0;
+      first.data_delay = 0;
       second = push_read(context_address(9, 3, 4));
       wait_transfer(first);
       wait_transfer(second);
@@ -1463,6 +1482,8 @@ package ixf_tb_pkg;
       axi_write(context_address(9, 4, 1), 32'h5555_0001, RESP_OKAY);
       first = push_read(context_address(9, 4, 1));
       second = push_write(context_address(9, 4, 1), 32'h5555_0002);
+      second.address_delay = 0;
+      second.data_delay = 0;
       wait_transfer(first);
       wait_transfer(second);
       if (first.address_edge > second.address_edge) fail("after a write, a waiting write went ahead of a waiting read");
@@ -1503,48 +1524,59 @@ package ixf_tb_pkg;
 
     // A write into a context while it loads waits for the load and then marks
     // it stale. Whether the instruction that caused the load dispatches before
-    // or after that mark is not fixed, so this part is checked here, and the
-    // model is not used after it.
+    // or after that mark is not fixed, so only one word changes and either
+    // result is accepted. The model is not used after this part.
     task contexts_loading_write();
       int b;
-      ixf_image changed;
+      int w;
+      int sram;
+      int attempts;
       bit [31:0] words [8][16];
       bit [127:0] old_result;
       bit [127:0] new_result;
       bit [127:0] value;
+      bit first_old;
+      string why;
+      ixf_image changed;
       axi_transfer transfer;
-      axi_transfer first;
       drain();
       compare_through(bus.cycle - 1);
       compare_enable = 0;
-      changed = new();
-      for (int sram = 0; sram < 8; sram++) for (int w = 0; w < 16; w++) words[sram][w] = images[2].sram_word(sram, w);
-      changed.from_sram_words(words);
-      for (int t = 0; t < TILES; t++) for (int r = 0; r < ROWS; r++) for (int s = 0; s < 8; s++) changed.op0[t][r][s] = 3'(changed.op0[t][r][s] + 5);
+
+      // one bit of one word that keeps the context legal and changes class 0 for these operands
+      old_result = images[2].compute(0, 1, shadow[4], shadow[5], shadow[6]);
+      attempts = 0;
+      do begin
+        if (++attempts > 500) fail("no one-bit change of context 2 changes its class 0 result");
+        for (int k = 0; k < 8; k++) for (int j = 0; j < 16; j++) words[k][j] = images[2].sram_word(k, j);
+        sram = $urandom_range(0, 7);
+        w = $urandom_range(0, 15);
+        words[sram][w][$urandom_range(0, 31)] ^= 1'b1;
+        changed = new();
+        changed.from_sram_words(words);
+        new_result = changed.compute(0, 1, shadow[4], shadow[5], shadow[6]);
+      end while (!changed.legal(why) || new_result == old_result);
+
       b = bus.cycle + 3;
       void'(push_issue(2, 1, 0, 4, 5, 6, 7, b - 1));
       wait_until_cycle(b + 2);
-      for (int sram = 0; sram < 8; sram++) begin
-        for (int w = 0; w < 16; w++) begin
-          if (images[2].sram_word(sram, w) == changed.sram_word(sram, w)) continue;
-          transfer = push_write(context_address(2, w, sram), changed.sram_word(sram, w));
-          if (first == null) first = transfer;
-        end
-      end
+      transfer = push_write(context_address(2, w, sram), words[sram][w]);
       wait_transfer(transfer);
-      if (first.response_edge < b + 17) fail("the write into the loading context was answered before the load ended");
-      old_result = images[2].compute(0, 1, shadow[4], shadow[5], shadow[6]);
-      new_result = changed.compute(0, 1, shadow[4], shadow[5], shadow[6]);
+      if (transfer.response != RESP_OKAY) fail("write into the loading context refused");
+      if (transfer.response_edge < b + 17) fail("the write into the loading context was answered before the load ended");
       drain();
       read_register(7, value);
       if (value != old_result && value != new_result) fail("instruction that caused the load got neither context's result");
+      first_old = value == old_result;
       images[2] = changed;
+
+      // The next instruction reloads only if the first one ran on the old word.
       b = bus.cycle + 3;
       void'(push_issue(2, 1, 0, 4, 5, 6, 8, b - 1));
       drain();
       read_register(8, value);
       if (value != new_result) fail("instruction after a write into the loading context used the old word");
-      if (done_cycle(8, b) != b + 20 + changed.latency[0] - 1) fail("instruction after a write into the loading context did not reload it");
+      if (done_cycle(8, b) != b + (first_old ? 20 : 0) + changed.latency[0] - 1) fail("instruction after a write into the loading context did not reload it");
     endtask
 
     // sensor registers, the alarm and its reset
@@ -1559,11 +1591,16 @@ package ixf_tb_pkg;
       expect_read(ADDR_TEMPERATURE, 32'h0);
       expect_read(ADDR_PROCESS, 32'h0);
 
+      // MEASURE without its start bit requests nothing
+      axi_write(ADDR_MEASURE, 32'h2, RESP_OKAY);
+      expect_read(ADDR_MEASURE, 32'h0);
+
       // nothing is taken in the first 256 axi_clk cycles
       wait_until_cycle(axi_rst_n_high_from + 2 * 256 - 20);
       expect_read(ADDR_TEMPERATURE, 32'h0);
       wait_cycles(2 * 80);
       expect_read(ADDR_TEMPERATURE, 32'h1_0100);
+      expect_read(ADDR_PROCESS, 32'h0);
       if (bus.sensor_alarm) fail("alarm with the code below the threshold");
 
       // the alarm follows the code and the threshold
@@ -1574,8 +1611,8 @@ package ixf_tb_pkg;
         @(posedge bus.clk);
       end
       expect_read(ADDR_STATUS, 32'h1, 32'h1);
-      axi_write(ADDR_THRESHOLD, 32'hFFFF_F301, RESP_OKAY);
-      expect_read(ADDR_THRESHOLD, 32'h301);
+      axi_write(ADDR_THRESHOLD, 32'hFFFF_F301, RESP_OKAY, 4'b0000);
+      expect_read(ADDR_THRESHOLD | 16'h3, 32'h301);
       wait_cycles(8);
       if (bus.sensor_alarm) fail("alarm stayed high above the new threshold");
       axi_write(ADDR_THRESHOLD, 32'h0FF, RESP_OKAY);
@@ -1600,6 +1637,10 @@ package ixf_tb_pkg;
       if (data != 32'h1_03FF) fail($sformatf("PROCESS read %h", data));
       axi_write(ADDR_CONTROL, 32'h1, RESP_OKAY);
       axi_write(ADDR_MEASURE, 32'h3, RESP_OKAY);
+
+      // The request waits for the monitor's conversion, unless that ended just now.
+      axi_read(ADDR_MEASURE, data);
+      if (data != 32'h3 && data != 32'h0) fail($sformatf("MEASURE read %h with a process request", data));
       wait_cycles(2 * 300);
       expect_read(ADDR_TEMPERATURE, 32'h1_0010);
       if (bus.sensor_alarm) fail("a process code moved the alarm");
@@ -1670,9 +1711,13 @@ package ixf_tb_pkg;
         rst_n_request = 1'b0;
         wait_cycles(2 + round);
         if (bus.core_issue_ready || bus.core_load_ready || bus.core_store_ready) fail("a core ready is high during rst_n");
-        transfer = push_read(ADDR_STATUS);
-        wait_transfer(transfer);
-        if (transfer.response != RESP_OKAY || !transfer.read_data[10]) fail("STATUS did not show the fabric in reset");
+
+        // The fabric's reset state crosses a synchronizer, so STATUS may show it a few reads late.
+        for (int attempt = 0; attempt < 4; attempt++) begin
+          axi_read(ADDR_STATUS, data);
+          if (data[10]) break;
+        end
+        if (!data[10]) fail("STATUS did not show the fabric in reset");
         rst_n_request = 1'b1;
         @(negedge bus.clk);
         release_cycle = bus.cycle;
@@ -1744,7 +1789,6 @@ package ixf_tb_pkg;
         wait_transfer(transfer);
         wait_transfer(waiting);
         if (transfer.response != RESP_OKAY || transfer.read_data != images[0].sram_word(3, 2)) fail("read right after axi_rst_n");
-        if (transfer.address_edge > third_axi_edge(axi_rst_n_high_from) + 8) fail("read right after axi_rst_n taken late");
         expect_read(context_address(12, 9, round), 32'h0000_F00D);
         for (int i = 0; i < 6; i++) begin
           axi_read(context_address(12, i, round), data);

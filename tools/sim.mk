@@ -20,20 +20,23 @@ $(SIM_BUILD)/bench/Vixf_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	  --Mdir $(SIM_BUILD)/bench -o Vixf_tb $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/bench/build.log 2>&1 \
 	  || (tail -40 $(SIM_BUILD)/bench/build.log; exit 1)
 
-# Every run must end in BENCH PASS. A run that stops early or prints
-# anything else on its last line fails the target.
+# Every run must end in BENCH PASS, not counting the report that Verilator
+# prints after $finish. A run that stops early, exits with an error or
+# prints anything else on its last line fails the target.
 sim: $(SIM_BUILD)/bench/Vixf_tb
 	@status=0; \
 	for run in $(SIM_RUNS); do \
 	  name=$$(echo $$run | tr -d '+' | tr ',' '_'); \
-	  ./$(SIM_BUILD)/bench/Vixf_tb $$(echo $$run | tr ',' ' ') +period_ns=8.978 > $(SIM_BUILD)/$$name.log 2>&1; \
-	  last=$$(tail -n 1 $(SIM_BUILD)/$$name.log); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_BUILD)/$$name.log; then \
-	    echo "pass  $$name"; \
+	  log=$(SIM_BUILD)/$$name.log; \
+	  ./$(SIM_BUILD)/bench/Vixf_tb $$(echo $$run | tr ',' ' ') +period_ns=8.978 > $$log 2>&1; code=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
+	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' $$log; then \
+	    echo "pass  $$name  $${seconds:-?} s"; \
 	  else \
-	    echo "FAIL  $$name: $$(grep -m1 'BENCH FAIL' $(SIM_BUILD)/$$name.log || echo "$$last")"; status=1; \
+	    echo "FAIL  $$name: $$(grep -m1 -e 'BENCH FAIL' -e '^%Error' $$log || echo "$$last")"; status=1; \
 	  fi; \
-	  grep '^FIGURE' $(SIM_BUILD)/$$name.log || true; \
+	  grep '^FIGURE' $$log || true; \
 	done; \
 	exit $$status
 
