@@ -68,8 +68,11 @@
       "+test=contexts",
       "+test=sensor",
       "+test=resets",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ixf_model_pkg.sv",
