@@ -25,3 +25,22 @@ check-sync-reset-selftest:
 	  else \
 	    echo "sync_reset selftest: FAIL (exit $$status)"; exit 1; \
 	  fi
+
+# flow results held to the pending list
+
+.PHONY: check-tile-flow check-top-flow check-flow-gate-selftest
+
+check-tile-flow:
+	python3 checks/flow_gate.py --pending signoff/pending --key ixf_tile_routed \
+	  --timing $(TILE_BUILD)/reports/route_timing.rpt \
+	  --route-json $(TILE_BUILD)/orfs/logs/sky130hd/ixf_tile/base/5_2_route.json
+
+check-top-flow:
+	python3 checks/flow_gate.py --pending signoff/pending --key ixf_top_placed \
+	  --timing $(TOP_BUILD)/reports/3_place.rpt
+
+# A setup miss and router violations that no row lists must fail.
+check-flow-gate-selftest:
+	! python3 checks/flow_gate.py --pending tests/cases/flow_gate/pending_empty --key case \
+	  --timing tests/cases/flow_gate/timing_setup_miss.rpt \
+	  --route-json tests/cases/flow_gate/route_violations.json

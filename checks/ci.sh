@@ -25,25 +25,36 @@ step() {
 }
 
 # sign-off of the sources
-step signoff-tile-function signoff run signoff/ixf_tile.toml --only lock,design,bench,mutants --out build/signoff-ci/ixf_tile
-step signoff-top-function signoff run signoff/ixf_top.toml --only lock,design,bench,mutants --out build/signoff-ci/ixf_top
+step signoff-tile-function signoff run signoff/ixf_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci/ixf_tile
+step signoff-top-function signoff run signoff/ixf_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci/ixf_top
 
 # own simulations
 step reset-sim make reset-sim
 step unit-model make -C tests/unit/model run
+step unit-tile bash tests/unit/tile/run.sh
+step unit-core bash tests/unit/core/run.sh
 step unit-periph bash tests/unit/periph/run.sh
 
-# the flow at full size
-step tile-flow make tile-place
+# the tile at full size through detailed routing
+step tile-flow make tile-final tile-views
+step tile-flow-results make check-tile-flow
 step tile-early signoff run signoff/ixf_tile.toml --early build/ixf_tile/placed.def
+
+# the top at full size through placement
 step top-flow make top-place
+step top-flow-results make check-top-flow
 step top-early signoff run signoff/ixf_top.toml --early build/ixf_top/placed.def
 step floorplan-rules make check-floorplan
 
 # equivalence and structure
-step equiv-tile make equiv-tile
+step equiv-tile make equiv-tile EQUIV_TILE_NETLIST=build/ixf_tile/final.v
 step equiv-top make equiv-top
 step sync-reset make check-sync-reset
+
+# the own checks fail on their bad inputs
+step equiv-selftest make equiv-selftest
+step sync-reset-selftest make check-sync-reset-selftest
+step flow-results-selftest make check-flow-gate-selftest
 
 echo
 for name in "${failures[@]}"; do

@@ -5,7 +5,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${BUILD_DIR:-$root/build/h2/unit}
+out=${BUILD_DIR:-$root/build/unit/core}
 mkdir -p "$out"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \

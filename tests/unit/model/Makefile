@@ -1,7 +1,7 @@
 # Self-test of the reference model
 
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/h4/unit_model
+BUILD ?= $(ROOT)/build/unit/model
 
 SOURCES := $(ROOT)/rtl/ixf_pkg.sv $(ROOT)/model/ixf_model_pkg.sv ixf_model_test.sv
 

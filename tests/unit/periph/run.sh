@@ -6,7 +6,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${BUILD_DIR:-$root/build/h3/unit}
+out=${BUILD_DIR:-$root/build/unit/periph}
 mkdir -p "$out"
 
 verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style \

@@ -5,7 +5,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${BUILD_DIR:-$root/build/h1/unit}
+out=${BUILD_DIR:-$root/build/unit/tile}
 seed=${SEED:-1}
 mkdir -p "$out"
 
