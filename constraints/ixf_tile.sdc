@@ -23,12 +23,18 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set fabric [at_mean_arrival clk]
 
-# operand bus, issue, result row, configuration and chain inputs
+# operand bus, issue, result row and configuration inputs
 # Each lands on a flip-flop near its pin, after the top's register-file read
-# and bus, or the previous tile's chain across the die.
-set late_inputs [get_ports {operand_* issue_* result_row* config_* chain_in*}]
+# and bus.
+set late_inputs [get_ports {operand_* issue_* result_row* config_*}]
 set_input_delay {*}$fabric -max 7.2 $late_inputs
-set_input_delay {*}$fabric -min 0.0 $late_inputs
+set_input_delay {*}$fabric -min 0.2 $late_inputs
+
+# chain inputs, from the previous tile's last row register
+# The chain pins are spread over the tile's height, so the capture flip-flops
+# get more of the cycle than the operands' do.
+set_input_delay {*}$fabric -max 6.0 [get_ports {chain_in[*]}]
+set_input_delay {*}$fabric -min 0.2 [get_ports {chain_in[*]}]
 
 # reset, released by the top's synchronizer on a clk edge
 set_input_delay {*}$fabric -max 4.5 [get_ports rst_n]

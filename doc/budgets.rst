@@ -166,11 +166,15 @@ Chain
 
 ``chain_out`` comes straight from the last row register. The tile needs 0.62
 ns to the register's output, a buffer and the derate, under 1 ns, and gets
-1.51 ns, an output delay of 7.2 ns. The receiving tile captures the chain like
-an operand, with its 1.51 ns share, so the top has 8.708 - 1.51 - 1.51 = 5.69
-ns of wire between them. The longest hop, from tile 3's east edge back to
-tile 0's west edge, is about 2,200 um. At the operand bus's 1.5 ns per 900 um
-that is about 3.7 ns, or 3.9 ns with the derate, which leaves 1.8 ns.
+1.51 ns, an output delay of 7.2 ns. The chain pins are spread over the
+tile's height at one met5 track or more apart (see the floorplan), so a
+``chain_in`` pin can lie 500 um from its capture flip-flop. The receiving
+tile therefore gets 2.71 ns, an input delay of 6.0 ns, and the top has
+8.708 - 1.51 - 2.71 = 4.49 ns of wire between them. The longest hop, from
+tile 3's east edge back to tile 0's west edge, is about 2,200 um. At the
+operand bus's 1.5 ns per 900 um that is about 3.7 ns, or 3.9 ns with the
+derate, which leaves 0.6 ns. The tile's routed run r14 missed by 0.44 ns
+on ``chain_in`` with the earlier 7.2 ns budget.
 
 Reset
 ~~~~~
@@ -190,8 +194,8 @@ Summary
 Tile ports                               Direction Func max Shift max
 ======================================== ========= ======== ===========
 ``operand_*``, ``issue_*``,              in        7.2 ns   12 ns
-``result_row``, ``config_*``,
-``chain_in``
+``result_row``, ``config_*``
+``chain_in``                             in        6.0 ns   12 ns
 ``rst_n``                                in        4.5 ns   12 ns
 ``result``                               out       5.0 ns   12 ns
 ``chain_out``                            out       7.2 ns   12 ns
@@ -199,7 +203,19 @@ Tile ports                               Direction Func max Shift max
 ``scan_out``                             out       2.69 ns  12 ns
 ======================================== ========= ======== ===========
 
-Minimum delays are 0. Every tile input is driven by ``sky130_fd_sc_hd__buf_4``
+Early budgets
+~~~~~~~~~~~~~
+
+Every input that lands on a flip-flop is driven from a flip-flop at the top
+or in the neighbouring tile, whose clock to output alone is 0.18 ns at the
+fast corner (``sdfxtp_1``, 0.17 ns with the derate). The tile therefore
+takes its data and chain inputs no earlier than 0.2 ns after the mean clock
+arrival. With 0 ns there, hold buffers at the inputs ate the 1.51 ns of
+setup share that the same paths have (runs r13 to r15). The other minimum
+delays are 0. The top must meet these early figures at all four tile
+places, which the tile-budget check measures.
+
+Every tile input is driven by ``sky130_fd_sc_hd__buf_4``
 and every output drives 20 fF, the wire to the top's first repeater. The
 timing views of the tile are written without the driving cell, because the
 top's own drivers would otherwise count twice in every arc.

@@ -27,6 +27,9 @@ r10                       tile     GDS            +0.098  0.000   -0.008  287   
 r11                       tile     GDS            +0.165  0.000   0.005   94       0     246,429 (79%)
 r12                       tile     GDS            +0.103  0.000   0.005   163      0     242,698 (78%)
 r13                       tile     GDS            +0.047  0.000   0.027   310      0     244,789 (79%)
+r14                       tile     GDS            -0.435  -3.166  0.044   --       0     not recorded
+r15                       tile     GDS            -0.193  -12.748 0.096   --       0     not recorded
+r16                       tile     GDS            +0.101  0.000   0.132   45       0     244,489 (79%)
 t01                       top      clock tree     -0.051  --      --      --       --    296,583 own (23.8%)
 t02                       top      global route   -0.165  --      --      48,203   --    297,291 own (23.8%)
 t03                       top      global route   -0.759  -47.6   --      13,667   --    not recorded
@@ -52,8 +55,9 @@ t22                       top      clock tree     --      --      --      --    
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
 ``r04_route_layers.rst``, ``r06_setup_margin.rst``, ``r07_five_rows.rst``,
-``r09_chain_pins.rst``, ``r11_repair_margins.rst`` and
-``r13_input_hold.rst``. From r07 on the tile has five rows. The sign-off
+``r09_chain_pins.rst``, ``r11_repair_margins.rst``,
+``r13_input_hold.rst`` and ``r14_chain_for_the_top.rst`` (r14 to r16),
+and the first sign-off of the tile in ``s01_tile_signoff.rst``. From r07 on the tile has five rows. The sign-off
 timing checks alone gave r11 +0.204 ns of setup and +0.002 ns of hold,
 r12 +0.194 and -0.007, and r13 +0.100 and +0.012.
 

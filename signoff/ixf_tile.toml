@@ -20,9 +20,14 @@ sdc = ["constraints/ixf_tile_shift.sdc"]
 # input lands on a flip-flop near its pin, and every output leaves a flip-flop
 # or the result mux with its registered select.
 [[timing.port]]
-name = ["operand_*", "issue_*", "result_row", "config_*", "chain_in"]
+name = ["operand_*", "issue_*", "result_row", "config_*"]
 modes = ["func"]
-input_ns = [0.0, 7.2]
+input_ns = [0.2, 7.2]
+
+[[timing.port]]
+name = ["chain_in"]
+modes = ["func"]
+input_ns = [0.2, 6.0]
 
 [[timing.port]]
 name = ["rst_n"]

@@ -74,13 +74,20 @@ for {set nibble 0} {$nibble < $nibbles} {incr nibble} {
 set corner 5.0
 place_edge $south south met2 $corner [expr {$die_width - $corner}] 0.23 0.46 $die_width
 
-# Chain, south to north by bit, in the same band on both edges so that the
-# top wires each hop straight across the channel. The band sits low, beside
-# row 0 and the chain's capture flops, with two met3 tracks (offset 0.34,
-# pitch 0.68) for each pin.
+# Chain, south to north, at the same heights on both edges so that the
+# top wires each hop straight across the channel. The pins are six met3
+# tracks (offset 0.34, pitch 0.68) apart, more than one met5 track, because
+# the returning chain from tile 3 to tile 0 runs over the tiles on met5.
 set chain_begin 20.0
-set chain_end [expr {$chain_begin + 2 * 0.68 * [llength [port_bits $block chain_in]]}]
-place_edge [port_bits $block chain_in] west met3 $chain_begin $chain_end 0.34 0.68 $die_width
+set chain_end [expr {$chain_begin + 6 * 0.68 * [llength [port_bits $block chain_in]]}]
+
+# The top rotates the chain word by one lane, so chain_in[i] is driven by
+# chain_out[(i + 32) mod 128] of the tile to the west. Each chain_in bit
+# sits at the height of the bit that drives it, and every hop crosses its
+# channel straight.
+set chain_in [port_bits $block chain_in]
+set chain_in_order [concat [lrange $chain_in 96 127] [lrange $chain_in 0 95] [lrange $chain_in 128 end]]
+place_edge $chain_in_order west met3 $chain_begin $chain_end 0.34 0.68 $die_width
 place_edge [port_bits $block chain_out] east met3 $chain_begin $chain_end 0.34 0.68 $die_width
 
 # every port has a place
