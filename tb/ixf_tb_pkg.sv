@@ -1568,6 +1568,7 @@ package ixf_tb_pkg;
       read_register(7, value);
       if (value != old_result && value != new_result) fail("instruction that caused the load got neither context's result");
       first_old = value == old_result;
+      $display("write into a loading context: the instruction that caused the load ran on the %s word", first_old ? "old" : "new");
       images[2] = changed;
 
       // The next instruction reloads only if the first one ran on the old word.
@@ -1627,7 +1628,9 @@ package ixf_tb_pkg;
       thermal_sensor_stim_pkg::temperature_code = 10'h010;
       thermal_sensor_stim_pkg::process_code = 10'h3FF;
       wait_cycles(2 * 100);
+      expect_read(ADDR_STATUS, 32'h0, 32'h2);
       axi_write(ADDR_MEASURE, 32'h3, RESP_OKAY);
+      expect_read(ADDR_STATUS, 32'h2, 32'h2);
       start = bus.cycle;
       while (1) begin
         axi_read(ADDR_PROCESS, data);
@@ -1751,6 +1754,21 @@ package ixf_tb_pkg;
         if (transfer.response != RESP_OKAY) model_context_word(context_address(11, delay, delay), waiting.read_data);
         $display("rst_n %0d cycles after a write handshake: response %0d, word %s", delay, transfer.response,
                  waiting.read_data == new_word ? "new" : "old");
+        drain();
+      end
+
+      // rst_n one, two and three cycles after a context read handshake
+      for (int delay = 1; delay <= 3; delay++) begin
+        axi_read(context_address(11, delay, delay), old_word);
+        transfer = push_read(context_address(11, delay, delay));
+        while (transfer.address_edge < 0) @(posedge bus.clk);
+        wait_until_cycle(transfer.address_edge + delay - 1);
+        rst_n_request = 1'b0;
+        wait_transfer(transfer);
+        if (transfer.response == RESP_OKAY && transfer.read_data != old_word) fail("context read across rst_n answered OKAY with another word");
+        wait_cycles(4);
+        rst_n_request = 1'b1;
+        $display("rst_n %0d cycles after a read handshake: response %0d", delay, transfer.response);
         drain();
       end
 
