@@ -363,8 +363,9 @@ results are undefined where a rule is broken.
   the last row of the previous tile. For each class, every tile named in
   its source field has depth equal to the class latency at its result
   row. The latency is at least 4.
-* A chained tile's row 0 selects only CH for slices, multiplier and pass.
-  The chain of tiles has no loop of chained tiles.
+* A chained tile's row 0 selects only CH for slices, multiplier and pass,
+  even where a select is unused (a disabled multiplier). The chain of
+  tiles has no loop of chained tiles.
 * A tile that is not chained uses carry-in 0 or 1 in row 0, and never
   selects CH in row 0.
 * Output select 3 (product) is used only in a row with its multiplier
@@ -385,6 +386,7 @@ and ``s_axi_wready`` together, for one cycle, once both write channels are
 valid and the target can take the write, and ``s_axi_arready`` once a read
 is valid and its target can take it. When a read and a write are both
 waiting, the one of the other kind than the last transaction goes first.
+The order of the first such pair after ``axi_rst_n`` is free.
 The readies rise in the cycle after the valids are seen, so a handshake
 takes at least two ``axi_clk`` cycles. A register access answers at the
 handshake edge, and a context access when the fabric has performed it (a
@@ -408,11 +410,16 @@ Address         Name        Access Description
                                    request pending, [1] its select
 0x200C          TEMPERATURE R      [9:0] last temperature code, [16] valid
 0x2010          PROCESS     R      [9:0] last process code, [16] valid
-0x2014          STATUS      R      [0] sensor_alarm, [1] sensor busy, [7:4]
-                                   loaded context, [8] context loaded, [9]
-                                   context load in progress, [10] fabric in
-                                   reset
+0x2014          STATUS      R      [0] sensor_alarm, [1] sensor busy (from
+                                   a measurement's start to its completion),
+                                   [7:4] loaded context, [8] context loaded,
+                                   [9] context load in progress, [10] fabric
+                                   in reset
 =============== =========== ====== ============================================
+
+STATUS bits 4 to 9 are sampled from the fabric's ``clk`` registers at each
+``axi_clk`` edge. Bit 10 comes through a two-stage synchronizer, so it
+shows a change of ``rst_n`` within four ``axi_clk`` cycles.
 
 Any other address, a write to a read-only register, or a context access
 that is refused (below) answers SLVERR, with read data 0. A write to
@@ -426,8 +433,10 @@ A context access crosses to ``clk`` and is performed at port 0 of the SRAM.
 The context loader has priority: an access waits while a context load is
 in progress, so a load and an AXI access never meet on one address. A
 write into the loaded context marks it stale (see Context loads). A write
-into a context that is loading waits until the load ends, and then marks
-the newly loaded context stale.
+into a context that is loading waits until the load ends. The instruction
+that caused the load dispatches first and runs on the old word, and the
+write then marks the newly loaded context stale, so the next instruction
+reloads it.
 
 Sensor
 ~~~~~~
