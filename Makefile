@@ -36,3 +36,13 @@ check-floorplan: top-check top-check-case
 
 ci:
 	bash checks/ci.sh
+
+# tile picture from its final DEF
+TILE_IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+.PHONY: tile-images
+tile-images:
+	mkdir -p $(TILE_BUILD)/images
+	IXF_LEFS="$(TILE_IMAGE_LEFS)" IXF_DEF=$(TILE_BUILD)/final.def IXF_IMAGE=$(TILE_BUILD)/images/final.png \
+	  IXF_IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/images.tcl
