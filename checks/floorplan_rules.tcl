@@ -136,7 +136,9 @@ foreach blockage [$block getBlockages] {
 set own 0.0
 set count 0
 foreach inst [standard_cells $block] {
-  if {[string match "*tapvpwrvgnd*" [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[string match "*tapvpwrvgnd*" [$master getName]] || [$master getType] eq "CORE_SPACER"
+      || [regexp {__(fill|decap)_} [$master getName]]} {
     continue
   }
   lassign [box_um [$inst getBBox]] x1 y1 x2 y2
@@ -164,8 +166,23 @@ foreach row [$block getRows] {
   set rows [expr {$rows + $area}]
 }
 set utilization [expr {100.0 * $own / $rows}]
-rule top_utilization [expr {abs($utilization - 55.0) <= 5.0}] \
-  [format "%d cells, %.0f um2, fill %.1f%% of %.0f um2 of rows for logic (55 +- 5)" $count $own $utilization $rows]
+set fill [format "%d cells, %.0f um2, fill %.1f%% of %.0f um2 of rows for logic (55 +- 5)" $count $own $utilization $rows]
+
+# The rule holds the placed top. A routed DEF has lost the soft blockages
+# of the buffer rows and carries the later repairs, so there the figure is
+# only reported.
+set has_wires 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set has_wires 1
+    break
+  }
+}
+if {$has_wires} {
+  puts "routed, not judged: $fill"
+} else {
+  rule top_utilization [expr {abs($utilization - 55.0) <= 5.0}] $fill
+}
 
 # macros by master
 set tiles {}
@@ -367,6 +384,46 @@ rule tile_layers [expr {[llength $high] == 0}] \
   [expr {[llength $high] ? "tile pins on met5: [lsort -unique $high]" : "tile pins on met4 and below"}]
 
 # No signal wire on met1 to met3 over the sensor or its ring, once routed.
+proc wire_over {wire ring layers} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  set points [dict create]
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+      set previous [dict get $points [$decoder getJunctionValue]]
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT \
+        $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] == 0} {
+        set previous $point
+      }
+      set layer [$decoder getLayer]
+      set box [list [um [expr {min([lindex $previous 0], [lindex $point 0])}]] \
+        [um [expr {min([lindex $previous 1], [lindex $point 1])}]] \
+        [um [expr {max([lindex $previous 0], [lindex $point 0])}]] \
+        [um [expr {max([lindex $previous 1], [lindex $point 1])}]]]
+      if {$layer ne "NULL" && [$layer getName] in $layers && [touches $ring $box]} {
+        return 1
+      }
+      set previous $point
+      dict set points [$decoder getJunctionId] $point
+    }
+  }
+}
+
+proc touches {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
 set routed 0
 set foreign {}
 foreach net [$block getNets] {
@@ -378,13 +435,14 @@ foreach net [$block getNets] {
     continue
   }
   incr routed
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getName] in {met1 met2 met3}
-        && [overlaps $ring [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]]} {
-      lappend foreign [$net getName]
-      break
+  set own 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq [$sensor getName]} {
+      set own 1
     }
+  }
+  if {!$own && [wire_over $wire $ring {met1 met2 met3}]} {
+    lappend foreign [$net getName]
   }
 }
 if {$routed > 0} {
@@ -406,12 +464,15 @@ proc through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_} [[$inst getMaster] getName]]} {
+    if {[regexp {__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s[0-9]+|inv|clkinv|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_} [[$inst getMaster] getName]]} {
       set output [$inst findITerm X]
       if {$output eq "NULL"} {
         set output [$inst findITerm Y]
       }
-      set loads [concat $loads [through_buffers [$output getNet]]]
+      # Antenna repair leaves some buffers with an open output.
+      if {[$output getNet] ne "NULL"} {
+        set loads [concat $loads [through_buffers [$output getNet]]]
+      }
     } else {
       lappend loads $iterm
     }

@@ -59,9 +59,9 @@ north: 10 (core margin) + 940 (SRAM band) + 10 (row cut above the SRAMs)
 + 270 (the spine's rows) + 190 (bus band) + 598.4 (tiles) + 10 = 2,028 um,
 which we round to 2,040 um, so the spine's rows get 280 um. The spine's two
 parts are derived below. The
-block stays under the 7 mm2 limit. These figures rest on trial outlines
-and a stand-in of the tile abstract, and they are worked again when the
-outline is frozen at RTL freeze.
+block stays under the 7 mm2 limit. These figures rest on trial outlines,
+and they are worked again when the outline is frozen at RTL freeze. The
+tile's own abstract (537.74 by 598.40 um) confirmed them in run t23.
 
 Utilization of the top's logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,51 +254,82 @@ The static IR budget is 2% at the top and 2% at the sensor's supply pins.
 It is judged by the sign-off command on the routed layout and has not been
 run yet.
 
-Global routing
-~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge and the tree builder reaches about 3,900
+registers, the eight SRAMs and the four tiles' clock pins. A tile's timing
+view counts its own tree, 1.88 to 2.04 ns at the slow corner, into every
+arc from its ``clk`` pin. The builder reads that insertion delay from the
+view and hangs each tile's pin about 2 ns ahead of the top's registers,
+so that the tile's registers and the top's line up. The view must
+therefore come from the tile's routed database, because a view from its
+placement has no insertion and a pin capacitance of 1.13 pF.
+
+The tiles' branches are short and the registers' branches are deep, so
+the registers gain more delay than the tiles once the wires are routed.
+After the tree, our hook (``tile_clock.tcl``) measures the mean arrival of
+the top's registers and puts delay cells in front of each tile's pin until
+the tile's registers sit 0.5 ns after that mean. The 0.5 ns is useful skew
+on purpose. The paths into the tiles (register-file read and operand bus)
+take nearly the whole cycle, and the tiles' results reach the writeback
+with over a nanosecond to spare. For example, in t24 the registers' mean
+was 4.90 ns before the repair, so tile 0's pin was aimed at 4.90 - 2.04 +
+0.5 = 3.36 ns, and one ``clkdlybuf4s25_2`` moved it from 2.57 to 3.24 ns.
+
+Routing
+~~~~~~~
 
 We checked the arrangement by placing the top's synthesized netlist at full
-size, building the clock tree and routing it globally. The runs are
-recorded in ``runs/`` (t01 to t22). Runs from t12 on read a copy of the
-tile abstract whose chain pins are spread and ordered as above.
+size, building the clock tree and routing it. The runs are recorded in
+``runs/`` (t01 to t28). Runs t12 to t22 read a copy of the tile abstract
+whose chain pins are spread and ordered as above, and from t23 on the top
+reads the tile's own abstract, which has them so, and its timing views
+from its routed database.
 
-================================= ========= ========= ========= =========
-Figure                            t07       t14       t18       t21
-================================= ========= ========= ========= =========
-die (um)                          2450x1960 2450x1960 2450x2040 2450x2040
-fill of the rows for logic        23.4%     --        35.4%     56.4%
-clock-tree WNS, functional (ns)   -0.670    +0.060    +0.221    +0.209
-global-route WNS, functional (ns) --        --        -0.540    -1.088
-total congestion (tracks)         31,212    8,820     1,919     1,926
-gcell edges over capacity         many      many      0         0
-================================= ========= ========= ========= =========
+================================= ========= ========= ========= ========= =========
+Figure                            t07       t18       t21       t23       t25
+================================= ========= ========= ========= ========= =========
+die (um)                          2450x1960 2450x2040 2450x2040 2450x2040 2450x2040
+fill of the rows for logic        23.4%     35.4%     56.4%     56.6%     56.6%
+clock-tree WNS, functional (ns)   -0.670    +0.221    +0.209    -0.069    +0.139
+global-route WNS, functional (ns) --        -0.540    -1.088    -2.250    -1.266
+routed WNS, functional (ns)       --        --        --        --        -0.220
+total congestion (tracks)         31,212    1,919     1,926     2,218     3,613
+gcell edges over capacity         many      0         0         0         0
+router violations                 --        --        --        --        0
+================================= ========= ========= ========= ========= =========
 
 The total congestion counts tracks over the router's adjusted capacity
-(met1 to met3 at 80%, met4 at 90%, met5 at 95%). In t18 and t21 no gcell
-edge holds more wires than it has tracks, and the router ends without an
-error. The clock-tree WNS is after our repair against the built tree, at
-placement's wire estimates. t07 and t14 read their figure before that
-repair existed (t07) or with the placer's buffers kept (t14), see the
-records.
+(met1 to met3 at 80%, met4 at 90%, met5 at 95%). From t18 on no gcell
+edge holds more wires than it has tracks. The clock-tree WNS is after our
+repair against the built tree, at placement's wire estimates, and t07 read
+its figure before that repair existed. t25 also has a setup repair on the
+global routes, by sizing (``post_global_route.tcl``), and its routed WNS
+uses the router's own extraction. The flow's own repair after global
+routing stays off, because its buffers for sharper edges into the tiles
+overflowed the router around tile 3 (t23). The detailed router needs two
+passes: the first leaves a few hundred faults in the spine, and the second
+clears them once the antenna repair has run. That closed in t25 but not in
+t27 or t29, whose placement differed a little and whose first pass left
+2,407 and more faults in the spine's upper rows, so the routing there has
+no margin yet. The layout handed on is t25's.
 
 Open points
 ~~~~~~~~~~~
 
 The outline is not ready to freeze. These points come first:
 
-#. The tile's chain pins. Our runs from t12 on read a copy of the tile
-   abstract with the chain pins spread 4.1 um apart over the tile's height
-   and ``chain_in[k]`` at the height of ``chain_out[(k + 32) mod 128]``.
-   The tile's own abstract has them in a band of 181 um, in plain order,
-   and with it the returning chain finds too few met5 tracks (run t10).
-#. Clock skew at the tiles. The tree reaches the tiles' clock pins 0.3 to
-   1.1 ns before the mean of the top's registers, and 0.5 to 1.6 ns before
-   it at the global router's wire estimates. That makes the worst path at
-   global route, from the issue register through the register-file read to
-   tile 3's operand capture (-1.088 ns), though the same paths meet after
-   the tree at placement's estimates. The tiles' clock pins need delay, or
-   a place on the register tree, before the repair.
-#. The tree's latency of 3.3 to 4.4 ns, set by the clock port on the west
-   edge and the islands of rows that it has to reach.
-#. Detailed routing, the IR drop at the sensor's pins and the sign-off
-   checks were not run on the top.
+#. Timing of the routed top. It misses by 0.22 ns at the router's
+   extraction, on core inputs into the issue reservations and on the
+   operand bus into tile 3, and sign-off's extraction has not been run on
+   it yet.
+#. Antennas. 94 nets still break the antenna rule after the repair, most
+   of them into the tiles, because the tile's abstract gives its inputs no
+   gate area.
+#. The spine's congestion. The detailed router's first pass leaves its
+   faults where the register file's rows meet the bus band (x 940 to
+   1,440 um, y 1,157 to 1,252 um), and the second placement that we
+   routed did not close (t27, t29).
+#. The IR drop at the sensor's pins and the sign-off checks were not run
+   on the top.

@@ -51,6 +51,13 @@ t19                       top      global route   -0.476  -3.751  0.087   4,306 
 t20                       top      placement      --      --      --      --       --    not recorded
 t21                       top      global route   +0.017  0.000   0.146   1,926    --    242,011 own (56.4%)
 t22                       top      clock tree     --      --      --      --       --    not recorded
+t23                       top      global route   -2.250  -552.1  0.004   2,218    --    242,574 own (56.6%)
+t24                       top      global route   -2.246  -302.8  -0.005  3,079    --    242,574 own (56.6%)
+t25                       top      detailed route -0.220  -1.263  0.133   3,613    0     313,817 own (73.2%)
+t26                       top      global route   --      --      --      3,610    --    not recorded
+t27                       top      detailed route -0.545  -10.8   0.102   3,610    2,407 not recorded
+t28                       top      global route   --      --      --      --       --    not recorded
+t29                       top      detailed route -0.562  -7.8    -0.012  --       7,901 not recorded
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -81,5 +88,15 @@ of the rows for logic (see the floorplan chapter). t16 repeated t15 with
 the same figures. t18 and t21 end global routing without an error, with no
 gcell edge over its tracks, and their overflow counts tracks over the
 router's adjusted capacity. t12 on read a stand-in of the tile abstract
-with the chain pins spread and ordered for the top. None has a routed
-figure yet.
+with the chain pins spread and ordered for the top. None of these
+reached detailed routing.
+
+t23 to t28 are recorded in ``t23_top_tile_clock.rst``. They read the
+tile's own abstract and timing views written from its routed database.
+Their figures are those of the stage reached, for the functional paths
+(``test_mode`` and ``scan_en`` at 0), with the router's own extraction at
+detailed route. t27's and t29's timing is that of their global routes,
+because the extraction refused t27's faulty routing and t29 was stopped
+in detailed routing. Their area is taken at placement,
+except t25's, which counts the routed cells (tree, repair, hold and
+antenna cells, no fill) in the same rows.

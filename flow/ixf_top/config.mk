@@ -28,7 +28,10 @@ IXF_SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 export SYNTH_NETLIST_FILES = $(IXF_TOP_NETLIST)
 export SDC_FILE = $(IXF_TOP_SDC)
 export ADDITIONAL_LEFS = $(IXF_TILE_LEF) $(IXF_SRAM_VIEWS)/$(IXF_SRAM).lef $(IXF_SENSOR_LEF)
-export ADDITIONAL_GDS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(IXF_SRAM).gds
+IXF_TILE_GDS ?= $(IXF_BUILD)/ixf_tile/final.gds
+export ADDITIONAL_GDS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(IXF_SRAM).gds $(IXF_TILE_GDS)
+# The sensor is the analog team's black box, with no layout of its own here.
+export GDS_ALLOW_EMPTY = thermal_sensor
 
 # corners
 CELL_LIB_DIR = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib
@@ -84,3 +87,9 @@ export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met5
 export FASTROUTE_TCL = $(IXF_ROOT)/flow/ixf_top/fastroute.tcl
+# The flow's repair after global routing buffers the chain hops and the
+# operand nets into the tiles for sharper edges than any limit asks, and
+# the incremental routing of its 1,300 buffers then overflowed at tile 3
+# (run t23). Our own repair on the global routes sizes cells instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(IXF_ROOT)/flow/ixf_top/post_global_route.tcl

@@ -4,8 +4,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(IXF_FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
+source $::env(IXF_FLOW_DIR)/tile_clock.tcl
+
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

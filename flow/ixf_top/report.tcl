@@ -12,6 +12,25 @@ write_def $::env(IXF_TOP_STEP).def
 if {[string match 2_* $::env(IXF_TOP_STEP)]} {
   exit
 }
+
+# netlist for the equivalence check, without taps, fill and other cells
+# that have no signal pins
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(IXF_TOP_STEP).v
+
 # Port budgets follow the tree once it is built.
 set placed [string match 3_* $::env(IXF_TOP_STEP)]
 if {!$placed} {
@@ -25,9 +44,14 @@ if {$placed} {
 } elseif {[string match 4_* $::env(IXF_TOP_STEP)]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-} else {
+} elseif {[string match 5_1_* $::env(IXF_TOP_STEP)]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
+} else {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(IXF_TOP_STEP).spef
+  read_spef $::env(IXF_TOP_STEP).spef
 }
 
 puts -nonewline "setup worst slack: "
@@ -46,6 +70,27 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
   -fields {fanout capacitance slew} -digits 3
 puts "\nsetup endpoints"
 report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -format end
+
+# Clock balance at the tiles. A tile's clock pin is aimed at the mean of
+# the top's registers less the tile's own insertion delay (its Liberty's
+# clock tree path), plus the useful skew that tile_clock.tcl gives.
+if {!$placed} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered -cells] \
+      -filter "is_clock == 1"] {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_macro]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  puts [format "clk register mean arrival: %.3f ns over %d registers" [expr {$sum / $count}] $count]
+  foreach pin [get_pins u_tile*/clk] {
+    puts [format "tile clock pin %s: %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
+
 puts "\nworst hold paths"
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3
 

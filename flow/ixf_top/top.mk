@@ -5,13 +5,18 @@ IXF_TOP_WORK ?= $(TOP_BUILD)/orfs
 IXF_TOP_RESULTS = $(IXF_TOP_WORK)/results/sky130hd/ixf_top/base
 IXF_TOP_REPORTS = $(TOP_BUILD)/reports
 IXF_TOP_THREADS = 4
-IXF_TOP_SETTINGS ?= IXF_TOP_NETLIST=$(TOP_BUILD)/synth.v IXF_TOP_SDC=$(IXF_ROOT)/$(TOP_SDC)
+# The tile's timing views must come from its routed database, whose clock
+# pin carries the tile's tree and its insertion delay.
+IXF_TILE_VIEWS ?= $(TILE_BUILD)
+IXF_TOP_SETTINGS ?= IXF_TOP_NETLIST=$(TOP_BUILD)/synth.v IXF_TOP_SDC=$(IXF_ROOT)/$(TOP_SDC) \
+  IXF_TILE_SLOW_LIB=$(IXF_TILE_VIEWS)/ixf_tile_slow.lib IXF_TILE_FAST_LIB=$(IXF_TILE_VIEWS)/ixf_tile_fast.lib
 SRAM_NAME = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 include $(IXF_ROOT)/tools/top.mk
 
-.PHONY: top-views top-floorplan top-place top-cts top-grt top-report top-check top-check-case top-images
+.PHONY: top-views top-floorplan top-place top-cts top-grt top-route top-final top-report top-check \
+  top-check-case top-images
 
 # Run-time SRAM views. The LEF gets an antenna gate area on every input so
 # that the router protects the nets into the macro. The Liberty loses the
@@ -39,9 +44,10 @@ top-place: top-floorplan
 	$(TOP_FLOW) do-place
 	$(call top_report,3_place)
 	cp $(IXF_TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
+	cp $(IXF_TOP_RESULTS)/3_place.v $(TOP_BUILD)/placed.v
 	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/3_place.rpt | grep -v -e "^--" -e WARNING
 
-# clock tree and global routing, for congestion before the outline is frozen
+# clock tree and global routing
 top-cts: top-place
 	$(TOP_FLOW) do-cts
 	$(call top_report,4_cts)
@@ -51,6 +57,22 @@ top-grt: top-cts
 	$(TOP_FLOW) do-5_1_grt
 	$(call top_report,5_1_grt)
 	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/5_1_grt.rpt | grep -v -e "^--" -e WARNING
+
+# detailed routing and fill cells
+top-route: top-grt
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_report,5_route)
+	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/5_route.rpt | grep -v -e "^--" -e WARNING
+
+# Final report, GDS with the tile and SRAM layouts merged, and the files
+# that sign-off and the equivalence check read. The top's pins are copied
+# onto their drawing layers, as the tile's are.
+top-final: top-route
+	$(TOP_FLOW) do-finish do-gds
+	klayout -zz -r $(IXF_ROOT)/flow/common/pin_drawing.py \
+	  -rd input=$(IXF_TOP_RESULTS)/6_final.gds -rd output=$(TOP_BUILD)/final.gds
+	cp $(IXF_TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(IXF_TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 
 IXF_TOP_STEP ?= 3_place
 IXF_TOP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -73,7 +95,8 @@ top-check-case:
 	  openroad -no_init -exit -threads $(IXF_TOP_THREADS) $(IXF_ROOT)/checks/floorplan_rules.tcl \
 	  > $(IXF_TOP_REPORTS)/check_spoiled.txt 2>&1
 	grep -E "^(FAIL|[0-9]+ passed)" $(IXF_TOP_REPORTS)/check_spoiled.txt
-	for rule in sensor_centre tile_orientation sensor_ring_cells sensor_ring_routing_blockage_met2 cell_free_rows; do \
+	for rule in sensor_centre tile_orientation sensor_ring_cells sensor_ring_routing_blockage_met2 cell_free_rows \
+	    sensor_ring_wires; do \
 	  grep -q "^FAIL $$rule:" $(IXF_TOP_REPORTS)/check_spoiled.txt || { echo "not caught: $$rule"; exit 1; }; \
 	done
 

@@ -1,7 +1,8 @@
-# A good top layout spoiled in five ways that the floorplan rule check must
+# A good top layout spoiled in six ways that the floorplan rule check must
 # catch: the sensor 30 um east of its spot, tile 2 mirrored, a cell in the
-# sensor ring, the met2 blockage over the ring taken away and a row of
-# sites laid into the west bus channel.
+# sensor ring, the met2 blockage over the ring taken away, a row of sites
+# laid into the west bus channel and a met2 wire of a foreign net across
+# the sensor.
 
 set block [ord::get_db_block]
 
@@ -36,3 +37,14 @@ set channel_x [ord::microns_to_dbu 100]
 set channel_y [ord::microns_to_dbu [expr {[lindex [ord::get_die_area] 3] * 0.6}]]
 odb::dbRow_create $block spoiled_row [$row getSite] $channel_x $channel_y R0 HORIZONTAL 100 \
   [[$row getSite] getWidth]
+
+set sensor_box [$sensor getBBox]
+set crossing [$block findNet rst_n]
+set wire [odb::dbWire_create $crossing]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer met2] ROUTED
+set crossing_x [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2}]
+$encoder addPoint $crossing_x [expr {[$sensor_box yMin] - [ord::microns_to_dbu 30]}]
+$encoder addPoint $crossing_x [expr {[$sensor_box yMax] + [ord::microns_to_dbu 30]}]
+$encoder end

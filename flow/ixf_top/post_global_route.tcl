@@ -1,0 +1,23 @@
+# Setup and hold repair on the global routes
+
+# The global routes run longer than placement's estimates on the operand
+# bus, and the small buffers that the repair after the tree left there then
+# drive long wires. The setup repair here mostly sizes them up and is kept
+# from buffering new nets (it still trades about 600 buffers for others),
+# because the flow's own repair at this stage added 1,300 and overflowed
+# (run t23). The router reroutes every net after the repair and may end
+# a little over its adjusted capacity near tile 3, which the detailed
+# router has cleared (t25), so that end is accepted here. The hold repair
+# here pads ends that meet narrowly (about 1,100 buffers on the spine's
+# scan paths), but without it the detailed router did worse (t29).
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin 0
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+estimate_parasitics -global_routing
