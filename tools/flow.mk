@@ -14,6 +14,7 @@ BUILD := $(IXF_ROOT)/build
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
@@ -211,16 +212,19 @@ $(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done $(TILE_BUILD)/final.stamp
 	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final.v
 	touch $@
 
-# abstract as soon as pins and grid exist, timing views from placement on
+# abstract as soon as pins and grid exist, timing views from the latest
+# saved stage (the routed one once it exists, whose clock pin carries the
+# tile's tree)
 $(TILE_BUILD)/ixf_tile.lef: $(TILE_BUILD)/floorplan.done
 	IXF_DATABASE=$(TILE_RESULTS)/2_floorplan.odb IXF_LEF=$@ \
 	  $(LAYPNR_RUN) flow/ixf_tile/abstract.tcl > $(TILE_REPORTS)/abstract.log 2>&1 \
 	  || { tail -20 $(TILE_REPORTS)/abstract.log; exit 1; }
 
-$(TILE_BUILD)/ixf_tile_%.lib: $(TILE_BUILD)/placed.done $(wildcard $(TILE_BUILD)/cts.done $(TILE_BUILD)/route.done) $(TILE_BUILD)/views.sdc
-	IXF_DATABASE=$$(ls $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/3_place.odb 2>/dev/null | head -1) \
+$(TILE_BUILD)/ixf_tile_%.lib: $(TILE_BUILD)/route.done $(TILE_BUILD)/views.sdc
+	IXF_DATABASE=$$(for stage in 5_route 4_cts 3_place; do \
+	    if [ -f $(TILE_RESULTS)/$$stage.odb ]; then echo $(TILE_RESULTS)/$$stage.odb; break; fi; done) \
 	  IXF_SDC=$(TILE_BUILD)/views.sdc IXF_CORNER=$* IXF_LIB=$@ IXF_SPEF=$(TILE_BUILD)/view_$*.spef \
-	  IXF_CORNER_LIB=$(if $(filter slow,$*),$(SLOW_LIB),$(FAST_LIB)) \
+	  IXF_CORNER_LIB=$(if $(filter slow,$*),$(SLOW_LIB),$(if $(filter typical,$*),$(TYPICAL_LIB),$(FAST_LIB))) \
 	  $(LAYPNR_RUN) flow/ixf_tile/timing_view.tcl > $(TILE_REPORTS)/view_$*.log 2>&1 \
 	  || { tail -20 $(TILE_REPORTS)/view_$*.log; exit 1; }
 
@@ -232,4 +236,4 @@ tile-place: $(TILE_BUILD)/placed.done
 tile-cts: $(TILE_BUILD)/cts.done
 tile-route: $(TILE_BUILD)/route.done
 tile-final: $(TILE_BUILD)/final.done
-tile-views: $(TILE_BUILD)/ixf_tile.lef $(TILE_BUILD)/ixf_tile_slow.lib $(TILE_BUILD)/ixf_tile_fast.lib
+tile-views: $(TILE_BUILD)/ixf_tile.lef $(TILE_BUILD)/ixf_tile_slow.lib $(TILE_BUILD)/ixf_tile_typical.lib $(TILE_BUILD)/ixf_tile_fast.lib
