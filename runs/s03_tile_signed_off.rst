@@ -14,8 +14,10 @@ check out::
   levels, goals, faults, record
 
 The figures equal s02's except the workload's power, 24.3 mW against
-15.9 mW: the bench's sustained workload had been made busier in between
-(more rows, tiles and multipliers in use), and s03 ran on that bench.
+15.9 mW: the bench's context generator was being extended in the working
+tree between the two runs (richer random contexts for the mutant
+survivors of the top), and s03 ran on that uncommitted bench. The power
+figure is therefore re-recorded once those bench changes land.
 Slack (+0.126 ns setup, +0.016 ns hold), coverage (100% of lines and
 branches) and mutants (100% of all, 80% of control) are as in s02.
 
