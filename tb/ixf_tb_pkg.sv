@@ -116,14 +116,23 @@ package ixf_tb_pkg;
   // operand values that reach carry and sign corners more often than plain random ones
   function automatic bit [127:0] corner_word();
     bit [127:0] value;
-    case ($urandom_range(0, 5))
+    case ($urandom_range(0, 9))
       0: value = '0;
       1: value = '1;
       2: value = {4{32'h8000_7FFF}};
       3: value = {16{8'hF0}};
+      4: value = 128'd1;
+      5: value = random_word() | random_word() | random_word();
+      6: value = random_word() & random_word() & random_word();
       default: value = random_word();
     endcase
     return value;
+  endfunction
+
+  // ADD or SUB about half of the time, so logical slices sit between adders
+  function automatic bit [2:0] random_operation();
+    if ($urandom_range(0, 1) == 0) return $urandom_range(0, 1) == 0 ? OP_ADD : OP_SUB;
+    return 3'($urandom_range(2, 7));
   endfunction
 
   // row depths as the rules for a context define them
@@ -155,11 +164,20 @@ package ixf_tb_pkg;
   // random fields for one row, kept within the rules
   function automatic void random_row(ixf_image image, int t, int r, int multiplier_percent);
     bit chained_input;
+    bit adders;
     chained_input = image.chained[t] && r == 0;
     image.variant_mask[t][r] = 2'($urandom_range(0, 3));
+
+    // Some rows are all adders, so that carries run the whole chain. Elsewhere
+    // the variant often turns a slice from arithmetic to logical or back.
+    adders = $urandom_range(0, 9) < 3;
     for (int s = 0; s < 8; s++) begin
-      image.op0[t][r][s] = 3'($urandom_range(0, 7));
-      image.op1[t][r][s] = image.variant_mask[t][r] != 0 ? 3'($urandom_range(0, 7)) : 3'd0;
+      image.op0[t][r][s] = adders ? 3'($urandom_range(0, 1)) : random_operation();
+      if (image.variant_mask[t][r] == 0) image.op1[t][r][s] = 3'd0;
+      else if (adders) image.op1[t][r][s] = 3'($urandom_range(0, 1));
+      else if ($urandom_range(0, 1) == 0) image.op1[t][r][s] = random_operation();
+      else if (image.op0[t][r][s] <= OP_SUB) image.op1[t][r][s] = 3'($urandom_range(2, 7));
+      else image.op1[t][r][s] = 3'($urandom_range(0, 1));
       image.x_sel[t][r][s] = 3'($urandom_range(0, 7));
       image.y_sel[t][r][s] = 3'($urandom_range(0, 7));
       if (r == 0) begin
@@ -190,12 +208,19 @@ package ixf_tb_pkg;
       image.a_sel[t][r] = chained_input ? 3'd3 : 3'd0;
       image.b_sel[t][r] = chained_input ? 3'd3 : 3'd0;
     end
+
+    // zero nibbles hide the row, so they are rare
     for (int i = 0; i < NIBBLES; i++) begin
-      image.out_sel[t][r][i] = 2'($urandom_range(0, image.mul_en[t][r] ? 3 : 2));
+      if ($urandom_range(0, 9) == 0) image.out_sel[t][r][i] = OUT_ZERO;
+      else image.out_sel[t][r][i] = 2'($urandom_range(1, image.mul_en[t][r] ? 3 : 2));
     end
+
+    // Carries come from the row above or the chain, of the same or the other
+    // chain, most of the time, and always across a hop between tiles.
     for (int chain = 0; chain < 2; chain++) begin
       if (r == 0 && !image.chained[t]) image.carry_sel[t][r][chain] = 2'($urandom_range(0, 1));
-      else image.carry_sel[t][r][chain] = 2'($urandom_range(0, 3));
+      else if (chained_input || $urandom_range(0, 3) != 0) image.carry_sel[t][r][chain] = 2'($urandom_range(2, 3));
+      else image.carry_sel[t][r][chain] = 2'($urandom_range(0, 1));
     end
   endfunction
 
@@ -250,6 +275,46 @@ package ixf_tb_pkg;
     end
     row_depths(image, depth);
     for (int k = 0; k < 4; k++) random_class(image, k, depth, one_row ? 4 : 0);
+    return image;
+  endfunction
+
+  // A context whose classes between them read every tile. Tiles that are not
+  // chained share one multiplier pattern, so a class takes the same row from
+  // each of them. Chained tiles follow one another from a first tile that is
+  // not chained, and three of them reach latencies in the forties.
+  function automatic ixf_image varied_image(int chained_tiles = -1, int first_tile = -1, int multiplier_percent = 40);
+    ixf_image image;
+    int depth [TILES][ROWS];
+    int order [$];
+    bit pattern [ROWS];
+    image = new();
+    if (chained_tiles < 0) chained_tiles = $urandom_range(0, TILES - 1);
+    if (first_tile < 0) first_tile = $urandom_range(0, TILES - 1);
+    for (int t = 0; t < TILES; t++) image.chained[t] = 0;
+    for (int k = 1; k <= chained_tiles; k++) image.chained[(first_tile + k) % TILES] = 1;
+    for (int r = 0; r < ROWS; r++) pattern[r] = $urandom_range(1, 100) <= multiplier_percent;
+
+    for (int t = 0; t < TILES; t++) begin
+      for (int i = 0; i < NIBBLES; i++) begin
+        image.pass_sel[t][i] = image.chained[t] ? 2'd3 : 2'($urandom_range(0, 2));
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        int percent;
+        if (image.chained[t]) percent = multiplier_percent;
+        else percent = pattern[r] ? 100 : 0;
+        random_row(image, t, r, percent);
+      end
+    end
+
+    // each class aims at its own tile, mostly at rows 2 and up
+    row_depths(image, depth);
+    for (int t = 0; t < TILES; t++) order.push_back(t);
+    order.shuffle();
+    for (int k = 0; k < 4; k++) begin
+      int row;
+      row = $urandom_range(0, 9) < 7 ? $urandom_range(2, ROWS - 1) : $urandom_range(0, 1);
+      random_class(image, k, depth, depth[order[k]][row]);
+    end
     return image;
   endfunction
 
@@ -1354,6 +1419,10 @@ package ixf_tb_pkg;
     task run_chain();
       core_request probe;
       write_context(0, chain_image());
+
+      // Seven contexts of three chained tiles, starting from every tile in turn,
+      // so every hop carries a word and its carries.
+      for (int c = 1; c < 8; c++) write_context(c, varied_image(3, (c - 1) % TILES, 50));
       load_registers(1);
       touch_context(0);
       probe = push_issue(0, 2, 0, 1, 2, 3, 4, bus.cycle + 2);
@@ -1361,15 +1430,27 @@ package ixf_tb_pkg;
       if (done_cycle(4, probe.handshake_edge) + 1 - probe.handshake_edge != images[0].latency[0]) begin
         fail($sformatf("chained class does not write %0d cycles after its handshake", images[0].latency[0]));
       end
-      for (int i = 0; i < 600; i++) begin
+      for (int i = 0; i < 1040; i++) begin
         int gap;
+        core_request request;
         gap = $urandom_range(0, 4) == 0 ? $urandom_range(1, 5) : 0;
-        wait_cycles(gap);
-        while (issue_queue.size() > 2) @(posedge bus.clk);
-        void'(push_issue(0, $urandom_range(0, 3), $urandom_range(0, 5) < 3 ? 0 : $urandom_range(1, 3),
-                         $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15)));
+        repeat (gap) begin
+          @(posedge bus.clk);
+          store_followed();
+        end
+        while (issue_queue.size() > 2) begin
+          @(posedge bus.clk);
+          store_followed();
+        end
+        request = push_issue(i < 200 ? 0 : 1 + (i - 200) / 120, $urandom_range(0, 3), i < 200 && $urandom_range(0, 5) < 3 ? 0 : $urandom_range(0, 3),
+                             $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15));
+        if ($urandom_range(0, 9) != 0) follow(request);
         if ($urandom_range(0, 9) == 0) void'(push_load($urandom_range(0, 15), corner_word()));
         if ($urandom_range(0, 9) == 0) void'(push_store($urandom_range(0, 15)));
+      end
+      while (followed.size() != 0) begin
+        @(posedge bus.clk);
+        store_followed();
       end
     endtask
 
@@ -1393,6 +1474,10 @@ package ixf_tb_pkg;
         for (int lane = 0; lane < 4; lane++) begin
           if (value[32*lane +: 32] != datapath_product(shadow[sources[0]], shadow[sources[1]], lane)) fail($sformatf("product lane %0d gave %h", lane, value[32*lane +: 32]));
         end
+
+        // classes 2 and 3 against the model
+        read_register(14, value);
+        read_register(15, value);
         if (i % 4 == 0) begin
           int r;
           r = $urandom_range(0, 11);
@@ -1823,40 +1908,85 @@ package ixf_tb_pkg;
       end
     endtask
 
-    // random mixed traffic against the model
+    // Results reach the bench only through stores, so most instructions are
+    // followed by a store of their destination once they are accepted. The
+    // store port takes one request in two cycles, so a follow-up is dropped
+    // while stores queue up behind a long latency.
+    core_request followed [$];
+
+    function void follow(core_request request);
+      followed.push_back(request);
+    endfunction
+
+    function void store_followed();
+      while (followed.size() != 0 && followed[0].handshake_edge >= 0) begin
+        if (store_queue.size() < 4) void'(push_store(followed[0].rd));
+        void'(followed.pop_front());
+      end
+    endfunction
+
+    // Random mixed traffic against the model. Each further context is written
+    // while the traffic runs on those already written.
     task run_random();
       int contexts;
+      int written;
       int current;
-      int writes_left;
-      contexts = 3;
-      for (int c = 0; c < contexts; c++) write_context(c, random_image(c == 0 && seed % 2 == 0, 40, 30));
+      ixf_image next_image;
+      axi_transfer context_writes [$];
+      contexts = 6;
+      write_context(0, seed % 2 == 0 ? random_image(1) : varied_image());
+      written = 1;
       load_registers(1);
       current = 0;
-      for (int i = 0; i < 2500; i++) begin
+      for (int i = 0; i < 3000 || written < contexts; i++) begin
         @(posedge bus.clk);
-        if ($urandom_range(0, 60) == 0) current = $urandom_range(0, contexts - 1);
+        store_followed();
+        if (context_writes.size() != 0 && context_writes[$].done) begin
+          foreach (context_writes[k]) begin
+            if (context_writes[k].response != RESP_OKAY) fail($sformatf("context write of 0x%04h refused", context_writes[k].address));
+          end
+          context_writes.delete();
+          images[written] = next_image;
+          written++;
+          current = written - 1;
+        end
+        if (context_writes.size() == 0 && written < contexts) begin
+          string why;
+          next_image = varied_image(written % 3 == 2 ? 3 : $urandom_range(1, 3));
+          if (!next_image.legal(why)) fail($sformatf("generated context %0d is not legal: %s", written, why));
+          for (int w = 0; w < CONFIG_WORDS; w++) begin
+            for (int sram = 0; sram < 8; sram++) context_writes.push_back(push_write(context_address(written, w, sram), next_image.sram_word(sram, w)));
+          end
+        end
+        if ($urandom_range(0, 60) == 0) current = $urandom_range(0, written - 1);
         if (issue_queue.size() < 2 && $urandom_range(0, 9) < 7) begin
-          void'(push_issue(current, $urandom_range(0, 3), $urandom_range(0, 3),
-                           $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15)));
+          core_request request;
+          request = push_issue(current, $urandom_range(0, 3), $urandom_range(0, 3),
+                               $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15));
+          if ($urandom_range(0, 9) != 0) follow(request);
         end
         if (load_queue.size() == 0 && $urandom_range(0, 9) < 2) void'(push_load($urandom_range(0, 15), corner_word()));
-        if (store_queue.size() == 0 && $urandom_range(0, 9) < 2) void'(push_store($urandom_range(0, 15)));
+        if (store_queue.size() == 0 && $urandom_range(0, 9) < 1) void'(push_store($urandom_range(0, 15)));
         if (read_queue.size() == 0 && $urandom_range(0, 30) == 0) begin
           int c;
           int w;
           int sram;
-          c = $urandom_range(0, contexts - 1);
+          c = $urandom_range(0, written - 1);
           w = $urandom_range(0, 15);
           sram = $urandom_range(0, 7);
           push_context_read(c, w, sram);
         end
-        if (write_queue.size() == 0 && !write_busy && $urandom_range(0, 40) == 0) begin
+        if (context_writes.size() == 0 && write_queue.size() == 0 && !write_busy && $urandom_range(0, 40) == 0) begin
           bit [15:0] address;
           address = context_address(13, $urandom_range(0, 15), $urandom_range(0, 7));
           scratch[address] = $urandom();
           void'(push_write(address, scratch[address]));
         end
         if ($urandom_range(0, 200) == 0) void'(push_read(ADDR_STATUS));
+      end
+      while (followed.size() != 0) begin
+        @(posedge bus.clk);
+        store_followed();
       end
       check_pending_reads();
       drain();
