@@ -143,8 +143,12 @@ Second review
      - The spine between the tiles and the SRAM rows had fewer horizontal
        tracks than the buses crossing it.
      - serious
-     - See the floorplan chapter.
-     - top global routing (runs/)
+     - Cell-free bus channels beside the register file sized from the
+       wires at the worst cut, a cell-free bus band over the spine, rows
+       only where the top's logic belongs, and the returning chain over
+       the tiles on met5 (floorplan chapter).
+     - top global routing with no gcell edge over capacity, and a routed
+       top with no router violation (runs t18 to t25)
    * - 5
      - A context write answered with SLVERR after ``rst_n`` may already
        have been performed.
