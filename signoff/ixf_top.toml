@@ -72,3 +72,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow, while the RTL leaves scan_in unread and ties scan_out low"
+
+# Every AXI access is a whole 32-bit word, so the two low address bits
+# select nothing.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte address bits 1:0 of a word access; the interface takes unaligned addresses as aligned and applies the byte strobes"

@@ -11,6 +11,7 @@ run: $(BUILD)/Vixf_model_test
 	$(BUILD)/Vixf_model_test
 
 $(BUILD)/Vixf_model_test: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module ixf_model_test --Mdir $(BUILD) $(SOURCES)
 
 clean:
