@@ -33,7 +33,7 @@ $(TOP_BUILD)/views/$(SRAM_NAME).lib: $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.li
 top-views: $(TOP_BUILD)/views/$(SRAM_NAME).lef $(TOP_BUILD)/views/$(SRAM_NAME).lib
 
 # The netlist and constraints stand in as the flow's own synthesis results.
-top-floorplan: top-views
+top-floorplan: top-views $(TOP_BUILD)/synth.v
 	mkdir -p $(IXF_TOP_RESULTS) $(IXF_TOP_REPORTS)
 	cp $(TOP_BUILD)/synth.v $(IXF_TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(IXF_TOP_RESULTS)/1_2_yosys.sdc
