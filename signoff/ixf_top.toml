@@ -79,3 +79,11 @@ reason = "scan flip-flops are swapped in and stitched by the layout flow, while 
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "byte address bits 1:0 of a word access; the interface takes unaligned addresses as aligned and applies the byte strobes"
+
+# The register file's flip-flops sit behind the clock gates that the RTL
+# instantiates, one per register, and the register check does not pair
+# them; the equivalence check of the synthesized top with its RTL
+# (make equiv-top) proves them.
+[[retimed]]
+registers = ["u_regfile.*"]
+reason = "register file behind instantiated clock gates, proved equal to the RTL by the project's equivalence check of the synthesized top"
