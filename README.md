@@ -21,38 +21,36 @@ findings in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run
-s03). The top is placed, routed once with no router violation (run t25)
-and has not been through its sign-off yet, so the block as a whole is not
-signed off. The testbench passes every run at both levels, and the RTL is
-not frozen yet: the outline is still the trial floorplan's.
+s03). The top is routed with no router violation (run t25) and its first
+whole sign-off (s04) passes 24 checks, among them the bench, coverage,
+mutants, DRC, LVS and drop, but fails on setup slack, electrical limits,
+clock skew at the loader's port registers and antennas, so the block as
+a whole is not signed off. The RTL is not frozen yet.
 
 Closed:
 
-- specification, interface and the review table for both reviews;
-- reference model, RTL and self-checking testbench (ten runs, 99.8% of
-  lines and 99.1% of branches at the top);
-- constraints by mode and the sign-off configurations of both levels;
-- the tile from synthesis to GDS, signed off (SIGNOFF PASS);
-- the top's floorplan, placement and clock tree, with the floorplan and
-  scan rule check and the synchronous-reset check passing.
+- specification, interface and the table of both design reviews;
+- reference model, RTL and self-checking testbench (ten runs; at the top
+  99.8% of lines and 99.1% of branches, 96.7% of mutants);
+- constraints by mode, and the sign-off configurations of both levels;
+- the tile from synthesis to GDS, signed off;
+- the top's floorplan, placement, clock tree and routing, with the
+  floorplan and scan rule check and the synchronous-reset check passing.
 
-Open (each stands in [signoff/pending](signoff/pending) where a check
-sees it):
+Open (each stands in [signoff/pending](signoff/pending)):
 
-- the top's sign-off, not run yet; routed setup misses by 0.220 ns on the
-  router's extraction, and detailed routing of the spine has no margin
-  (t27 left 2,407 violations where t25 left none);
-- the top's mutants: 22 of 30 caught (bar 26), with better tests under
-  way;
-- the top's placed slack before repair (-2.89 ns) is listed for the CI
-  gate; after the clock tree and repair it is +0.17 ns (t23);
-- flat timing across both levels, the tile budgets in all four places,
-  static drop at the top and at the sensor's supply pins, the scan shift
-  simulation: not written yet;
-- antenna protection of the tile's inputs at the top (94 nets in t25).
+- the top's setup slack, -0.622 ns into tile 3's operand capture (s04);
+- slew on the tiles' `test_mode` net, one SRAM output's load, the
+  loader's port skew and clock slew, and 94 antenna nets at the top;
+- detailed routing of the spine has no margin (run t27 left 2,407
+  violations where t25 left none), so CI runs the top only to placement;
+- the top's placed slack before repair (-2.75 ns, +0.17 ns after the tree
+  and repair), read by CI's gate;
+- not written yet: flat timing across both levels, the tile budgets in all
+  four places, static drop at the sensor's supply pins and across both
+  levels, and the scan shift simulation.
 
-Figures below name their run in [runs/](runs/README.rst); the tile's
-sign-off figures are from commit 917ddf6.
+Figures below name their run in [runs/](runs/README.rst).
 
 ## Targets
 
@@ -60,18 +58,19 @@ sign-off figures are from commit 917ddf6.
 |---|---|---|---|
 | Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s03 |
 | Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s03 |
-| Setup and hold: top | slack >= 0 | not signed off; routed -0.220 / +0.133 ns (router's extraction) | t25 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s03 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s03 |
+| Setup: top | slack >= 0 | -0.622 ns (44 endpoints) | s04 |
+| Hold at every corner: top | slack >= 0 | +0.114 ns | s04 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s03 and s04 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s03 and s04 |
 | Tile budgets in all four places | met | not measured | -- |
 | Flat timing across both levels | met | not run | -- |
-| Static drop per rail (tile 1.0%, top 2.0%) | within 3% | tile 0.010%; top not run | s03 |
+| Static drop per rail (tile 1.0%, top 2.0%) | within 3% | tile 0.010%, top 0.058%, each fed over all its pins | s03, s04 |
 | Static drop at the sensor's supply pins | within 2% | not run | -- |
-| Sensor interface timing at the macro pins | met | not signed off | -- |
+| Sensor interface timing at the macro pins | met | not judged on its own; the worst paths that s04 reports are not at the sensor | s04 |
 | Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean (rule check, 21 rules) | t25 |
 | Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um) | t25 |
 | Channels between tiles | at most 40 um | 39.56 um | t25 |
-| Cells, four tiles and the top | about 105,000 | 92,494 at five rows | r01, first synthesis |
+| Cells, four tiles and the top | about 105,000 | 92,460 at five rows | s04 |
 
 ## Building and testing
 
