@@ -53,3 +53,7 @@ The failures and what follows from each:
 The drop figure is the grid fed over every met5 supply pin, which shows
 little; the drop at the sensor's supply pins and the two levels' drops
 added up are for the project's own drop check, not written yet.
+
+With both entries in, ``--only rtl,structure`` passed on the same layout:
+the register check then rests 1,665 of its 8,906 compare points on 20,000
+random cycles, and proves the rest.
