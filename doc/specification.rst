@@ -200,8 +200,8 @@ Scan and clock gating
 
 The design is full scan. Clock gates (``ixf_clock_gate``, the kit's
 ``sdlclkp`` cell) have their test enable on ``scan_en``. The tile has six
-chains, enough for about 2,900 flip-flops at four rows and 3,200 at five
-with at most 700 each. The top has seven chains on ``clk`` and one on
+chains of at most 700 flip-flops each, stitched by location after global
+placement: 552 or 553 each for the 3,317 flip-flops of a five-row tile. The top has seven chains on ``clk`` and one on
 ``axi_clk``, and brings the tiles' chains out beside its own. Chains keep
 to one clock domain and never end on a synchronizer's first stage.
 
