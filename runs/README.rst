@@ -65,7 +65,8 @@ Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
 ``r09_chain_pins.rst``, ``r11_repair_margins.rst``,
 ``r13_input_hold.rst`` and ``r14_chain_for_the_top.rst`` (r14 to r16),
 and the tile's sign-off runs in ``s01_tile_signoff.rst``,
-``s02_tile_signoff.rst`` and ``s03_tile_signed_off.rst`` (SIGNOFF PASS),
+``s02_tile_signoff.rst``, ``s03_tile_signed_off.rst`` and
+``s05_tile_signed_off_again.rst`` (SIGNOFF PASS),
 and the top's first in ``s04_top_first_signoff.rst``. From r07 on the tile has five rows. The sign-off
 timing checks alone gave r11 +0.204 ns of setup and +0.002 ns of hold,
 r12 +0.194 and -0.007, and r13 +0.100 and +0.012.

@@ -10,7 +10,7 @@ ixf_tile,excepted_endpoints,0
 ixf_tile,exceptions,3
 ixf_tile,hold_slack_ns,0.015999
 ixf_tile,period_ns,8.978
-ixf_tile,power_mw,24.2888
+ixf_tile,power_mw,21.9677
 ixf_tile,setup_slack_ns,0.12626
 ixf_tile,synth_cells,19218
 ixf_tile,timed_endpoints,15758

@@ -21,7 +21,7 @@ findings in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run
-s03). The top is routed with no router violation (run t25) and its first
+s05, on commit fb0af31). The top is routed with no router violation (run t25) and its first
 whole sign-off (s04) passes 24 checks, among them the bench, coverage,
 mutants, DRC, LVS and drop, but fails on setup slack, electrical limits,
 clock skew at the loader's port registers and antennas, so the block as
@@ -56,15 +56,15 @@ Figures below name their run in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s03 |
-| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s03 |
+| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s05 |
+| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s05 |
 | Setup: top | slack >= 0 | -0.622 ns (44 endpoints) | s04 |
 | Hold at every corner: top | slack >= 0 | +0.114 ns | s04 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s03 and s04 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s03 and s04 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s04 and s05 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s04 and s05 |
 | Tile budgets in all four places | met | not measured | -- |
 | Flat timing across both levels | met | not run | -- |
-| Static drop per rail (tile 1.0%, top 2.0%) | within 3% | tile 0.010%, top 0.058%, each fed over all its pins | s03, s04 |
+| Static drop per rail (tile 1.0%, top 2.0%) | within 3% | tile 0.010%, top 0.058%, each fed over all its pins | s05, s04 |
 | Static drop at the sensor's supply pins | within 2% | not run | -- |
 | Sensor interface timing at the macro pins | met | not judged on its own; the worst paths that s04 reports are not at the sensor | s04 |
 | Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean (rule check, 21 rules) | t25 |
@@ -83,7 +83,9 @@ mutants) at both levels, the project's own simulations, the layout flow at
 full size as far as each level goes, `signoff run --early` on each placed
 level, the floorplan and scan rule check, equivalence of each level's last
 netlist with the RTL and the synchronous-reset check. It ends with a line
-`ci: N passed, N failed`.
+`ci: N passed, N failed`. On this machine a clean run takes about 31
+minutes (20 steps, the top's sign-off function checks with their mutants
+the longest at 11 minutes).
 
 Other targets are listed by `make help`. The main ones:
 
