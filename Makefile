@@ -8,6 +8,9 @@ include tools/unit.mk
 include tools/equiv.mk
 include flow/ixf_top/top.mk
 include checks/checks.mk
+include checks/layout.mk
+include checks/timing.mk
+include tools/scan.mk
 
 .PHONY: help
 help:
@@ -21,21 +24,40 @@ help:
 	@echo "  tile-final      tile GDS, final DEF and netlist"
 	@echo "  tile-views      tile abstract (LEF) and timing views (Liberty, slow and fast)"
 	@echo "  top-place       top floorplan, power grid, placement, placed.def"
-	@echo "  top-grt         top clock tree and global routing"
+	@echo "  top-cts         top clock tree and repair"
+	@echo "  top-grt         top global routing and its repair"
+	@echo "  top-route       top detailed routing"
+	@echo "  top-eco         last repairs on the routed top, then fill"
+	@echo "  top-final       top GDS, final DEF and netlist"
 	@echo "  top-images      pictures of the top's last saved step"
 	@echo "  sim             every testbench run in Verilator"
 	@echo "  reset-sim       four-state reset simulation of the top"
 	@echo "  equiv           equivalence of each level's netlist with the RTL"
 	@echo "  check-floorplan floorplan and scan rules, and their spoiled case"
 	@echo "  check-sync-reset synchronous resets at SRAM and clock-domain boundaries"
+	@echo "  scan-shift-tile, scan-shift-top  scan shift simulation through every chain"
+	@echo "  check-flat-timing, check-tile-budgets  timing across both levels, from the sign-off runs"
+	@echo "  check-ir-drop   drop at the sensor's pins and over both levels, from the sign-off runs"
+	@echo "  check-keepout-final, check-utilization-final  rules on the final layouts"
+	@echo "  signoff         every level from synthesis to GDS, the sign-off command and the own checks"
 	@echo "  ci              what CI runs on every landing"
 	@echo "Settings: TILE_SDC and TOP_SDC name the constraints (default constraints/ixf_tile.sdc, constraints/ixf_top.sdc)."
 
-.PHONY: check-floorplan ci
+.PHONY: check-floorplan ci signoff
 check-floorplan: top-check top-check-case
 
 ci:
 	bash checks/ci.sh
+
+# Both levels to GDS, the whole sign-off of each, then the own checks that
+# read its results. The tile's run must pass before the top's.
+SIGNOFF_THREADS ?= 8
+
+signoff: tile-final tile-views top-final
+	signoff run signoff/ixf_tile.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/ixf_top.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory check-flat-timing check-tile-budgets check-ir-drop \
+	  scan-shift-tile scan-shift-top check-keepout-final check-utilization-final
 
 # tile picture from its final DEF
 TILE_IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
