@@ -102,6 +102,14 @@ store) and two write ports (fabric results and loads). Each register has
 its own clock gate, enabled by either write port. The interlocks never let
 both ports write one register at one edge. The register file is not reset.
 
+The operand reads take their addresses from four copies of the head's
+source fields, one for each 32-bit lane, which the issue logic loads
+whenever it loads the head. Each copy drives only its lane's read muxes,
+so the address reaches them through a shallow buffer tree. With a single
+copy the fan-out to all 384 read muxes took 2.7 ns of the cycle, and the
+read into tile 3's operand capture missed setup by 0.622 ns at sign-off
+(run s04). Every copy always equals the head's field.
+
 Tile
 ----
 
@@ -204,6 +212,33 @@ chains of at most 700 flip-flops each, stitched by location after global
 placement: 552 or 553 each for the 3,317 flip-flops of a five-row tile. The top has seven chains on ``clk`` and one on
 ``axi_clk``, and brings the tiles' chains out beside its own. Chains keep
 to one clock domain and never end on a synchronizer's first stage.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+We check every chain of a routed netlist in two steps. A script traces each
+chain from its ``scan_out`` back through buffers, inverters and each flop's
+scan data pin to ``scan_in``, following a top chain into the tile netlist
+where it passes through a tile instance. On the trace it checks the chain
+rules: at most 700 flip-flops per chain, no chain ending on a synchronizer's
+first stage, one clock per chain, every scan flip-flop on exactly one chain,
+no storage cell without scan, and the scan enable of every flip-flop and
+clock gate taken from ``scan_en``. It writes the chain lengths for the
+testbench, so no length is typed in.
+
+The testbench runs the netlist on the kit's functional cell models from an
+unknown state, in the shift mode: both clocks at 40 ns with rising edges
+together, ``scan_en`` and ``test_mode`` at 1, both resets held high and the
+functional inputs at 0. Each chain receives a walking 0-1 pattern followed by
+a pseudo-random sequence of its own, for twice the longest chain plus 128
+cycles. A chain passes when its ``scan_out`` shows exactly that stream,
+delayed by its traced length, with no unknown bit after the chain is flushed.
+Only shifting is simulated, with a unit clock-to-output delay on the flops.
+Capture and shift timing are left to static timing in both modes.
+
+The self-test spoils the routed tile twice: one flop skipped on chain 2, and
+one flop's scan enable tied low on chain 4. Each must fail the trace, and
+the simulation must fail only that chain (chain 2 one cycle early).
 
 Sensor
 ------

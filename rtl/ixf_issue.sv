@@ -31,9 +31,9 @@ module ixf_issue
   output logic [3:0]              core_done_rd,
 
   // register file
-  output logic [3:0]              read_addr_a,
-  output logic [3:0]              read_addr_b,
-  output logic [3:0]              read_addr_c,
+  output logic [TILES-1:0][3:0]   read_addr_a,
+  output logic [TILES-1:0][3:0]   read_addr_b,
+  output logic [TILES-1:0][3:0]   read_addr_c,
   output logic [3:0]              store_addr,
   input  logic [WORD_BITS-1:0]    store_read_data,
   output logic                    load_write,
@@ -84,6 +84,7 @@ module ixf_issue
 
   instruction_t incoming;
   instruction_t head;
+  instruction_t head_next;
   instruction_t skid;
   logic         head_valid;
   logic         skid_valid;
@@ -118,6 +119,7 @@ module ixf_issue
   assign load_handshake = core_load_valid & core_load_ready;
   assign store_handshake = core_store_valid & core_store_ready;
   assign incoming = {core_issue_opcode, core_issue_rs1, core_issue_rs2, core_issue_rs3, core_issue_rd};
+  assign head_next = skid_valid ? skid : incoming;
 
   // context of the head
   logic context_present;
@@ -187,11 +189,27 @@ module ixf_issue
       head_valid <= (dispatch || !head_valid) ? (skid_valid || issue_handshake) : 1'b1;
       skid_valid <= skid_valid_next;
       if (dispatch || !head_valid) begin
-        head <= skid_valid ? skid : incoming;
+        head <= head_next;
       end
       if (!skid_valid) begin
         skid <= incoming;
       end
+    end
+  end
+
+  // Read addresses of the head, kept once for each 32-bit lane so that
+  // each copy drives only its lane's read muxes. A single copy fanned out
+  // to every read mux took 2.7 ns of the cycle (run s04). Each copy always
+  // equals the head's field.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr_a <= '0;
+      read_addr_b <= '0;
+      read_addr_c <= '0;
+    end else if (dispatch || !head_valid) begin
+      read_addr_a <= {TILES{head_next.rs1}};
+      read_addr_b <= {TILES{head_next.rs2}};
+      read_addr_c <= {TILES{head_next.rs3}};
     end
   end
 
@@ -422,9 +440,6 @@ module ixf_issue
   assign source_next = result_desc[CLASS_SOURCE +: 2*NIBBLES];
 
   // register file and tiles
-  assign read_addr_a = head.rs1;
-  assign read_addr_b = head.rs2;
-  assign read_addr_c = head.rs3;
   assign store_addr = store_rs;
   assign load_write = load_execute;
   assign load_write_addr = load_rd;

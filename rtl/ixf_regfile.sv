@@ -5,9 +5,9 @@ module ixf_regfile
   input  logic                 clk,
   input  logic                 scan_en,
 
-  input  logic [3:0]           read_addr_a,
-  input  logic [3:0]           read_addr_b,
-  input  logic [3:0]           read_addr_c,
+  input  logic [TILES-1:0][3:0] read_addr_a,
+  input  logic [TILES-1:0][3:0] read_addr_b,
+  input  logic [TILES-1:0][3:0] read_addr_c,
   input  logic [3:0]           store_addr,
   output logic [WORD_BITS-1:0] read_data_a,
   output logic [WORD_BITS-1:0] read_data_b,
@@ -50,10 +50,17 @@ module ixf_regfile
     assign registers[r] = value;
   end
 
-  // read ports
-  assign read_data_a = registers[read_addr_a];
-  assign read_data_b = registers[read_addr_b];
-  assign read_data_c = registers[read_addr_c];
+  // Operand read ports, each lane of 32 bits with its own copy of the
+  // addresses
+  localparam int LANE_BITS = WORD_BITS / TILES;
+
+  for (genvar lane = 0; lane < TILES; lane++) begin : gen_read_lane
+    assign read_data_a[LANE_BITS*lane +: LANE_BITS] = registers[read_addr_a[lane]][LANE_BITS*lane +: LANE_BITS];
+    assign read_data_b[LANE_BITS*lane +: LANE_BITS] = registers[read_addr_b[lane]][LANE_BITS*lane +: LANE_BITS];
+    assign read_data_c[LANE_BITS*lane +: LANE_BITS] = registers[read_addr_c[lane]][LANE_BITS*lane +: LANE_BITS];
+  end
+
+  // store port
   assign store_data = registers[store_addr];
 
 endmodule

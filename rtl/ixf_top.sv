@@ -80,9 +80,9 @@ module ixf_top
   );
 
   // issue and interlocks
-  logic [3:0]                    read_addr_a;
-  logic [3:0]                    read_addr_b;
-  logic [3:0]                    read_addr_c;
+  logic [TILES-1:0][3:0]         read_addr_a;
+  logic [TILES-1:0][3:0]         read_addr_b;
+  logic [TILES-1:0][3:0]         read_addr_c;
   logic [3:0]                    store_addr;
   logic [WORD_BITS-1:0]          read_data_a;
   logic [WORD_BITS-1:0]          read_data_b;
