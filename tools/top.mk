@@ -13,3 +13,17 @@ top_report = cd $(IXF_TOP_RESULTS) && IXF_TOP_STEP=$(1) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
   $(LAYPNR) -no_init -exit -threads $(IXF_TOP_THREADS) $(IXF_ROOT)/flow/ixf_top/report.tcl \
   > $(IXF_TOP_REPORTS)/$(1).rpt 2>&1 || { tail -20 $(IXF_TOP_REPORTS)/$(1).rpt; exit 1; }
+
+# ECO on a routed step, in a laypnr session of its own (top_eco.tcl)
+IXF_ECO_SETUP_MARGIN ?= 0.05
+IXF_ECO_HOLD_MARGIN ?= 0.03
+top_eco = cd $(IXF_TOP_RESULTS) && IXF_ECO_INPUT=$(1) IXF_ECO_OUTPUT=$(2) \
+  IXF_SLOW_LIBS="$$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+  IXF_FAST_LIBS="$$($(TOP_FLOW) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+  DONT_USE_CELLS="$$($(TOP_FLOW) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
+  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 REPORTS_DIR=$(IXF_TOP_REPORTS) \
+  IXF_FLOW=$(IXF_ROOT)/flow IXF_FLOW_DIR=$(IXF_ROOT)/flow/ixf_top IXF_FLOW_SDC=$(IXF_ROOT)/$(TOP_SDC) \
+  IXF_ECO_SETUP_MARGIN=$(IXF_ECO_SETUP_MARGIN) IXF_ECO_HOLD_MARGIN=$(IXF_ECO_HOLD_MARGIN) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+  $(LAYPNR) -no_init -exit -threads $(IXF_TOP_THREADS) $(IXF_ROOT)/tools/top_eco.tcl \
+  > $(IXF_TOP_REPORTS)/eco.log 2>&1 || { tail -20 $(IXF_TOP_REPORTS)/eco.log; exit 1; }

@@ -1,0 +1,62 @@
+# ECO on the routed top with laypnr's own routed repair
+
+# An ECO of plain repairs, incremental global routing and one detailed
+# route left 5,344 to 9,110 router violations after ten passes (run t33),
+# so the rounds of repair, routing and extraction are left to
+# repair_routed_timing, which undoes a round that does not pay.
+
+define_corners slow fast
+foreach lib $::env(IXF_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(IXF_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(IXF_ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(IXF_FLOW_DIR)/fastroute.tcl
+source $::env(IXF_FLOW)/common/tie_padding.tcl
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $::env(REPORTS_DIR)/eco_before.spef
+read_spef $::env(REPORTS_DIR)/eco_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(IXF_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_state {label} {
+  puts -nonewline "eco $label setup: "
+  report_worst_slack -max -digits 3
+  puts -nonewline "eco $label hold: "
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_state before
+
+# test_mode and scan_en stay under case analysis in the constraints, so the
+# design repair of the rounds leaves their nets as the tree's repair made them.
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
+repair_routed_timing -rounds 3 -setup_margin $::env(IXF_ECO_SETUP_MARGIN) -hold_margin $::env(IXF_ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $rules] -route_args $route_args
+
+# router violations left, for the flow's gate
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/eco_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/eco_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+}
+set metrics [open $::env(REPORTS_DIR)/eco_route.json w]
+puts $metrics "{\"detailedroute__route__drc_errors\": $violations}"
+close $metrics
+utl::info FLW 941 "$violations router violations left after the ECO"
+
+write_db $::env(IXF_ECO_OUTPUT)
+report_state after
