@@ -36,8 +36,11 @@ check-tile-flow:
 	  --route-json $(TILE_BUILD)/orfs/logs/sky130hd/ixf_tile/base/5_2_route.json
 
 check-top-flow:
-	python3 checks/flow_gate.py --pending signoff/pending --key ixf_top_placed \
-	  --timing $(TOP_BUILD)/reports/3_place.rpt
+	python3 checks/flow_gate.py --pending signoff/pending --key ixf_top_routed \
+	  --timing $(TOP_BUILD)/reports/5_route.rpt \
+	  --route-json $(TOP_BUILD)/orfs/logs/sky130hd/ixf_top/base/5_2_route.json
+	python3 checks/flow_gate.py --pending signoff/pending --key ixf_top_eco \
+	  --timing $(TOP_BUILD)/reports/5_route.rpt --route-json $(TOP_BUILD)/reports/eco_route.json
 
 # A setup miss and router violations that no row lists must fail.
 check-flow-gate-selftest:

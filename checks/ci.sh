@@ -24,9 +24,11 @@ step() {
   fi
 }
 
-# sign-off of the sources
-step signoff-tile-function signoff run signoff/ixf_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci/ixf_tile
-step signoff-top-function signoff run signoff/ixf_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci/ixf_top
+# sign-off of the sources, with coverage
+step signoff-tile-function signoff run signoff/ixf_tile.toml --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/signoff-ci/ixf_tile
+step signoff-top-function signoff run signoff/ixf_top.toml --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/signoff-ci/ixf_top
 
 # own simulations
 step reset-sim make reset-sim
@@ -39,22 +41,34 @@ step unit-periph bash tests/unit/periph/run.sh
 step tile-flow make tile-final tile-views
 step tile-flow-results make check-tile-flow
 step tile-early signoff run signoff/ixf_tile.toml --early build/ixf_tile/placed.def
+step tile-layout signoff run signoff/ixf_tile.toml --only placement,grid,routing,sdc,constrained -j 8 \
+  --out build/signoff-ci/ixf_tile_layout
 
-# the top at full size through placement
-step top-flow make top-place
+# the top at full size through detailed routing and its ECO
+step top-flow make top-final
 step top-flow-results make check-top-flow
 step top-early signoff run signoff/ixf_top.toml --early build/ixf_top/placed.def
+step top-layout signoff run signoff/ixf_top.toml --only placement,macros,grid,routing,sdc,constrained -j 8 \
+  --out build/signoff-ci/ixf_top_layout
 step floorplan-rules make check-floorplan
+step keepout-final make check-keepout-final
+step utilization-final make check-utilization-final
 
-# equivalence and structure
+# scan chains, equivalence and structure
+step scan-shift-tile make scan-shift-tile
+step scan-shift-top make scan-shift-top
 step equiv-tile make equiv-tile EQUIV_TILE_NETLIST=build/ixf_tile/final.v
-step equiv-top make equiv-top
+step equiv-top make equiv-top EQUIV_TOP_NETLIST=build/ixf_top/final.v
 step sync-reset make check-sync-reset
 
 # the own checks fail on their bad inputs
 step equiv-selftest make equiv-selftest
 step sync-reset-selftest make check-sync-reset-selftest
 step flow-results-selftest make check-flow-gate-selftest
+step scan-shift-selftest make scan-shift-selftest
+step ir-drop-selftest make check-ir-drop-selftest
+step flat-timing-selftest make check-flat-timing-selftest
+step tile-budgets-selftest make check-tile-budgets-selftest
 
 echo
 for name in "${failures[@]}"; do

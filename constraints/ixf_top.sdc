@@ -37,10 +37,13 @@ set_max_transition 0.75 [current_design]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# test_mode only hands both resets to the tester, which the shift mode
-# times at 40 ns. Held low here, the flow repairs the functional reset
-# trees rather than the bypass.
+# test_mode only hands both resets to the tester, and scan_en only moves in
+# shift, which the shift mode times at 40 ns. Held low here, the flow
+# repairs the functional reset trees rather than the bypass, and does not
+# buffer scan_en for the functional period (run t30 missed by 3.6 ns at the
+# tiles' scan_en pins before repair). The shift paths' hold checks stay.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 set fabric [at_mean_arrival clk]
@@ -65,8 +68,7 @@ set_output_delay {*}$interconnect -max 9.9 [get_ports sensor_alarm]
 set_output_delay {*}$interconnect -min 0.0 [get_ports sensor_alarm]
 
 # scan and test ports, 30% of the period outside
-# Chains 0 to 30 run on clk and chain 31 on axi_clk. scan_en is left free
-# here so that the flow repairs the shift paths too.
+# Chains 0 to 30 run on clk and chain 31 on axi_clk.
 set fabric_scan [expr {0.3 * 8.978}]
 set fabric_scan_inputs [delete_from_list [get_ports {scan_in[*] scan_en}] [get_ports {scan_in[31]}]]
 set fabric_scan_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[31]}]]

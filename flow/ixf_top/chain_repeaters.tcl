@@ -9,7 +9,12 @@
 
 source $::env(IXF_FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
-set repeater_cell sky130_fd_sc_hd__buf_8
+# The 2.3 mm of met5 between the repeaters breaks the antenna rule at the
+# western input unless both ends are large. With buf_16 at both ends and a
+# diode at the western input, the side-area ratio is about 3,450 against
+# an allowed 4,200 (run s04 saw 6,908 against 3,313 with buf_8).
+set repeater_cell sky130_fd_sc_hd__buf_16
+set diode_cell sky130_fd_sc_hd__diode_2
 
 # Sites already taken in each row beside the tile row, by taps and by the
 # repeaters placed so far, as {x_min x_max} spans in database units.
@@ -70,27 +75,76 @@ set from_tile [$block findInst u_tile3]
 set to_tile [$block findInst u_tile0]
 set east_x [expr {[[$from_tile getBBox] xMax] + [ord::microns_to_dbu 10.5]}]
 set west_x [expr {[[$to_tile getBBox] xMin] - [ord::microns_to_dbu 10.5]}]
-# Buffers that the floorplan's repair put on the hops go first.
-proc chain_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE"} {
-      lappend found [$inst getName]
-      set found [concat $found [chain_buffers [[$inst findITerm X] getNet]]]
+# Buffers and inverter pairs that the floorplan's repair put on the hops
+# go first: tile 0's pin is moved onto tile 3's net and the cells between
+# are deleted.
+proc strip_hop {block out to_tile} {
+  set net [$out getNet]
+  set cells {}
+  set load NULL
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$inst eq $to_tile} {
+        set load $iterm
+      } elseif {[[$inst getMaster] getType] eq "CORE"} {
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
     }
   }
-  return $found
+  if {[llength $cells] == 0} {
+    return 0
+  }
+  set inverters 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(inv|clkinv)_} $master]} {
+      incr inverters
+    } elseif {![regexp {__(buf|clkbuf)_} $master]} {
+      utl::error FLW 924 "[$net getName] passes [$inst getName] ($master) on its hop"
+    }
+  }
+  if {$load eq "NULL" || $inverters % 2 != 0} {
+    utl::error FLW 925 "[$net getName] is not a plain hop from tile 3 to tile 0"
+  }
+  $load disconnect
+  $load connect $net
+  foreach inst $cells {
+    set dropped {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend dropped [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach other $dropped {
+      if {$other ne $net && [llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+        odb::dbNet_destroy $other
+      }
+    }
+  }
+  return [llength $cells]
 }
-set stale {}
+
+set stripped 0
 foreach out [$from_tile getITerms] {
   if {[string match chain_out* [[$out getMTerm] getName]]} {
-    set stale [concat $stale [chain_buffers [$out getNet]]]
+    incr stripped [strip_hop $block $out $to_tile]
   }
 }
-if {[llength $stale] > 0} {
-  remove_buffers [get_cells $stale]
-}
+
+utl::info FLW 926 "$stripped cells taken off the returning hops"
 
 # Both repeaters of a wire stand at the height of its pins, which the tile
 # gives one height on both edges, so the wire between them is straight.
@@ -125,8 +179,11 @@ foreach out $outs {
   put_repeater $block $west_inst $west_x [lindex [$load getAvgXY] 2] -1
 
   set long [[$east_inst findITerm X] getNet]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] "chain_diode_$count"]
+  [$diode findITerm DIODE] connect $long
+  put_repeater $block $diode $west_x [lindex [$load getAvgXY] 2] -1
   set_dont_touch [get_nets [$long getName]]
-  set_dont_touch [get_cells [list [$east_inst getName] [$west_inst getName]]]
+  set_dont_touch [get_cells [list [$east_inst getName] [$west_inst getName] [$diode getName]]]
   incr count
 }
 utl::info FLW 923 "$count chain wires return with a repeater at each end"

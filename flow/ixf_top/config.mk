@@ -1,4 +1,7 @@
-# Top level ixf_top on sky130hd
+# Top level ixf_top on sky130hd, settings by stage. flow/ixf_top/top.mk
+# hashes each stage's section and redoes the flow from the first that changed.
+
+# stage: common
 
 ifndef IXF_ROOT
 IXF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -16,7 +19,7 @@ export IXF_FLOW_DIR = $(IXF_ROOT)/flow/ixf_top
 # inputs
 IXF_TOP_NETLIST ?= $(IXF_BUILD)/ixf_top/synth.v
 IXF_TOP_SDC ?= $(IXF_ROOT)/constraints/ixf_top.sdc
-IXF_TILE_LEF ?= $(IXF_BUILD)/ixf_tile/ixf_tile.lef
+IXF_TILE_LEF ?= $(IXF_BUILD)/ixf_top/views/ixf_tile.lef
 IXF_TILE_SLOW_LIB ?= $(IXF_BUILD)/ixf_tile/ixf_tile_slow.lib
 IXF_TILE_FAST_LIB ?= $(IXF_BUILD)/ixf_tile/ixf_tile_fast.lib
 IXF_SENSOR_LEF ?= $(IXF_ROOT)/views/thermal_sensor.lef
@@ -41,7 +44,7 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $(IXF_SRAM_VIEWS)/$(IXF_SRAM).lib $(wildcard $(IXF_TILE_FAST_LIB)) $(IXF_SENSOR_FAST_LIB)
 
-# floorplan
+# stage: floorplan
 export DIE_AREA = 0 0 2450 2040
 export CORE_AREA = 10 10 2440 2030
 export MACRO_PLACEMENT_TCL = $(IXF_ROOT)/flow/ixf_top/macros.tcl
@@ -54,7 +57,7 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
-# placement
+# stage: place
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 # The placer weights nets by timing but keeps none of its trial buffers,
@@ -70,18 +73,26 @@ export PRE_GLOBAL_PLACE_TCL = $(IXF_ROOT)/flow/ixf_top/chain_repeaters.tcl
 export POST_GLOBAL_PLACE_TCL = $(IXF_ROOT)/flow/ixf_top/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(IXF_ROOT)/flow/common/tie_padding.tcl
 
-# clock tree and repair
+# stage: cts
 # Repair after the tree runs in our own hook, with the clock propagated, so
 # that port budgets are judged against the built tree.
 export IXF_FLOW_SDC = $(IXF_TOP_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# One clkbuf_4 leaf reached four of the loader's port registers over 120 by
+# 270 um and gave them 202 ps of slew and 0.67 ns of lateness (run s04), so
+# leaves are kept small.
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_SIZE = 20
 export PRE_CTS_TCL = $(IXF_ROOT)/flow/common/tie_padding.tcl
 export POST_CTS_TCL = $(IXF_ROOT)/flow/ixf_top/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0.15
+# The margin of 0.15 ns left +0.114 ns at sign-off (s04), and padded the
+# spine's scan paths with buffers that crowd its routing.
+export HOLD_SLACK_MARGIN = 0.08
 export SKIP_REPORT_METRICS = 1
 
+# stage: grt
 # routing: signals up to met5, the tiles keep met1 to met4 below the grid
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
@@ -93,3 +104,9 @@ export FASTROUTE_TCL = $(IXF_ROOT)/flow/ixf_top/fastroute.tcl
 # (run t23). Our own repair on the global routes sizes cells instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(IXF_ROOT)/flow/ixf_top/post_global_route.tcl
+
+# stage: route
+
+# stage: eco
+
+# stage: final

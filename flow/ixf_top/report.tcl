@@ -54,6 +54,8 @@ if {$placed} {
   read_spef $::env(IXF_TOP_STEP).spef
 }
 
+# Timing is updated first, so that its warnings come ahead of the figures.
+report_worst_slack -max > /dev/null
 puts -nonewline "setup worst slack: "
 report_worst_slack -max -digits 3
 puts -nonewline "setup TNS: "
@@ -94,9 +96,7 @@ if {!$placed} {
 puts "\nworst hold paths"
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3
 
-# The flow's constraints leave test_mode free, and the reset bypass behind it
-# reaches the synchronous resets of many flops. Functional mode holds
-# test_mode at 0, so slack is also given as that mode sees it.
+# functional mode, which also holds test_mode and scan_en at 0
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 puts -nonewline "func setup worst slack: "

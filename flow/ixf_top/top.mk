@@ -15,7 +15,7 @@ SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 include $(IXF_ROOT)/tools/top.mk
 
-.PHONY: top-views top-floorplan top-place top-cts top-grt top-route top-final top-report top-check \
+.PHONY: top-views top-floorplan top-place top-cts top-grt top-route top-eco top-final top-report top-check \
   top-check-case top-images
 
 # Run-time SRAM views. The LEF gets an antenna gate area on every input so
@@ -30,54 +30,123 @@ $(TOP_BUILD)/views/$(SRAM_NAME).lib: $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.li
 	mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-top-views: $(TOP_BUILD)/views/$(SRAM_NAME).lef $(TOP_BUILD)/views/$(SRAM_NAME).lib
+# Run-time tile abstract with the gate area behind each input and the
+# diffusion behind each output, taken from the tile's netlist, so that the
+# top's antenna repair sees the nets into the tiles.
+$(TOP_BUILD)/views/ixf_tile.lef: $(TILE_BUILD)/ixf_tile.lef $(TILE_BUILD)/final.v flow/common/abstract_antenna.py
+	mkdir -p $(@D)
+	python3 flow/common/abstract_antenna.py --abstract $(TILE_BUILD)/ixf_tile.lef --netlist $(TILE_BUILD)/final.v \
+	  --cell-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --output $@
+
+top-views: $(TOP_BUILD)/views/$(SRAM_NAME).lef $(TOP_BUILD)/views/$(SRAM_NAME).lib $(TOP_BUILD)/views/ixf_tile.lef
+
+# Each stage is redone when the hash of its inputs changes, and then every
+# later stage too.
+TOP_STAGES = floorplan place cts grt route eco final
+top_later = $(addprefix $(TOP_BUILD)/,$(addsuffix .done,$(wordlist $(1),7,$(TOP_STAGES))))
+top_section = $(call config_section,$(IXF_TOP_CONFIG),$(1))
+top_summary = @grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/$(1).rpt | grep -v -e "^--" -e WARNING
+
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_BUILD)/views/$(SRAM_NAME).lef \
+  $(TOP_BUILD)/views/$(SRAM_NAME).lib $(TOP_BUILD)/views/ixf_tile.lef \
+  $(IXF_TILE_VIEWS)/ixf_tile_slow.lib $(IXF_TILE_VIEWS)/ixf_tile_fast.lib \
+  $(addprefix flow/ixf_top/,macros.tcl tapcell.tcl pdn.tcl post_floorplan.tcl pins.tcl geometry.tcl cell_free.tcl fastroute.tcl)
+TOP_PLACE_INPUTS = $(addprefix flow/ixf_top/,chain_repeaters.tcl post_global_place.tcl scan_ports.tcl) \
+  flow/common/scan.tcl flow/common/tie_padding.tcl
+TOP_CTS_INPUTS = flow/ixf_top/post_cts.tcl flow/ixf_top/tile_clock.tcl
+TOP_GRT_INPUTS = flow/ixf_top/post_global_route.tcl
+TOP_ECO_INPUTS = tools/top_eco.tcl flow/ixf_top/fastroute.tcl flow/common/tie_padding.tcl
+TOP_FINAL_INPUTS = flow/common/pin_drawing.py
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call stamp,sha256sum $(TOP_FLOORPLAN_INPUTS); $(call top_section,common); $(call top_section,floorplan))
+$(TOP_BUILD)/place.stamp: $(TOP_PLACE_INPUTS) FORCE
+	$(call stamp,sha256sum $(TOP_PLACE_INPUTS); $(call top_section,place))
+$(TOP_BUILD)/cts.stamp: $(TOP_CTS_INPUTS) FORCE
+	$(call stamp,sha256sum $(TOP_CTS_INPUTS); $(call top_section,cts))
+$(TOP_BUILD)/grt.stamp: $(TOP_GRT_INPUTS) FORCE
+	$(call stamp,sha256sum $(TOP_GRT_INPUTS); $(call top_section,grt))
+$(TOP_BUILD)/route.stamp: FORCE
+	$(call stamp,$(call top_section,route))
+$(TOP_BUILD)/eco.stamp: $(TOP_ECO_INPUTS) FORCE
+	$(call stamp,sha256sum $(TOP_ECO_INPUTS); $(call top_section,eco))
+$(TOP_BUILD)/final.stamp: $(TOP_FINAL_INPUTS) FORCE
+	$(call stamp,sha256sum $(TOP_FINAL_INPUTS); $(call top_section,final))
 
 # The netlist and constraints stand in as the flow's own synthesis results.
-top-floorplan: top-views $(TOP_BUILD)/synth.v
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.stamp
+	rm -f $(call top_later,1)
 	mkdir -p $(IXF_TOP_RESULTS) $(IXF_TOP_REPORTS)
+	rm -f $(IXF_TOP_RESULTS)/[1-6]_*
 	cp $(TOP_BUILD)/synth.v $(IXF_TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(IXF_TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
 	$(call top_report,2_floorplan)
+	touch $@
 
-top-place: top-floorplan
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done $(TOP_BUILD)/place.stamp
+	rm -f $(call top_later,2) $(IXF_TOP_RESULTS)/[3-6]_*
 	$(TOP_FLOW) do-place
 	$(call top_report,3_place)
 	cp $(IXF_TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
 	cp $(IXF_TOP_RESULTS)/3_place.v $(TOP_BUILD)/placed.v
-	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/3_place.rpt | grep -v -e "^--" -e WARNING
+	$(call top_summary,3_place)
+	touch $@
 
-# clock tree and global routing
-top-cts: top-place
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TOP_BUILD)/cts.stamp
+	rm -f $(call top_later,3) $(IXF_TOP_RESULTS)/[4-6]_*
 	$(TOP_FLOW) do-cts
 	$(call top_report,4_cts)
-	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/4_cts.rpt | grep -v -e "^--" -e WARNING
+	$(call top_summary,4_cts)
+	touch $@
 
-top-grt: top-cts
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/grt.stamp
+	rm -f $(call top_later,4) $(IXF_TOP_RESULTS)/5_* $(IXF_TOP_RESULTS)/6_*
 	$(TOP_FLOW) do-5_1_grt
 	$(call top_report,5_1_grt)
-	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/5_1_grt.rpt | grep -v -e "^--" -e WARNING
+	$(call top_summary,5_1_grt)
+	touch $@
 
-# detailed routing and fill cells
-top-route: top-grt
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router's own database is kept for the ECO stage.
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done $(TOP_BUILD)/route.stamp
+	rm -f $(call top_later,5) $(IXF_TOP_RESULTS)/5_2_* $(IXF_TOP_RESULTS)/5_3_* $(IXF_TOP_RESULTS)/5_route* $(IXF_TOP_RESULTS)/6_*
+	$(TOP_FLOW) do-5_2_route
+	mv $(IXF_TOP_RESULTS)/5_2_route.odb $(IXF_TOP_RESULTS)/5_2_routed.odb
+	touch $@
+
+# ECO on the routed database, then fill cells
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/eco.stamp
+	rm -f $(call top_later,6) $(IXF_TOP_RESULTS)/5_2_route.odb $(IXF_TOP_RESULTS)/5_3_* $(IXF_TOP_RESULTS)/5_route* $(IXF_TOP_RESULTS)/6_*
+	$(call top_eco,5_2_routed.odb,5_2_route.odb)
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_report,5_route)
-	@grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPORTS)/5_route.rpt | grep -v -e "^--" -e WARNING
+	$(call top_summary,5_route)
+	touch $@
 
 # Final report, GDS with the tile and SRAM layouts merged, and the files
 # that sign-off and the equivalence check read. The top's pins are copied
 # onto their drawing layers, as the tile's are.
-top-final: top-route
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/eco.done $(TOP_BUILD)/final.stamp
+	rm -f $(IXF_TOP_RESULTS)/6_*
 	$(TOP_FLOW) do-finish do-gds
 	klayout -zz -r $(IXF_ROOT)/flow/common/pin_drawing.py \
 	  -rd input=$(IXF_TOP_RESULTS)/6_final.gds -rd output=$(TOP_BUILD)/final.gds
 	cp $(IXF_TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(IXF_TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	touch $@
+
+top-floorplan: $(TOP_BUILD)/floorplan.done
+top-place: $(TOP_BUILD)/place.done
+top-cts: $(TOP_BUILD)/cts.done
+top-grt: $(TOP_BUILD)/grt.done
+top-route: $(TOP_BUILD)/route.done
+top-eco: $(TOP_BUILD)/eco.done
+top-final: $(TOP_BUILD)/final.done
 
 IXF_TOP_STEP ?= 3_place
 IXF_TOP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-  $(TILE_BUILD)/ixf_tile.lef $(TOP_BUILD)/views/$(SRAM_NAME).lef $(IXF_ROOT)/views/thermal_sensor.lef
+  $(TOP_BUILD)/views/ixf_tile.lef $(TOP_BUILD)/views/$(SRAM_NAME).lef $(IXF_ROOT)/views/thermal_sensor.lef
 
 # floorplan and scan rules: the tile's utilization, then the placed top
 top-check:
