@@ -36,13 +36,16 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+# The margins stand in for the routed wires: with none, a scan_en buffer
+# that met the limit here drove 104 pins with 2.5 ns of slew at sign-off
+# (s07).
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 40 -cap_margin 40
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 foreach net $held {
   $net setDoNotTouch 0
 }
-utl::info FLW 935 "repaired the nets of test_mode and scan_en: [lmap net $case_nets {$net getName}]"
+utl::info FLW 935 "repaired [llength $case_nets] nets of test_mode and scan_en"
 
 repair_timing_helper
 detailed_placement
