@@ -223,3 +223,120 @@ top's own drivers would otherwise count twice in every arc.
 The 4.5 ns register-file read and the 1.5 ns per 900 um of bus are the
 plan's estimates. Placed timing of the top replaces them, and flat timing
 with extracted parasitics checks the split across both levels.
+
+Flat timing
+-----------
+
+The sign-off times the top with the tile as a timing model, so it never sees
+a path inside a tile together with that tile's real clock arrival.
+``make check-flat-timing`` times the whole block flat in OpenSTA. It reads the
+routed netlist and the extracted parasitics of each level from its sign-off
+run (``FLAT_TILE_OUT`` and ``FLAT_TOP_OUT``, by default build/signoff/ixf_tile
+and build/signoff/ixf_top), links ``ixf_top`` with the tile module taken from
+the tile's netlist, and reads the tile's SPEF once for each of ``u_tile0`` to
+``u_tile3``. The libraries are the standard cells of the corner, the SRAM's
+typical view and the sensor's view of the corner. The constraints are the
+top's SDC files of each mode, in the order that signoff/ixf_top.toml gives.
+
+Four sessions run side by side, one thread each:
+
+======  ==============  ===========
+Mode    Corner          Judged
+======  ==============  ===========
+func    ss_100C_1v60    setup, hold
+func    ff_n40C_1v95    hold
+shift   ss_100C_1v60    setup, hold
+shift   ff_n40C_1v95    hold
+======  ==============  ===========
+
+Each judged figure prints one line with the worst slack, the TNS and the
+number of violating endpoints, under a key such as
+``flat_timing_setup_func_ss``. Negative slack fails unless signoff/pending
+lists the key, and a listed key whose figure passes also fails, so that its
+row is removed. The five worst paths of each path group for setup and for
+hold go to paths.rpt in the session's folder.
+
+The check fails as unable to run when a file is missing, when an instance
+has no library cell, when a tile instance is not linked to the tile netlist,
+when the top's ``ixf_tile`` instances differ from ``FLAT_TILES``, or when a
+driver whose net has a load has no parasitics. Each session prints how many
+of each tile's drivers got parasitics.
+
+Two points differ from a plain reading of the SDC. The top's port budgets
+refer to the mean clock arrival at the top's own registers, where the tiles
+are library cells. Flat, the tiles' 13,000 registers would move that mean by
+about 0.3 ns, so we cut each tile's clock root while the SDC is read and
+restore it before timing. The SRAMs and the sensor stay in the mean and move
+it by about 2 ps. The parasitics are also read only once, before the SDC,
+because reading them again after a timing update left some tile nets with
+twice their capacitance in this version of OpenSTA. An SDC must therefore
+set its port loads before it asks for a clock arrival.
+
+The four sessions take about two minutes together and 1.7 GB each.
+
+Tile budgets at every instance
+------------------------------
+
+Each tile is signed off against the port budgets of constraints/ixf_tile.sdc,
+which are measured from the mean clock arrival at its own registers.
+``make check-tile-budgets`` holds those budgets to the flat timing at each of
+the four instances, where the clock inside every tile arrives as it really
+does. The flat sessions write the figures at every tile pin to boundary.tsv,
+and checks/tile_budgets.tcl compares them with the budgets, which it reads
+from the tile's SDC.
+
+=============  ==============================================  ======  ================
+Figure         Measured as                                     Corner  Compared with
+=============  ==============================================  ======  ================
+Input, late    arrival at the loads inside the tile, minus     ss      max input delay
+               the instance's mean clock arrival
+Input, early   arrival at the driver outside, minus the mean   ff      min input delay
+Output, setup  period + mean - setup uncertainty - required    ss      max output delay
+               time at the driver inside
+Output, hold   mean + hold uncertainty - required time at      ff      min output delay
+               the loads outside
+=============  ==============================================  ======  ================
+
+An output figure is the delay outside that the tile's own analysis would
+need in order to reach the same required time. Every figure is taken on the
+side of the pin that makes it pessimistic, so the short wire between a tile
+pin and its first or last cell counts against the budget.
+
+The check prints one line for each instance, port group and side, under a
+key such as ``tile_budgets_u_tile3_operand_max``, with the worst figure, the
+budget, the margin and the pin. The groups are operand, issue, result_row,
+config, chain_in, rst_n, result and chain_out. The scan and test ports carry
+the tester's budgets and are left to the shift mode. A miss fails unless
+signoff/pending lists its key. The check cannot run, and fails, when a figure
+file is missing, when a budgeted pin has no timed path, when the tile's SDC
+holds a command that the reader does not know, or when the tile's clock
+period differs from the top's.
+
+Results
+-------
+
+On the routed top of t38 and the tile of s06 (sign-off runs s08 and s06),
+flat timing passes in both modes: setup +0.129 ns at ss, hold +0.076 ns
+at ff. Of the 64 budget figures, 52 are met. The misses are early arrivals
+of up to 0.161 ns from the configuration, chain and result-row registers
+near the tiles, the reset release at tile 0 (0.323 ns late), two result
+outputs that leave 0.048 and 0.025 ns too little outside, and tile 3's
+operand bus (0.114 ns late). Each stands in signoff/pending with its
+figure. The tiles' own margins absorb them, which the flat run shows.
+
+Self-tests
+----------
+
+Each check is run on bad inputs from tests/cases, and its self-test passes
+only when the check fails for the expected reason.
+
+===============================  =========================================  ==================================
+Target                           Bad input                                  Expected failure
+===============================  =========================================  ==================================
+check-flat-timing-selftest       tight_uncertainty.sdc, 5 ns more setup     setup at func ss, worst slack
+                                 uncertainty on clk                         below -2 ns
+check-flat-timing-selftest       tile_no_nets.spef as the tile's SPEF       loaded drivers without parasitics
+check-flat-timing-selftest       u_tile9 named in place of u_tile3          instance list does not match
+check-tile-budgets-selftest      impossible_budget.sdc, result_row          result_row late arrival at every
+                                 arriving by -1.0 ns                        instance
+===============================  =========================================  ==================================

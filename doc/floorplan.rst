@@ -9,8 +9,8 @@ the operand, result and core buses. The top's logic gets rows only where it
 belongs, and the rest of the die is cell-free, so the buses keep their
 tracks. The layout scripts find every macro by its cell and place it from
 the figures below, and they read the tile's size from its abstract, so a
-new tile outline moves the row without an edit. The outline is not frozen
-yet (see Open points).
+new tile outline moves the row without an edit. The outline was frozen
+with the RTL (see Outline rule).
 
 .. code-block:: text
 
@@ -32,36 +32,42 @@ yet (see Open points).
 Outline rule
 ~~~~~~~~~~~~
 
-The outline is summed from the trial areas with the utilizations that the
-requirements give. The tile figure is the tile flow's outline, which it
-sizes at 58% from the tile's synthesized area (179,523 um2 in its latest
-run). The top's figure is the top's synthesis (16,137 cells, 167,188 um2)
-with the scan flops that replace its 3,997 registers (6.26 um2 more each).
+The outline is summed from the synthesized areas of the frozen RTL with the
+utilizations that the requirements give. The tile figure is the tile
+flow's outline, which it sizes at 58% from the tile's synthesized area
+(179,727 um2, 19,218 cells), in whole rows of a fixed width. The top's
+figure is its synthesis (16,923 cells, 171,192 um2) with the scan flops
+that replace its 4,049 registers (6.26 um2 more each), at 55%.
 
 ========================================== =============== ==========
 Part                                       Basis           Area (mm2)
 ========================================== =============== ==========
-Four tiles                                 537.74 x 598.40 1.287
+Four tiles at 58%                          537.74 x 598.40 1.287
 Eight SRAMs, macro and 30 um halo          0.25 each       2.000
 Sensor with its 20 um ring                 160 x 130 um    0.021
-Top's own cells at 55%                     192,209 um2     0.349
+Top's own cells at 55%                     196,539 um2     0.357
 Three channels between tiles               39.56 x 598.40  0.071
+Sum by the plan's rule                                     3.736
 Two bus channels                           2 x 638 x 340   0.434
 Bus band under tiles 1 and 2               1,154 x 190     0.219
-Sum                                                        4.381
+Sum with the bus channels                                  4.389
 ========================================== =============== ==========
 
-At 1.25:1 the sum gives 2,341 by 1,872 um. The width is set by the tile
-row instead: it needs 4 x 537.74 + 3 x 39.56 = 2,269.6 um, and a column of
-the returning chain's repeaters and room for its vias beside each end
-(about 90 um), so it is 2,450 um. The height is the stack from south to
-north: 10 (core margin) + 940 (SRAM band) + 10 (row cut above the SRAMs)
-+ 270 (the spine's rows) + 190 (bus band) + 598.4 (tiles) + 10 = 2,028 um,
-which we round to 2,040 um, so the spine's rows get 280 um. The spine's two
-parts are derived below. The
-block stays under the 7 mm2 limit. These figures rest on trial outlines,
-and they are worked again when the outline is frozen at RTL freeze. The
-tile's own abstract (537.74 by 598.40 um) confirmed them in run t23.
+By the plan's rule alone the block needs 3.74 mm2, which at 1.25:1 is
+2,161 by 1,729 um. That outline cannot hold the tile row, which is
+4 x 537.74 + 3 x 39.56 = 2,269.6 um wide, nor the 812 wires that cross
+the spine at its worst cut (see Spine), so the bus channels and the band
+join the sum: 4.39 mm2, or 2,342 by 1,874 um at 1.25:1. The width is then
+set by the tile row, with a column of the returning chain's repeaters and
+room for its vias beside each end (about 90 um), so it is 2,450 um. The
+height is the stack from south to north: 10 (core margin) + 940 (SRAM
+band) + 10 (row cut above the SRAMs) + 280 (the spine's rows) + 190 (bus
+band) + 598.4 (tiles) + 10 = 2,038.4 um, which we round to 2,040 um. At
+that width 1.25:1 would give 1,960 um, 80 um short of the stack, because
+the SRAM band's two rows are as tall as the SRAMs are.
+
+The frozen outline is 2,450 by 2,040 um (1.20:1, 5.00 mm2), under the
+7 mm2 limit, with the tile at 537.74 by 598.40 um (0.322 mm2).
 
 Utilization of the top's logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,21 +321,94 @@ t27 or t29, whose placement differed a little and whose first pass left
 2,407 and more faults in the spine's upper rows, so the routing there has
 no margin yet. The layout handed on is t25's.
 
+Static IR drop at the sensor and across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the SoC the chip's grid meets our met5 supply straps where they reach
+the die's west and east edges. The sign-off's IR analysis therefore feeds
+each supply net at one point at each end of every met5 strap (the
+``sources`` lists of the top configuration's ``[power]`` table), and not
+over the whole strap. ``make power-sources`` writes these lists from the
+top's final DEF, so they must be written again whenever the grid or the
+outline changes.
+
+``make check-ir-drop`` reads the voltage files of the top's and the tile's
+sign-off runs and takes the supply from the run. It finds the node of each
+supply pin of ``u_sensor`` at the pin's position from the DEF and the
+sensor's LEF, and judges the VDD drop and the VSS rise there against 2%.
+For each tile it adds the top's drop at that tile's supply pins (share
+2.0%) to the tile's own worst drop (share 1.0%) and judges the sum against
+3% per rail. A miss fails unless ``signoff/pending`` lists its key
+(``ir_sensor_vdd``, ``ir_top_share_vss``, ``ir_levels_vdd`` and so on), and
+a missing file, column or pin node, or a line that does not parse, fails
+as well. ``make check-ir-drop-selftest`` feeds it a sensor pin at 1.70 V
+and a voltage file without its Voltage column.
+
+The analysis gives each macro supply pin one node, joined to every shape of
+the pin, so a tile's figure is close to the mean over its 57 pin shapes.
+The top's worst node anywhere bounds every shape, so on t25 the sum stays
+under 1.30% even at a tile's worst shape.
+
+Results on the routed top of t38 (s08), fed at the die's edges, at the
+typical corner (1.80 V), with the tile's run s06:
+
+=================================== ======= ======= =====
+Figure                              VDD     VSS     Limit
+=================================== ======= ======= =====
+Sensor pins                         0.706%  0.708%  2%
+Top at the tile pins (worst tile)   0.602%  0.617%  2.0%
+Tile's own run                      0.010%  0.008%  1.0%
+Sum of the levels (worst tile)      0.612%  0.624%  3%
+Top's worst node (u_ctx_sram4)      1.285%  1.249%  2.0%
+=================================== ======= ======= =====
+
+Fed over the whole length of every strap, the routed top of t25 showed
+0.05% at its worst, so the feed points matter far more than the grid
+below them. The worst nodes are the upper row's turned SRAMs, which reach
+the grid only through the one met5 pair laid on their south ring segments.
+
+Keep-out and utilization on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-keepout-final`` runs the floorplan rule check on the top's
+final DEF and judges the cells in the sensor ring, its hard placement
+blockage and the wires of foreign nets on met1 to met3 over the sensor and
+its ring. The flow's final report deletes every routing obstruction before
+it writes the final DEF, so the routing blockages are judged on the placed
+DEF only (``make check-floorplan``), and on the final layout the wire rule
+stands in for them.
+
+``make check-utilization-final`` judges the tile's utilization on its final
+DEF and prints the top's figure. The top's rule holds only the placed
+layout, because the repairs after placement add buffers that the outline
+rule never counted.
+
+============== ========== ========== ========
+Level          Placed     Final      Rule
+============== ========== ========== ========
+Tile           56.8%      57.7%      58 +- 3
+Top's rows     56.2%      70.3%      55 +- 5, placed only
+============== ========== ========== ========
+
+The top's figures are those of t38.
+
 Open points
 ~~~~~~~~~~~
 
-The outline is not ready to freeze. These points come first:
+The frozen outline routes with no router violation, meets setup and hold
+at sign-off and keeps the drop under its shares (t38, s08). These points
+stay open:
 
-#. Timing of the routed top. It misses by 0.22 ns at the router's
-   extraction, on core inputs into the issue reservations and on the
-   operand bus into tile 3, and sign-off's extraction has not been run on
-   it yet.
-#. Antennas. 94 nets still break the antenna rule after the repair, most
-   of them into the tiles, because the tile's abstract gives its inputs no
-   gate area.
-#. The spine's congestion. The detailed router's first pass leaves its
-   faults where the register file's rows meet the bus band (x 940 to
-   1,440 um, y 1,157 to 1,252 um), and the second placement that we
-   routed did not close (t27, t29).
-#. The IR drop at the sensor's pins and the sign-off checks were not run
-   on the top.
+#. The returning chain. Of its 133 wires, the router takes about a third
+   down from met5 into the bus band on met1 and met3, where their
+   resistance gives the western repeaters up to 2.5 ns of slew. Met5 over
+   the tile row has 143 tracks, and the chain shares them with a few hops
+   between neighbouring tiles that the repair buffered. Three ways to keep
+   the chain on met5 failed (t34, t36, t37, in
+   ``runs/t30_top_read_copies.rst``).
+#. The ``scan_en`` tree. Its buffers are sized after the tree on the
+   placement's wire estimates, with 40% of slew in hand, and 501 scan
+   enable pins are still over the limit on the routed wires. The flow holds
+   the net by case analysis, so the repairs after it leave it alone.
+#. One met4 hole under the minimum area in the spine at (1276.89,
+   1056.63) um, which the router's own checker does not judge.

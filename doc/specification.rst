@@ -16,6 +16,15 @@ the top ``ixf_top``, which holds the rest. What the core and software see
 is defined in the interface page (``interface.rst``), and this page
 explains how the design produces it.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that keeps the register file's read
+addresses once for each lane (f46af2a), together with the outline of
+2,450 by 2,040 um that the floorplan chapter computes from its
+synthesized areas. From then on an RTL change needs a reason from a
+report, a review or a failing test, and names it.
+
 Clocks and modes
 ----------------
 

@@ -58,6 +58,15 @@ t26                       top      global route   --      --      --      3,610 
 t27                       top      detailed route -0.545  -10.8   0.102   3,610    2,407 not recorded
 t28                       top      global route   --      --      --      --       --    not recorded
 t29                       top      detailed route -0.562  -7.8    -0.012  --       7,901 not recorded
+t30                       top      global route   +0.179  --      0.081   8,945    --    not recorded
+t31                       top      global route   +0.005  --      0.085   6,117    --    not recorded
+t32                       top      global route   +0.678  --      0.082   6,291    --    not recorded
+t33                       top      detailed route -0.125  --      0.033   1,382    0     not recorded
+t34                       top      detailed route -0.558  -7.9    0.054   1,382    *     not recorded
+t35                       top      detailed route -0.125  --      0.033   1,382    0     not recorded
+t36                       top      GDS            -0.130  -0.368  0.032   1,382    0     320,850 all cells
+t37                       top      global route   --      --      --      3,759    --    not recorded
+t38                       top      GDS            +0.063  0.000   0.070   1,920    0     331,358 all cells
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -93,6 +102,15 @@ gcell edge over its tracks, and their overflow counts tracks over the
 router's adjusted capacity. t12 on read a stand-in of the tile abstract
 with the chain pins spread and ordered for the top. None of these
 reached detailed routing.
+
+t30 to t38 are recorded in ``t30_top_read_copies.rst``. t30 to t32 and t37
+stopped in global routing, and their WNS and hold are those after the
+tree. t34 (*) was stopped in detailed routing at 58,054 violations, and its
+timing is that of its global routes. t33, t35 and t36 give the router's
+extraction on the routed top before the ECO, t38 after it, and t36 and
+t38 the cell area that sign-off measured (s07, s08). The sign-off runs of
+the frozen RTL, s06 (tile) and s07 and s08 (top), are recorded in
+``s06_s08_signoff.rst``.
 
 t23 to t28 are recorded in ``t23_top_tile_clock.rst``. They read the
 tile's own abstract and timing views written from its routed database.
