@@ -288,38 +288,41 @@ Routing
 
 We checked the arrangement by placing the top's synthesized netlist at full
 size, building the clock tree and routing it. The runs are recorded in
-``runs/`` (t01 to t28). Runs t12 to t22 read a copy of the tile abstract
+``runs/`` (t01 to t39). Runs t12 to t22 read a copy of the tile abstract
 whose chain pins are spread and ordered as above, and from t23 on the top
 reads the tile's own abstract, which has them so, and its timing views
 from its routed database.
 
 ================================= ========= ========= ========= ========= =========
-Figure                            t07       t18       t21       t23       t25
+Figure                            t18       t21       t25       t33       t38
 ================================= ========= ========= ========= ========= =========
-die (um)                          2450x1960 2450x2040 2450x2040 2450x2040 2450x2040
-fill of the rows for logic        23.4%     35.4%     56.4%     56.6%     56.6%
-clock-tree WNS, functional (ns)   -0.670    +0.221    +0.209    -0.069    +0.139
-global-route WNS, functional (ns) --        -0.540    -1.088    -2.250    -1.266
-routed WNS, functional (ns)       --        --        --        --        -0.220
-total congestion (tracks)         31,212    1,919     1,926     2,218     3,613
-gcell edges over capacity         many      0         0         0         0
-router violations                 --        --        --        --        0
+die (um)                          2450x2040 2450x2040 2450x2040 2450x2040 2450x2040
+fill of the rows for logic        35.4%     56.4%     56.6%     56.2%     56.2%
+clock-tree WNS, functional (ns)   +0.221    +0.209    +0.139    +0.070    +0.326
+global-route WNS, functional (ns) -0.540    -1.088    -1.266    -0.140    -1.785
+routed WNS, functional (ns)       --        --        -0.220    -0.125    +0.063
+total congestion (tracks)         1,919     1,926     3,613     1,382     1,920
+gcell edges over capacity         0         0         0         0         0
+router violations                 --        --        0         0         0
 ================================= ========= ========= ========= ========= =========
 
 The total congestion counts tracks over the router's adjusted capacity
 (met1 to met3 at 80%, met4 at 90%, met5 at 95%). From t18 on no gcell
 edge holds more wires than it has tracks. The clock-tree WNS is after our
-repair against the built tree, at placement's wire estimates, and t07 read
-its figure before that repair existed. t25 also has a setup repair on the
-global routes, by sizing (``post_global_route.tcl``), and its routed WNS
-uses the router's own extraction. The flow's own repair after global
-routing stays off, because its buffers for sharper edges into the tiles
-overflowed the router around tile 3 (t23). The detailed router needs two
-passes: the first leaves a few hundred faults in the spine, and the second
-clears them once the antenna repair has run. That closed in t25 but not in
-t27 or t29, whose placement differed a little and whose first pass left
-2,407 and more faults in the spine's upper rows, so the routing there has
-no margin yet. The layout handed on is t25's.
+repair against the built tree, at placement's wire estimates. From t25 on a setup repair on the
+global routes sizes cells (``post_global_route.tcl``), and the routed WNS
+uses the router's own extraction, after the ECO from t36 on. The flow's
+own repair after global routing stays off, because its buffers for sharper
+edges into the tiles overflowed the router around tile 3 (t23). The
+detailed router needs two passes: the first leaves a few hundred faults in
+the spine, and the second clears them once the antenna repair has run.
+t25 closed that way but t27 and t29 did not, with 2,407 and more faults in
+the spine's upper rows. From t33 on, with the register file's read
+addresses kept once per lane and ``scan_en`` held in the flow, global
+routing ends with about half of t25's congestion, and every routed top
+has closed (t33, t35, t36, t38). t38's global-route WNS is one path out of
+a tile through an undersized gate, which the ECO mends. The layout handed
+on is t38's.
 
 Static IR drop at the sensor and across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,7 +349,7 @@ and a voltage file without its Voltage column.
 
 The analysis gives each macro supply pin one node, joined to every shape of
 the pin, so a tile's figure is close to the mean over its 57 pin shapes.
-The top's worst node anywhere bounds every shape, so on t25 the sum stays
+The top's worst node anywhere bounds every shape, so on t38 the sum stays
 under 1.30% even at a tile's worst shape.
 
 Results on the routed top of t38 (s08), fed at the die's edges, at the
