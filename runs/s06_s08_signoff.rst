@@ -67,6 +67,22 @@ power (mW)                   240       225       229
 cells in all levels          92,460    93,795    93,795
 ============================ ========= ========= =========
 
+Clock trees
+-----------
+
+Sign-off counts only the top's own registers. At ss their mean arrival
+is 5.52 ns on ``clk`` with 0.44 ns of skew, and 1.57 ns on ``axi_clk``;
+the clock slew is 127 ps at the worst register at tt (limit 150 ps), and
+the port registers keep within 0.22 ns of their mean. Our own measurement
+on the router's extraction of t38 (``5_route.rpt``) puts the tiles' clock
+pins at 3.47 to 3.75 ns, which with the tile's own insertion of 2.00 ns
+places the tiles' registers 0.22 to 0.50 ns after the top's mean of
+5.25 ns, as ``tile_clock.tcl`` aims. The ``axi_clk`` tree is built on its
+own and is not balanced with ``clk``: the two domains' registers sit
+about 4 ns apart at ss. Every path between them is timed (the clocks are
+declared related) and meets setup and hold, so the gap costs no slack,
+but it stays open against the aim of balancing the two where they meet.
+
 The project's own checks on s08 and s06
 ---------------------------------------
 
