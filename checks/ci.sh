@@ -61,14 +61,32 @@ step equiv-tile make equiv-tile EQUIV_TILE_NETLIST=build/ixf_tile/final.v
 step equiv-top make equiv-top EQUIV_TOP_NETLIST=build/ixf_top/final.v
 step sync-reset make check-sync-reset
 
+# The flat timing's bad cases read each level's netlist and extraction as
+# a sign-off run leaves them, and here the flow's own stand in.
+stage_flat_inputs() {
+  local dir=build/ci/flat
+  local top=$PWD/build/ixf_top/orfs/results/sky130hd/ixf_top/base
+  rm -rf "$dir"
+  mkdir -p "$dir"/tile/layout "$dir"/tile/parasitics "$dir"/top/layout "$dir"/top/parasitics
+  ln -s "$PWD"/build/ixf_tile/final.v "$dir"/tile/layout/final.v
+  ln -s "$top"/5_route.v "$dir"/top/layout/final.v
+  for corner in ss_100C_1v60 ff_n40C_1v95; do
+    ln -s "$PWD"/build/ixf_tile/routed.spef "$dir"/tile/parasitics/$corner.spef
+    ln -s "$top"/5_route.spef "$dir"/top/parasitics/$corner.spef
+  done
+  ls -l "$dir"/*/layout/final.v "$dir"/*/parasitics/*.spef
+}
+flat_inputs="FLAT_TILE_OUT=build/ci/flat/tile FLAT_TOP_OUT=build/ci/flat/top FLAT_BUILD=build/ci/flat/check"
+
 # the own checks fail on their bad inputs
 step equiv-selftest make equiv-selftest
 step sync-reset-selftest make check-sync-reset-selftest
 step flow-results-selftest make check-flow-gate-selftest
 step scan-shift-selftest make scan-shift-selftest
 step ir-drop-selftest make check-ir-drop-selftest
-step flat-timing-selftest make check-flat-timing-selftest
-step tile-budgets-selftest make check-tile-budgets-selftest
+step flat-inputs stage_flat_inputs
+step flat-timing-selftest make check-flat-timing-selftest $flat_inputs
+step tile-budgets-selftest make check-tile-budgets-selftest $flat_inputs
 
 echo
 for name in "${failures[@]}"; do

@@ -32,12 +32,12 @@ export SYNTH_NETLIST_FILES = $(IXF_TOP_NETLIST)
 export SDC_FILE = $(IXF_TOP_SDC)
 export ADDITIONAL_LEFS = $(IXF_TILE_LEF) $(IXF_SRAM_VIEWS)/$(IXF_SRAM).lef $(IXF_SENSOR_LEF)
 IXF_TILE_GDS ?= $(IXF_BUILD)/ixf_tile/final.gds
-export ADDITIONAL_GDS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(IXF_SRAM).gds $(IXF_TILE_GDS)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(IXF_SRAM).gds $(IXF_TILE_GDS)
 # The sensor is the analog team's black box, with no layout of its own here.
 export GDS_ALLOW_EMPTY = thermal_sensor
 
 # corners
-CELL_LIB_DIR = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(IXF_SRAM_VIEWS)/$(IXF_SRAM).lib $(wildcard $(IXF_TILE_SLOW_LIB)) $(IXF_SENSOR_SLOW_LIB)
