@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# The layout configurations read the kit's path from the environment.
+export PDK_ROOT
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 SIGNOFF_HOME ?= /opt/signoff
