@@ -16,39 +16,59 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (run t25)](doc/images/ixf_top_routed.png)
+![Top level after routing (run t38)](doc/images/ixf_top_routed.png)
 
 ## Status
 
-The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run
-s05, on commit fb0af31). The top is routed with no router violation (run t25) and its first
-whole sign-off (s04) passes 24 checks, among them the bench, coverage,
-mutants, DRC, LVS and drop, but fails on setup slack, electrical limits,
-clock skew at the loader's port registers and antennas, so the block as
-a whole is not signed off. The RTL is not frozen yet.
+The RTL is frozen (commit f46af2a), with the outline of 2,450 by 2,040 um
+computed in the floorplan chapter. The tile is signed off: its whole
+sign-off run gives SIGNOFF PASS (run s06, on commit 6eccaca). The top is
+routed with no router violation and has been through its ECO (run t38);
+its whole sign-off (s08, on commit 6eccaca) passes 27 checks, among them
+setup (+0.129 ns) and hold (+0.076 ns) at every corner, clocks, antennas,
+LVS, drop, bench, coverage and mutants. It fails on one met4 hole in DRC
+and on slew at 1,178 pins and load at 5 SRAM outputs, so the block as a
+whole is not signed off. Figures below come from commit 6eccaca unless a
+row says otherwise.
 
 Closed:
 
 - specification, interface and the table of both design reviews;
-- reference model, RTL and self-checking testbench (ten runs; at the top
-  99.8% of lines and 99.1% of branches, 96.7% of mutants);
+- reference model, RTL (frozen) and self-checking testbench (ten runs; at
+  the top 99.8% of lines and 99.1% of branches, mutants to the bars);
 - constraints by mode, and the sign-off configurations of both levels;
 - the tile from synthesis to GDS, signed off;
-- the top's floorplan, placement, clock tree and routing, with the
-  floorplan and scan rule check and the synchronous-reset check passing.
+- the top from synthesis to GDS: floorplan, scan chains, clock tree
+  balanced against the tiles' insertion, routing with no router violation
+  and no antenna violation, an ECO stage, setup and hold met at sign-off;
+- flat timing across both levels at ss and ff, the static drop at the
+  sensor's supply pins and summed over the levels, the scan shift
+  simulation through every chain at both levels, and the keep-out and
+  utilization rules on the final layouts.
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- the top's setup slack, -0.622 ns into tile 3's operand capture (s04);
-- slew on the tiles' `test_mode` net, one SRAM output's load, the
-  loader's port skew and clock slew, and 94 antenna nets at the top;
-- detailed routing of the spine has no margin (run t27 left 2,407
-  violations where t25 left none), so CI runs the top only to placement;
-- the top's placed slack before repair (-2.75 ns, +0.17 ns after the tree
-  and repair), read by CI's gate;
-- not written yet: flat timing across both levels, the tile budgets in all
-  four places, static drop at the sensor's supply pins and across both
-  levels, and the scan shift simulation.
+- slew over the limit at 1,178 pins at ss: the scan_en tree's scan
+  enable pins, the returning chain's western repeaters, whose wires the
+  router took down into the bus band, and long nets at the tiles; five
+  SRAM data outputs over their load limit (s08);
+- one met4 hole under the minimum area in the spine (s08);
+- twelve of the 64 tile budget figures in the four places, missed by up
+  to 0.32 ns, which the tiles' own margins absorb (flat timing passes);
+- the locked cell counts, which the pending list shows to misstate the
+  requirements' estimates;
+- the `axi_clk` tree is not balanced with `clk` (their registers sit about
+  4 ns apart at ss); the paths between them meet setup and hold (s08).
+
+Not run as a whole: `make signoff` (its parts ran one by one for s06 and
+s08); the scan shift simulation on gate delays and a capture cycle.
+
+Two mutants survive the top's bench (the reset value of the loader's
+configuration word index and tile 2's row-0 valid when it is not chained).
+Each was applied to a copy of the RTL and run through every bench run,
+which all passed: nothing at the ports depends on them, because an idle
+row's register and the index before its first valid word are never seen.
+They are listed here, not tested.
 
 Figures below name their run in [runs/](runs/README.rst).
 
@@ -56,21 +76,23 @@ Figures below name their run in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s05 |
-| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s05 |
-| Setup: top | slack >= 0 | -0.622 ns (44 endpoints) | s04 |
-| Hold at every corner: top | slack >= 0 | +0.114 ns | s04 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s04 and s05 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s04 and s05 |
-| Tile budgets in all four places | met | not measured | -- |
-| Flat timing across both levels | met | not run | -- |
-| Static drop per rail (tile 1.0%, top 2.0%) | within 3% | tile 0.010%, top 0.058%, each fed over all its pins | s05, s04 |
-| Static drop at the sensor's supply pins | within 2% | not run | -- |
-| Sensor interface timing at the macro pins | met | not judged on its own; the worst paths that s04 reports are not at the sensor | s04 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean (rule check, 21 rules) | t25 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um) | t25 |
-| Channels between tiles | at most 40 um | 39.56 um | t25 |
-| Cells, four tiles and the top | about 105,000 | 92,460 at five rows | s04 |
+| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s06 |
+| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s06 |
+| Setup: top | slack >= 0 | +0.129 ns | s08 |
+| Hold at every corner: top | slack >= 0 | +0.076 ns | s08 |
+| Flat timing across both levels, ss and ff | met | setup +0.129 ns, hold +0.076 ns | s08, s06 |
+| Tile budgets in all four places | met | 52 of 64 figures met, worst -0.323 ns (tile 0's reset) | s08, s06 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s06 and s08 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s06 and s08 |
+| Static drop per rail, summed over the levels | within 3% | 0.624% (top 0.617% at a tile, tile 0.010%) | s08, s06 |
+| Static drop in the top (its share) | within 2% | 1.285% VDD, 1.249% VSS, fed at the die edge | s08 |
+| Static drop at the sensor's supply pins | within 2% | 0.706% VDD, 0.708% VSS | s08 |
+| Sensor interface timing at the macro pins | met | met within the top's setup and hold (+0.129 ns, +0.076 ns) | s08 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | t38 |
+| Design rules (slew, load) | none over | 1,178 pins over slew, 5 over load | s08 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | t38 |
+| Channels between tiles | at most 40 um | 39.56 um | t38 |
+| Cells, four tiles and the top | about 105,000 | 93,795 at five rows | s08 |
 
 ## Building and testing
 
@@ -79,13 +101,27 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the sign-off command's source checks (lock, design, bench,
-mutants) at both levels, the project's own simulations, the layout flow at
-full size as far as each level goes, `signoff run --early` on each placed
-level, the floorplan and scan rule check, equivalence of each level's last
-netlist with the RTL and the synchronous-reset check. It ends with a line
-`ci: N passed, N failed`. On this machine a clean run takes about 31
-minutes (20 steps, the top's sign-off function checks with their mutants
-the longest at 11 minutes).
+coverage, mutants) at both levels, the project's own simulations, both
+levels at full size through detailed routing to GDS (the top with its
+ECO), `signoff run --early` on each placed level and the sign-off's
+placement, grid, routing, constraint and macro groups on each final
+layout, the floorplan and scan rule check, the keep-out and utilization
+rules on the final layouts, the scan shift simulation at both levels,
+equivalence of each level's final netlist with the RTL, the
+synchronous-reset check and every own check's bad case. The flow's gate
+fails on a router violation or negative slack that signoff/pending does
+not list. It ends with a line `ci: N passed, N failed`. On this machine a
+clean run takes about 75 minutes (31 steps), the top's flow to GDS the
+longest at 22 minutes. The last clean runs of `.ci/run` passed every step:
+on commit 6eccaca up to the tile's steps and the checks that need no top,
+and, after the kit path was exported to the layout flow, on commit 1d68cb5
+for the top's steps and the flat timing's bad cases. That run repeated
+t38's routed top exactly.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+whole sign-off on the tile and then the top, and runs the own checks that
+read their results (flat timing, tile budgets, drop at the sensor), in
+about 2 hours on this machine. It is not part of CI.
 
 Other targets are listed by `make help`. The main ones:
 
@@ -95,6 +131,8 @@ Other targets are listed by `make help`. The main ones:
 | `make tile-final` | the tile from floorplan to GDS, DEF and netlist |
 | `make tile-views` | the tile's abstract and timing views |
 | `make top-place`, `make top-grt` | the top placed, and routed globally |
+| `make top-route`, `make top-eco`, `make top-final` | the top routed, after its ECO, and to GDS |
+| `make signoff` | both levels to GDS, their sign-off and the own checks |
 | `make sim`, `make reset-sim` | every bench run, and the four-state reset run |
 | `make equiv` | each level's netlist proved equal to its RTL |
 
