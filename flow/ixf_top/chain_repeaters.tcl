@@ -156,6 +156,7 @@ foreach out [$from_tile getITerms] {
 }
 
 set count 0
+set long_nets {}
 foreach out $outs {
   set net [$out getNet]
   set load NULL
@@ -183,7 +184,90 @@ foreach out $outs {
   [$diode findITerm DIODE] connect $long
   put_repeater $block $diode $west_x [lindex [$load getAvgXY] 2] -1
   set_dont_touch [get_nets [$long getName]]
+  lappend long_nets [$long getName]
   set_dont_touch [get_cells [list [$east_inst getName] [$west_inst getName] [$diode getName]]]
   incr count
 }
 utl::info FLW 923 "$count chain wires return with a repeater at each end"
+
+# On t40, with the columns closed to other cells, 50 of the 133 wires still
+# left met5 for part of their way (over 500 ohm, up to 3.2 kohm, against
+# under 300 ohm for a straight wire), and 51 western inputs were over the
+# slew limit. A length limit of 5% over the straight way between the
+# columns has the routers take these nets first and keep them straight.
+set straight [ord::dbu_to_microns [expr {$east_x - $west_x}]]
+set_net_routing -max_length [expr {round(1.05 * $straight)}] [get_nets $long_nets]
+utl::info FLW 928 "[llength $long_nets] chain wires held to [expr {round(1.05 * $straight)}] um"
+
+# The columns are kept for the chain's repeaters alone. Left open to the
+# repair's buffers, they took 177 and 175 cells on t38, most of them on
+# tile 0's and tile 3's operand and result nets, whose wires then crossed
+# the tiles on met5 beside the chain and pushed a third of its wires down
+# into the bus band (up to 2.47 ns of slew at sign-off s08). The free sites
+# of each column are filled with fixed decap cells, so that those buffers
+# go to the rows under the bus channels. (A hard blockage would do the
+# same but fails the placement check over the fixed taps and repeaters.)
+source $::env(IXF_FLOW_DIR)/cell_free.tcl
+set fill_masters {}
+foreach name {decap_12 decap_8 decap_6 decap_4 decap_3 fill_2 fill_1} {
+  lappend fill_masters [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
+}
+set fill_count 0
+foreach {name box} [buffer_only_areas $block] {
+  if {$name ni {west_repeaters east_repeaters}} {
+    continue
+  }
+  lassign [lmap v $box {ord::microns_to_dbu $v}] x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] < $y1 || [$rbox yMax] > $y2 || [$rbox xMax] <= $x1 || [$rbox xMin] >= $x2} {
+      continue
+    }
+    set site_w [[$row getSite] getWidth]
+    set lo [expr {max($x1, [$rbox xMin])}]
+    set lo [expr {[$rbox xMin] + (($lo - [$rbox xMin] + $site_w - 1) / $site_w) * $site_w}]
+    set hi [expr {min($x2, [$rbox xMax])}]
+    set spans [expr {[dict exists $::chain_sites [$rbox yMin]] ? [dict get $::chain_sites [$rbox yMin]] : {}}]
+    set x $lo
+    while {$x + $site_w <= $hi} {
+      set taken 0
+      foreach span $spans {
+        if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+          set x [lindex $span 1]
+          set taken 1
+          break
+        }
+      }
+      if {$taken} {
+        continue
+      }
+      # room up to the next taken span or the column's edge
+      set room [expr {$hi - $x}]
+      foreach span $spans {
+        if {[lindex $span 0] >= $x} {
+          set room [expr {min($room, [lindex $span 0] - $x)}]
+        }
+      }
+      set placed 0
+      foreach master $fill_masters {
+        if {[$master getWidth] <= $room} {
+          set inst [odb::dbInst_create $block $master "chain_column_fill_$fill_count"]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x [$rbox yMin]
+          $inst setPlacementStatus FIRM
+          lappend spans [list $x [expr {$x + [$master getWidth]}]]
+          incr x [$master getWidth]
+          incr fill_count
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        break
+      }
+    }
+    dict set ::chain_sites [$rbox yMin] $spans
+  }
+}
+global_connect
+utl::info FLW 927 "$fill_count fixed decap and fill cells close the repeater columns to other cells"
