@@ -6,6 +6,7 @@ read_sdc $::env(IXF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 source $::env(IXF_FLOW_DIR)/tile_clock.tcl
+source $::env(IXF_FLOW_DIR)/axi_clock.tcl
 
 estimate_parasitics -placement
 
@@ -16,22 +17,51 @@ estimate_parasitics -placement
 # of all nets here put 1,900 buffers along the top edge of the spine and
 # filled its rows to 85% (t31). The ECO repairs the rest on routed wires.
 set block [ord::get_db_block]
-set case_nets {}
-set pending [lmap port {test_mode scan_en} {[$block findBTerm $port] getNet}]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend case_nets $net
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__buf_* [$master getName]]} {
-      lappend pending [[[$iterm getInst] findITerm X] getNet]
+# The flow gives ports under case analysis no input buffer, and the design
+# repair does not buffer a net that a port drives, so test_mode reached the
+# four tiles' pins and two reset muxes across the die on one wire (2.57 ns
+# of slew on t40's routes). Each of the two ports gets a buffer beside its
+# pin first, and the repair takes the tree from there.
+foreach port {test_mode scan_en} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set loads [llength [$net getITerms]]
+  if {$loads == 1 && [regexp {__(buf|inv)_} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name ${port}_port -net_name ${port}_port
+  utl::info FLW 937 "$port: a buffer beside the port ahead of its $loads loads"
+}
+source $::env(IXF_FLOW_DIR)/case_trees.tcl
+set case_nets [case_tree_nets $block]
+# The context SRAMs' data outputs drive their wires to the loader and the
+# tiles' buses: five of them reached 32 fF on the routed wires against their
+# 27.56 fF (s08), and 97 address and mask inputs were over the slew limit.
+# Their nets get the same repair with margins, all but the clocks.
+set sram_seen [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" && ![string match clk* [[$iterm getMTerm] getName]]} {
+      dict set sram_seen $net 1
     }
   }
 }
+set sram_nets [dict keys $sram_seen]
+set repaired [dict create]
+foreach net [concat $case_nets $sram_nets] {
+  dict set repaired $net 1
+}
 set held {}
 foreach net [$block getNets] {
-  if {![$net isDoNotTouch] && $net ni $case_nets} {
+  if {![$net isDoNotTouch] && ![dict exists $repaired $net]} {
     $net setDoNotTouch 1
     lappend held $net
   }
@@ -45,7 +75,24 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 foreach net $held {
   $net setDoNotTouch 0
 }
-utl::info FLW 935 "repaired [llength $case_nets] nets of test_mode and scan_en"
+# Under case analysis the two trees carry no timed path, and the setup
+# repair after the tree took out their buffers to save area: on t38 one
+# buf_4 drove 85 scan enable pins (2.05 ns at sign-off s08) where the
+# placed tree had 19. Their nets and cells stay as repaired up to the end
+# of the repair after global routing (post_global_route.tcl).
+set case_nets [case_tree_nets $block]
+set case_cells 0
+foreach net $case_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {__(buf|inv)_} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr case_cells
+    }
+  }
+}
+utl::info FLW 935 "repaired [llength $case_nets] nets of test_mode and scan_en, held with $case_cells cells, and [llength $sram_nets] nets of the SRAMs"
 
 repair_timing_helper
 detailed_placement

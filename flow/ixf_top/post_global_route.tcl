@@ -21,3 +21,20 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
+
+# The test_mode and scan_en trees were held from the repair after the tree
+# on (post_cts.tcl). They are freed for the router's antenna repair: held,
+# one scan enable net kept a met4 antenna ratio of 1,264 against 400 at
+# sign-off (s09, run t40).
+source $::env(IXF_FLOW_DIR)/case_trees.tcl
+set freed 0
+foreach net [case_tree_nets [ord::get_db_block]] {
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 0
+      incr freed
+    }
+  }
+}
+utl::info FLW 938 "test_mode and scan_en trees freed ($freed cells) for the antenna repair"
