@@ -55,8 +55,8 @@ TOP_PLACE_INPUTS = $(addprefix flow/ixf_top/,chain_repeaters.tcl post_global_pla
   flow/common/scan.tcl flow/common/tie_padding.tcl
 TOP_CTS_INPUTS = flow/ixf_top/post_cts.tcl flow/ixf_top/tile_clock.tcl flow/ixf_top/axi_clock.tcl flow/ixf_top/case_trees.tcl
 TOP_GRT_INPUTS = flow/ixf_top/post_global_route.tcl flow/ixf_top/case_trees.tcl
-TOP_ECO_INPUTS = tools/top_eco.tcl flow/ixf_top/fastroute.tcl flow/common/tie_padding.tcl
-TOP_FINAL_INPUTS = flow/common/pin_drawing.py
+TOP_ECO_INPUTS = tools/top_eco.tcl flow/ixf_top/fastroute.tcl flow/common/tie_padding.tcl flow/ixf_top/clock_reaim.tcl
+TOP_FINAL_INPUTS = flow/common/pin_drawing.py flow/common/hole_fill.py
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call stamp,sha256sum $(TOP_FLOORPLAN_INPUTS); $(call top_section,common); $(call top_section,floorplan))
@@ -130,7 +130,11 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/eco.done $(TOP_BUILD)/final.stamp
 	rm -f $(IXF_TOP_RESULTS)/6_*
 	$(TOP_FLOW) do-finish do-gds
 	klayout -zz -r $(IXF_ROOT)/flow/common/pin_drawing.py \
-	  -rd input=$(IXF_TOP_RESULTS)/6_final.gds -rd output=$(TOP_BUILD)/final.gds
+	  -rd input=$(IXF_TOP_RESULTS)/6_final.gds -rd output=$(IXF_TOP_RESULTS)/6_final_pins.gds
+	klayout -zz -r $(IXF_ROOT)/flow/common/hole_fill.py \
+	  -rd input=$(IXF_TOP_RESULTS)/6_final_pins.gds -rd output=$(TOP_BUILD)/final.gds \
+	  > $(IXF_TOP_REPORTS)/hole_fill.log 2>&1 || { cat $(IXF_TOP_REPORTS)/hole_fill.log; exit 1; }
+	cat $(IXF_TOP_REPORTS)/hole_fill.log
 	cp $(IXF_TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(IXF_TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	touch $@
