@@ -18,7 +18,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(IXF_FLOW_DIR)/fastroute.tcl
 source $::env(IXF_FLOW)/common/tie_padding.tcl
 
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Extraction at the slow corner: the kit's max rules and its published
+# resistance of each cut. With the platform's nominal rules and the
+# technology LEF's cut values (via3 0.38 ohm, via4 0.006 ohm), the routed
+# t40 read +0.119 ns of setup here where sign-off's extraction at ss read
+# -0.237 ns (s09): the top's tree reached its registers 0.62 ns later
+# there, and tile 3's clock pin 0.34 ns later.
+foreach {cut ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 extract_parasitics -ext_model_file $rules
 write_spef $::env(REPORTS_DIR)/eco_before.spef
 read_spef $::env(REPORTS_DIR)/eco_before.spef
@@ -39,6 +48,10 @@ report_state before
 # design repair of the rounds leaves their nets as the tree's repair made them.
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
+# the tiles' clock pins and axi_clk's root aimed again on the routed wires
+source $::env(IXF_FLOW_DIR)/clock_reaim.tcl
+report_state reaimed
+
 repair_routed_timing -rounds 3 -setup_margin $::env(IXF_ECO_SETUP_MARGIN) -hold_margin $::env(IXF_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] -route_args $route_args
 
