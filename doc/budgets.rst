@@ -315,14 +315,18 @@ period differs from the top's.
 Results
 -------
 
-On the routed top of t38 and the tile of s06 (sign-off runs s08 and s06),
-flat timing passes in both modes: setup +0.129 ns at ss, hold +0.076 ns
-at ff. Of the 64 budget figures, 52 are met. The misses are early arrivals
-of up to 0.161 ns from the configuration, chain and result-row registers
-near the tiles, the reset release at tile 0 (0.323 ns late), two result
-outputs that leave 0.048 and 0.025 ns too little outside, and tile 3's
-operand bus (0.114 ns late). Each stands in signoff/pending with its
-figure. The tiles' own margins absorb them, which the flat run shows.
+On the routed top of t41 and the tile of s06 (sign-off runs s10 and s06),
+flat timing passes in both modes: setup +0.265 ns at ss, hold +0.059 ns
+at ff. Of the 64 budget figures, 55 are met, every late one among them
+(on t38 tile 0's reset came 0.323 ns late and tile 3's operand bus 0.114
+ns late). The nine misses are early arrivals from the configuration,
+chain, operand and result-row registers near the tiles: config_data at
+all four tiles, by up to 0.186 ns, and operand, result_row and chain_in
+at some tiles, by 0.015 to 0.041 ns. The tiles' clock pins sit after the
+top's registers on purpose (floorplan chapter, Clock tree), which makes
+those arrivals early against the tile's clock. Each stands in
+signoff/pending with its figure. The tiles' own hold margins absorb them,
+which the flat run shows.
 
 Self-tests
 ----------

@@ -159,7 +159,8 @@ upper row's data channels, channel  buffers    read data, clock tree between the
 between the SRAM rows                          spine and the SRAM band
 islands of 120 by 50 um under the   buffers    clock and pin buffers of tiles 0 and 3,
 pin groups of tiles 0 and 3                    whose pins lie over the bus channels
-repeater columns, 20 um             buffers    returning chain
+repeater columns, 20 um             chain only returning chain's repeaters; the free
+                                               sites hold fixed decap and fill cells
 =================================== ========== ========================================
 
 The islands exist because the tree reached the clock pins of tiles 0 and 3
@@ -169,12 +170,21 @@ Returning chain
 ~~~~~~~~~~~~~~~
 
 The chain returns from tile 3's east edge to tile 0's west edge, 2.3 mm.
-Each of its 133 wires gets one ``buf_8`` at each end, placed before global
-placement in a column of rows beside each end of the tile row, and the
-wire between them is kept free of buffers (dont_touch), so that the router
-takes it straight over the tiles on met5, the only layer that the tiles
-leave free. Left to the repair, its buffers landed in the spine, and the
-wires wove through the register file (runs t08 and t09).
+Each of its 133 wires gets one ``buf_16`` at each end and a diode at the
+western input, placed before global placement in a column of rows beside
+each end of the tile row, and the wire between them is kept free of
+buffers (dont_touch), so that the router takes it straight over the tiles
+on met5, the only layer that the tiles leave free. Left to the repair, its
+buffers landed in the spine, and the wires wove through the register file
+(runs t08 and t09).
+
+The columns take nothing else. Open to the repair, they held 177 and 175
+of its buffers on t38, on tile 0's and tile 3's operand and result nets,
+whose wires then crossed the tiles on met5 beside the chain. From t40 on
+the columns' free sites are filled with fixed decap and fill cells before
+global placement, and from t41 on the chain's wires carry a length limit
+of 5% over the straight way between the columns, which the routers take
+first (detailed routing in 8 minutes on t41, against 34 on t40).
 
 That needs the tile's chain pins spread over its height at least one met5
 pitch (3.4 um) apart, and ``chain_in[k]`` at the height of
@@ -283,28 +293,42 @@ with over a nanosecond to spare. For example, in t24 the registers' mean
 was 4.90 ns before the repair, so tile 0's pin was aimed at 4.90 - 2.04 +
 0.5 = 3.36 ns, and one ``clkdlybuf4s25_2`` moved it from 2.57 to 3.24 ns.
 
+``axi_clk`` enters on the south edge and its own tree reaches about 150
+registers of the AXI slave, whose words cross to and from the loader's
+``clk`` registers. Built on its own it sat 4 ns ahead of ``clk``'s
+registers at ss (t38). From t40 on ``axi_clock.tcl`` puts delay cells
+between its port and its tree after the trees are built, until the two
+means meet on placement's wires. On the routed wires ``clk``'s tree grows
+more than the delay cells, and s10 (t41) puts the ``axi_clk`` registers
+0.73 ns ahead of ``clk``'s mean at ss, 0.35 ns at tt and 0.19 ns at ff.
+
+In the ECO, ``clock_reaim.tcl`` steps the tiles' and ``axi_clk``'s delay
+cells along ladders of cells of one width on the extracted wires, while a
+step brings a pin nearer its aim and costs no setup or hold slack. On t41
+no step paid.
+
 Routing
 ~~~~~~~
 
 We checked the arrangement by placing the top's synthesized netlist at full
 size, building the clock tree and routing it. The runs are recorded in
-``runs/`` (t01 to t39). Runs t12 to t22 read a copy of the tile abstract
+``runs/`` (t01 to t41). Runs t12 to t22 read a copy of the tile abstract
 whose chain pins are spread and ordered as above, and from t23 on the top
 reads the tile's own abstract, which has them so, and its timing views
 from its routed database.
 
-================================= ========= ========= ========= ========= =========
-Figure                            t18       t21       t25       t33       t38
-================================= ========= ========= ========= ========= =========
-die (um)                          2450x2040 2450x2040 2450x2040 2450x2040 2450x2040
-fill of the rows for logic        35.4%     56.4%     56.6%     56.2%     56.2%
-clock-tree WNS, functional (ns)   +0.221    +0.209    +0.139    +0.070    +0.326
-global-route WNS, functional (ns) -0.540    -1.088    -1.266    -0.140    -1.785
-routed WNS, functional (ns)       --        --        -0.220    -0.125    +0.063
-total congestion (tracks)         1,919     1,926     3,613     1,382     1,920
-gcell edges over capacity         0         0         0         0         0
-router violations                 --        --        0         0         0
-================================= ========= ========= ========= ========= =========
+================================= ========= ========= ========= ========= ========= =========
+Figure                            t18       t21       t25       t33       t38       t41
+================================= ========= ========= ========= ========= ========= =========
+die (um)                          2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040
+fill of the rows for logic        35.4%     56.4%     56.6%     56.2%     56.2%     56.6%
+clock-tree WNS, functional (ns)   +0.221    +0.209    +0.139    +0.070    +0.326    +0.793
+global-route WNS, functional (ns) -0.540    -1.088    -1.266    -0.140    -1.785    +0.362
+routed WNS, functional (ns)       --        --        -0.220    -0.125    +0.063    +0.298
+total congestion (tracks)         1,919     1,926     3,613     1,382     1,920     2,063
+gcell edges over capacity         0         0         0         0         0         0
+router violations                 --        --        0         0         0         0
+================================= ========= ========= ========= ========= ========= =========
 
 The total congestion counts tracks over the router's adjusted capacity
 (met1 to met3 at 80%, met4 at 90%, met5 at 95%). From t18 on no gcell
@@ -320,9 +344,11 @@ t25 closed that way but t27 and t29 did not, with 2,407 and more faults in
 the spine's upper rows. From t33 on, with the register file's read
 addresses kept once per lane and ``scan_en`` held in the flow, global
 routing ends with about half of t25's congestion, and every routed top
-has closed (t33, t35, t36, t38). t38's global-route WNS is one path out of
-a tile through an undersized gate, which the ECO mends. The layout handed
-on is t38's.
+has closed (t33, t35, t36, t38, t40, t41). t38's global-route WNS is one
+path out of a tile through an undersized gate, which the ECO mends. From
+t41 on the routed WNS is the ECO's, with the kit's max extraction rules
+and cut resistances, as at sign-off's slow corner. The layout handed on is
+t41's.
 
 Static IR drop at the sensor and across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,20 +375,20 @@ and a voltage file without its Voltage column.
 
 The analysis gives each macro supply pin one node, joined to every shape of
 the pin, so a tile's figure is close to the mean over its 57 pin shapes.
-The top's worst node anywhere bounds every shape, so on t38 the sum stays
-under 1.30% even at a tile's worst shape.
+The top's worst node anywhere bounds every shape, so on t41 the sum stays
+under 1.29% even at a tile's worst shape.
 
-Results on the routed top of t38 (s08), fed at the die's edges, at the
+Results on the routed top of t41 (s10), fed at the die's edges, at the
 typical corner (1.80 V), with the tile's run s06:
 
 =================================== ======= ======= =====
 Figure                              VDD     VSS     Limit
 =================================== ======= ======= =====
-Sensor pins                         0.706%  0.708%  2%
-Top at the tile pins (worst tile)   0.602%  0.617%  2.0%
+Sensor pins                         0.693%  0.697%  2%
+Top at the tile pins (worst tile)   0.597%  0.611%  2.0%
 Tile's own run                      0.010%  0.008%  1.0%
-Sum of the levels (worst tile)      0.612%  0.624%  3%
-Top's worst node (u_ctx_sram4)      1.285%  1.249%  2.0%
+Sum of the levels (worst tile)      0.608%  0.619%  3%
+Top's worst node (u_ctx_sram4)      1.280%  1.243%  2.0%
 =================================== ======= ======= =====
 
 Fed over the whole length of every strap, the routed top of t25 showed
@@ -390,28 +416,29 @@ rule never counted.
 Level          Placed     Final      Rule
 ============== ========== ========== ========
 Tile           56.8%      57.7%      58 +- 3
-Top's rows     56.2%      70.3%      55 +- 5, placed only
+Top's rows     56.6%      67.9%      55 +- 5, placed only
 ============== ========== ========== ========
 
-The top's figures are those of t38.
+The top's figures are those of t41.
 
 Open points
 ~~~~~~~~~~~
 
 The frozen outline routes with no router violation, meets setup and hold
-at sign-off and keeps the drop under its shares (t38, s08). These points
-stay open:
+at sign-off, passes DRC and keeps the drop under its shares (t41, s10).
+These points stay open:
 
-#. The returning chain. Of its 133 wires, the router takes about a third
-   down from met5 into the bus band on met1 and met3, where their
-   resistance gives the western repeaters up to 2.5 ns of slew. Met5 over
-   the tile row has 143 tracks, and the chain shares them with a few hops
-   between neighbouring tiles that the repair buffered. Three ways to keep
-   the chain on met5 failed (t34, t36, t37, in
-   ``runs/t30_top_read_copies.rst``).
-#. The ``scan_en`` tree. Its buffers are sized after the tree on the
-   placement's wire estimates, with 40% of slew in hand, and 501 scan
-   enable pins are still over the limit on the routed wires. The flow holds
-   the net by case analysis, so the repairs after it leave it alone.
-#. One met4 hole under the minimum area in the spine at (1276.89,
-   1056.63) um, which the router's own checker does not judge.
+#. The returning chain. Of its 133 wires, the router takes 40 down from
+   the repeater columns into the bus channels and band below the tile
+   row, where their resistance gives the western repeaters up to 2.4 ns
+   of slew (s10). Met5 over the tile row has 143 tracks, and the chain
+   shares them with the hops between neighbouring tiles that the repair
+   buffered. Three ways to keep the chain on met5 failed (t34, t36, t37,
+   in ``runs/t30_top_read_copies.rst``), and closing the columns to other
+   cells and a length limit (t40, t41) halved the pins over the limit. Room
+   on met5 (the grid's straps over the tile row, or the hops) or a third
+   column of repeaters in the gap between tiles 1 and 2, which has no rows,
+   is the next step.
+#. Long nets in the bus band and channels. The ECO's repair asks for
+   repeaters along them and finds no rows there (``DPL-0033``), so its
+   rounds are undone.

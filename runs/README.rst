@@ -67,6 +67,8 @@ t35                       top      detailed route -0.125  --      0.033   1,382 
 t36                       top      GDS            -0.130  -0.368  0.032   1,382    0     320,850 all cells
 t37                       top      global route   --      --      --      3,759    --    not recorded
 t38                       top      GDS            +0.063  0.000   0.070   1,920    0     331,358 all cells
+t40                       top      GDS            +0.119  0.000   0.036   1,546    0     317,940 all cells
+t41                       top      GDS            +0.298  0.000   0.078   2,063    0     317,463 all cells
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -121,3 +123,10 @@ because the extraction refused t27's faulty routing and t29 was stopped
 in detailed routing. Their area is taken at placement,
 except t25's, which counts the routed cells (tree, repair, hold and
 antenna cells, no fill) in the same rows.
+
+t40 and t41 are recorded in ``t40_t41_columns.rst``, with their sign-off
+runs s09 and s10. t40's timing is the router's extraction with the
+platform's nominal rules after its ECO, whose round the tool undid. From
+t41 on the ECO extracts with the kit's max rules and its published cut
+resistances, which sign-off's slow corner uses too, and t41's figures are
+those after its ECO. Their area is the cell area that sign-off measured.

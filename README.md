@@ -16,20 +16,21 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (run t38)](doc/images/ixf_top_routed.png)
+![Top level after routing (run t41)](doc/images/ixf_top_routed.png)
 
 ## Status
 
 The RTL is frozen (commit f46af2a), with the outline of 2,450 by 2,040 um
 computed in the floorplan chapter. The tile is signed off: its whole
 sign-off run gives SIGNOFF PASS (run s06, on commit 6eccaca). The top is
-routed with no router violation and has been through its ECO (run t38);
-its whole sign-off (s08, on commit 6eccaca) passes 27 checks, among them
-setup (+0.129 ns) and hold (+0.076 ns) at every corner, clocks, antennas,
-LVS, drop, bench, coverage and mutants. It fails on one met4 hole in DRC
-and on slew at 1,178 pins and load at 5 SRAM outputs, so the block as a
-whole is not signed off. Figures below come from commit 6eccaca unless a
-row says otherwise.
+routed with no router violation and has been through its ECO (run t41,
+built from commit 4303049); its whole sign-off (s10) passes 27 checks,
+among them setup (+0.404 ns) and hold (+0.059 ns) at every corner, DRC,
+antennas, LVS, drop, bench, coverage and mutants. It fails on clock slew
+at three AXI registers (158 ps at tt against 150) and on slew at 464 pins
+and load at 7 pins, so the block as a whole is not signed off. Figures
+below come from commit 4303049 for the top and 6eccaca for the tile,
+unless a row says otherwise.
 
 Closed:
 
@@ -39,8 +40,10 @@ Closed:
 - constraints by mode, and the sign-off configurations of both levels;
 - the tile from synthesis to GDS, signed off;
 - the top from synthesis to GDS: floorplan, scan chains, clock tree
-  balanced against the tiles' insertion, routing with no router violation
-  and no antenna violation, an ECO stage, setup and hold met at sign-off;
+  balanced against the tiles' insertion, `axi_clk` delayed to `clk`'s
+  mean, routing with no router violation, no antenna violation and no DRC
+  violation, an ECO stage on the kit's slow-corner extraction, setup and
+  hold met at sign-off;
 - flat timing across both levels at ss and ff, the static drop at the
   sensor's supply pins and summed over the levels, the scan shift
   simulation through every chain at both levels, and the keep-out and
@@ -48,20 +51,25 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- slew over the limit at 1,178 pins at ss: the scan_en tree's scan
-  enable pins, the returning chain's western repeaters, whose wires the
-  router took down into the bus band, and long nets at the tiles; five
-  SRAM data outputs over their load limit (s08);
-- one met4 hole under the minimum area in the spine (s08);
-- twelve of the 64 tile budget figures in the four places, missed by up
-  to 0.32 ns, which the tiles' own margins absorb (flat timing passes);
+- slew over the limit at 464 pins at ss (s10): 126 at the returning
+  chain's repeaters, 40 of whose wires the router takes down into the bus
+  channels and band, 86 in the `scan_en` tree, whose loads the setup
+  repair after the tree moved, and 252 on tile pins and long nets of the
+  loader and the spine, whose repeaters the ECO finds no rows for; seven
+  pins over their load limit, among them SRAM data outputs at up to
+  35.7 fF against 27.56 fF;
+- clock slew of 158 ps at tt at three AXI registers under one leaf of
+  `axi_clk`'s tree (limit 150 ps; s10);
+- nine of the 64 tile budget figures in the four places, all early
+  arrivals, missed by up to 0.19 ns, which the tiles' own hold margins
+  absorb (flat hold passes);
 - the locked cell counts, which the pending list shows to misstate the
-  requirements' estimates;
-- the `axi_clk` tree is not balanced with `clk` (their registers sit about
-  4 ns apart at ss); the paths between them meet setup and hold (s08).
+  requirements' estimates.
 
-Not run as a whole: `make signoff` (its parts ran one by one for s06 and
-s08); the scan shift simulation on gate delays and a capture cycle.
+`axi_clk`'s registers now sit 0.73 ns ahead of `clk`'s mean at ss,
+0.35 ns at tt and 0.19 ns at ff (s10; 3.96 ns at ss before). Not run as a
+whole: `make signoff` (its parts ran one by one for s06 and s10); the
+scan shift simulation on gate delays and a capture cycle.
 
 Two mutants survive the top's bench (the reset value of the loader's
 configuration word index and tile 2's row-0 valid when it is not chained).
@@ -78,21 +86,21 @@ Figures below name their run in [runs/](runs/README.rst).
 |---|---|---|---|
 | Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s06 |
 | Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s06 |
-| Setup: top | slack >= 0 | +0.129 ns | s08 |
-| Hold at every corner: top | slack >= 0 | +0.076 ns | s08 |
-| Flat timing across both levels, ss and ff | met | setup +0.129 ns, hold +0.076 ns | s08, s06 |
-| Tile budgets in all four places | met | 52 of 64 figures met, worst -0.323 ns (tile 0's reset) | s08, s06 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s06 and s08 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s06 and s08 |
-| Static drop per rail, summed over the levels | within 3% | 0.624% (top 0.617% at a tile, tile 0.010%) | s08, s06 |
-| Static drop in the top (its share) | within 2% | 1.285% VDD, 1.249% VSS, fed at the die edge | s08 |
-| Static drop at the sensor's supply pins | within 2% | 0.706% VDD, 0.708% VSS | s08 |
-| Sensor interface timing at the macro pins | met | met within the top's setup and hold (+0.129 ns, +0.076 ns) | s08 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | t38 |
-| Design rules (slew, load) | none over | 1,178 pins over slew, 5 over load | s08 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | t38 |
-| Channels between tiles | at most 40 um | 39.56 um | t38 |
-| Cells, four tiles and the top | about 105,000 | 93,795 at five rows | s08 |
+| Setup: top | slack >= 0 | +0.404 ns | s10 |
+| Hold at every corner: top | slack >= 0 | +0.059 ns | s10 |
+| Flat timing across both levels, ss and ff | met | setup +0.265 ns, hold +0.059 ns | s10, s06 |
+| Tile budgets in all four places | met | 55 of 64 figures met, worst -0.186 ns (early config_data at tile 1) | s10, s06 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s06 and s10 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s06 and s10 |
+| Static drop per rail, summed over the levels | within 3% | 0.619% (top 0.611% at a tile, tile 0.008%) | s10, s06 |
+| Static drop in the top (its share) | within 2% | 1.280% VDD, 1.243% VSS, fed at the die edge | s10 |
+| Static drop at the sensor's supply pins | within 2% | 0.693% VDD, 0.697% VSS | s10 |
+| Sensor interface timing at the macro pins | met | met within the top's setup and hold (+0.404 ns, +0.059 ns) | s10 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | t41 |
+| Design rules (slew, load) | none over | 464 pins over slew, 7 over load | s10 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | t41 |
+| Channels between tiles | at most 40 um | 39.56 um | t41 |
+| Cells, four tiles and the top | about 105,000 | 93,297 at five rows | s10 |
 
 ## Building and testing
 
