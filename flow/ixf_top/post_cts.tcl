@@ -78,22 +78,47 @@ foreach net $held {
 # Under case analysis the two trees carry no timed path, and the setup
 # repair after the tree took out their buffers to save area: on t38 one
 # buf_4 drove 85 scan enable pins (2.05 ns at sign-off s08) where the
-# placed tree had 19. Their nets and cells stay as repaired up to the end
-# of the repair after global routing (post_global_route.tcl).
-set case_nets [case_tree_nets $block]
-set case_cells 0
-foreach net $case_nets {
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {__(buf|inv)_} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr case_cells
-    }
-  }
-}
-utl::info FLW 935 "repaired [llength $case_nets] nets of test_mode and scan_en, held with $case_cells cells, and [llength $sram_nets] nets of the SRAMs"
+# placed tree had 19. Their nets and cells are held through that repair.
+lassign [hold_case_trees $block] tree_nets tree_cells
+utl::info FLW 935 "repaired $tree_nets nets of test_mode and scan_en, held with $tree_cells cells, and [llength $sram_nets] nets of the SRAMs"
 
 repair_timing_helper
+
+# The trees are repaired once more on the cells' final places: on t41 one
+# buf_2 of the scan_en tree came out of this step driving 14 scan enable
+# pins spread over 490 by 400 um (46 by 17 um when placed), among them a
+# clock gate that had moved 630 um, with 1.95 ns of slew at sign-off
+# (s10). They stay held up to the end of the repair on the global routes.
+estimate_parasitics -placement
+repair_case_trees $block
+
+# Leaves of the clock trees whose register pins the moves of this step
+# left with slow edges get a stronger buffer. The tree builder aims its
+# leaves at 163 ps at the slow corner; on t41 one leaf of axi_clk's tree
+# drove three registers over 51 fF, 158 ps at tt at sign-off against
+# 150 ps (s10).
+set leaf_limit 0.17
+set leaf_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaves 0
+foreach clock_pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_clock == 1"] {
+  if {[get_property $clock_pin slew_max] <= $leaf_limit} {
+    continue
+  }
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  while {[get_property $clock_pin slew_max] > $leaf_limit} {
+    set at [lsearch $leaf_ladder [get_property [get_lib_cells -of_objects $cell] name]]
+    if {$at < 0 || $at + 1 >= [llength $leaf_ladder]} {
+      break
+    }
+    replace_cell $cell [lindex $leaf_ladder [expr {$at + 1}]]
+    incr leaves
+  }
+}
+utl::info FLW 939 "$leaves clock leaf buffers made stronger for edges over $leaf_limit ns"
+
 detailed_placement
 check_placement -verbose

@@ -16,6 +16,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin 0
 repair_timing -hold -hold_margin 0.05
+# the test_mode and scan_en trees once more on the global routes, with the
+# cells where the repairs left them (post_cts.tcl)
+source $::env(IXF_FLOW_DIR)/case_trees.tcl
+repair_case_trees [ord::get_db_block]
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
@@ -26,7 +30,6 @@ estimate_parasitics -global_routing
 # on (post_cts.tcl). They are freed for the router's antenna repair: held,
 # one scan enable net kept a met4 antenna ratio of 1,264 against 400 at
 # sign-off (s09, run t40).
-source $::env(IXF_FLOW_DIR)/case_trees.tcl
 set freed 0
 foreach net [case_tree_nets [ord::get_db_block]] {
   $net setDoNotTouch 0
