@@ -15,7 +15,11 @@ top_report = cd $(IXF_TOP_RESULTS) && IXF_TOP_STEP=$(1) \
   > $(IXF_TOP_REPORTS)/$(1).rpt 2>&1 || { tail -20 $(IXF_TOP_REPORTS)/$(1).rpt; exit 1; }
 
 # ECO on a routed step, in a laypnr session of its own (top_eco.tcl)
-IXF_ECO_SETUP_MARGIN ?= 0.05
+# The ECO times the tiles by their views, and flat timing across both levels
+# reads up to 0.25 ns less on paths out of a tile (t42: +0.201 ns at
+# sign-off s11, -0.052 ns flat, tile 0's results into the writeback), so
+# its rounds keep 0.3 ns of setup in hand.
+IXF_ECO_SETUP_MARGIN ?= 0.30
 IXF_ECO_HOLD_MARGIN ?= 0.03
 top_eco = cd $(IXF_TOP_RESULTS) && IXF_ECO_INPUT=$(1) IXF_ECO_OUTPUT=$(2) \
   IXF_SLOW_LIBS="$$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
