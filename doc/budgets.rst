@@ -315,18 +315,18 @@ period differs from the top's.
 Results
 -------
 
-On the routed top of t41 and the tile of s06 (sign-off runs s10 and s06),
-flat timing passes in both modes: setup +0.265 ns at ss, hold +0.059 ns
-at ff. Of the 64 budget figures, 55 are met, every late one among them
+On the routed top of t43 and the tile of s06 (sign-off runs s12 and s06),
+flat timing passes in both modes: setup +0.289 ns at ss, hold +0.058 ns
+at ff. Of the 64 budget figures, 56 are met, every late one among them
 (on t38 tile 0's reset came 0.323 ns late and tile 3's operand bus 0.114
-ns late). The nine misses are early arrivals from the configuration,
+ns late). The eight misses are early arrivals from the configuration,
 chain, operand and result-row registers near the tiles: config_data at
-all four tiles, by up to 0.186 ns, and operand, result_row and chain_in
-at some tiles, by 0.015 to 0.041 ns. The tiles' clock pins sit after the
-top's registers on purpose (floorplan chapter, Clock tree), which makes
-those arrivals early against the tile's clock. Each stands in
-signoff/pending with its figure. The tiles' own hold margins absorb them,
-which the flat run shows.
+all four tiles, by up to 0.169 ns, and tile 0's operand bus, chain_in at
+tiles 1 and 3 and result_row at tiles 1 and 2, by 0.006 to 0.042 ns. The
+tiles' clock pins sit after the top's registers on purpose (floorplan
+chapter, Clock tree), which makes those arrivals early against the tile's
+clock. Each stands in signoff/pending with its figure. The tiles' own hold
+margins absorb them, which the flat run shows.
 
 Self-tests
 ----------

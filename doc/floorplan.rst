@@ -299,33 +299,33 @@ registers of the AXI slave, whose words cross to and from the loader's
 registers at ss (t38). From t40 on ``axi_clock.tcl`` puts delay cells
 between its port and its tree after the trees are built, until the two
 means meet on placement's wires. On the routed wires ``clk``'s tree grows
-more than the delay cells, and s10 (t41) puts the ``axi_clk`` registers
-0.73 ns ahead of ``clk``'s mean at ss, 0.35 ns at tt and 0.19 ns at ff.
+more than the delay cells, and s12 (t43) puts the ``axi_clk`` registers
+0.78 ns ahead of ``clk``'s mean at ss, 0.37 ns at tt and 0.20 ns at ff.
 
 In the ECO, ``clock_reaim.tcl`` steps the tiles' and ``axi_clk``'s delay
 cells along ladders of cells of one width on the extracted wires, while a
 step brings a pin nearer its aim and costs no setup or hold slack. On t41
-no step paid.
+and t43 no step paid.
 
 Routing
 ~~~~~~~
 
 We checked the arrangement by placing the top's synthesized netlist at full
 size, building the clock tree and routing it. The runs are recorded in
-``runs/`` (t01 to t41). Runs t12 to t22 read a copy of the tile abstract
+``runs/`` (t01 to t43). Runs t12 to t22 read a copy of the tile abstract
 whose chain pins are spread and ordered as above, and from t23 on the top
 reads the tile's own abstract, which has them so, and its timing views
 from its routed database.
 
 ================================= ========= ========= ========= ========= ========= =========
-Figure                            t18       t21       t25       t33       t38       t41
+Figure                            t18       t21       t25       t33       t38       t43
 ================================= ========= ========= ========= ========= ========= =========
 die (um)                          2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040
 fill of the rows for logic        35.4%     56.4%     56.6%     56.2%     56.2%     56.6%
-clock-tree WNS, functional (ns)   +0.221    +0.209    +0.139    +0.070    +0.326    +0.793
-global-route WNS, functional (ns) -0.540    -1.088    -1.266    -0.140    -1.785    +0.362
-routed WNS, functional (ns)       --        --        -0.220    -0.125    +0.063    +0.298
-total congestion (tracks)         1,919     1,926     3,613     1,382     1,920     2,063
+clock-tree WNS, functional (ns)   +0.221    +0.209    +0.139    +0.070    +0.326    +0.640
+global-route WNS, functional (ns) -0.540    -1.088    -1.266    -0.140    -1.785    +0.368
+routed WNS, functional (ns)       --        --        -0.220    -0.125    +0.063    +0.329
+total congestion (tracks)         1,919     1,926     3,613     1,382     1,920     2,054
 gcell edges over capacity         0         0         0         0         0         0
 router violations                 --        --        0         0         0         0
 ================================= ========= ========= ========= ========= ========= =========
@@ -344,11 +344,11 @@ t25 closed that way but t27 and t29 did not, with 2,407 and more faults in
 the spine's upper rows. From t33 on, with the register file's read
 addresses kept once per lane and ``scan_en`` held in the flow, global
 routing ends with about half of t25's congestion, and every routed top
-has closed (t33, t35, t36, t38, t40, t41). t38's global-route WNS is one
-path out of a tile through an undersized gate, which the ECO mends. From
-t41 on the routed WNS is the ECO's, with the kit's max extraction rules
-and cut resistances, as at sign-off's slow corner. The layout handed on is
-t41's.
+has closed (t33, t35, t36, t38, t40 to t43). t38's global-route WNS is
+one path out of a tile through an undersized gate, which the ECO mends.
+From t41 on the routed WNS is the ECO's, with the kit's max extraction
+rules and cut resistances, as at sign-off's slow corner. The layout handed
+on is t43's.
 
 Static IR drop at the sensor and across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,19 +375,19 @@ and a voltage file without its Voltage column.
 
 The analysis gives each macro supply pin one node, joined to every shape of
 the pin, so a tile's figure is close to the mean over its 57 pin shapes.
-The top's worst node anywhere bounds every shape, so on t41 the sum stays
+The top's worst node anywhere bounds every shape, so on t43 the sum stays
 under 1.29% even at a tile's worst shape.
 
-Results on the routed top of t41 (s10), fed at the die's edges, at the
+Results on the routed top of t43 (s12), fed at the die's edges, at the
 typical corner (1.80 V), with the tile's run s06:
 
 =================================== ======= ======= =====
 Figure                              VDD     VSS     Limit
 =================================== ======= ======= =====
-Sensor pins                         0.693%  0.697%  2%
+Sensor pins                         0.693%  0.696%  2%
 Top at the tile pins (worst tile)   0.597%  0.611%  2.0%
 Tile's own run                      0.010%  0.008%  1.0%
-Sum of the levels (worst tile)      0.608%  0.619%  3%
+Sum of the levels (worst tile)      0.607%  0.618%  3%
 Top's worst node (u_ctx_sram4)      1.280%  1.243%  2.0%
 =================================== ======= ======= =====
 
@@ -416,22 +416,23 @@ rule never counted.
 Level          Placed     Final      Rule
 ============== ========== ========== ========
 Tile           56.8%      57.7%      58 +- 3
-Top's rows     56.6%      67.9%      55 +- 5, placed only
+Top's rows     56.6%      67.8%      55 +- 5, placed only
 ============== ========== ========== ========
 
-The top's figures are those of t41.
+The top's figures are those of t43.
 
 Open points
 ~~~~~~~~~~~
 
 The frozen outline routes with no router violation, meets setup and hold
-at sign-off, passes DRC and keeps the drop under its shares (t41, s10).
+at sign-off, passes DRC and the clock checks, and keeps the drop under
+its shares (t43, s12).
 These points stay open:
 
-#. The returning chain. Of its 133 wires, the router takes 40 down from
+#. The returning chain. The router takes some of its 133 wires down from
    the repeater columns into the bus channels and band below the tile
-   row, where their resistance gives the western repeaters up to 2.4 ns
-   of slew (s10). Met5 over the tile row has 143 tracks, and the chain
+   row, where their resistance gives 50 western repeaters over 0.75 ns of
+   slew, up to 2.4 ns (s12). Met5 over the tile row has 143 tracks, and the chain
    shares them with the hops between neighbouring tiles that the repair
    buffered. Three ways to keep the chain on met5 failed (t34, t36, t37,
    in ``runs/t30_top_read_copies.rst``), and closing the columns to other

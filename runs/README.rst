@@ -69,6 +69,8 @@ t37                       top      global route   --      --      --      3,759 
 t38                       top      GDS            +0.063  0.000   0.070   1,920    0     331,358 all cells
 t40                       top      GDS            +0.119  0.000   0.036   1,546    0     317,940 all cells
 t41                       top      GDS            +0.298  0.000   0.078   2,063    0     317,463 all cells
+t42                       top      GDS            +0.065  0.000   0.043   2,054    0     317,239 all cells
+t43                       top      GDS            +0.329  0.000   0.043   2,054    0     317,214 all cells
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -130,3 +132,8 @@ platform's nominal rules after its ECO, whose round the tool undid. From
 t41 on the ECO extracts with the kit's max rules and its published cut
 resistances, which sign-off's slow corner uses too, and t41's figures are
 those after its ECO. Their area is the cell area that sign-off measured.
+
+t42 and t43 are recorded in ``t42_t43_trees.rst``, with their sign-off
+runs s11 and s12. Their figures are those after the ECO, on its own
+extraction; t43 repeats t42's ECO on t42's routed database with 0.3 ns of
+setup in hand.

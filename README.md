@@ -16,21 +16,22 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (run t41)](doc/images/ixf_top_routed.png)
+![Top level after routing (run t43)](doc/images/ixf_top_routed.png)
 
 ## Status
 
 The RTL is frozen (commit f46af2a), with the outline of 2,450 by 2,040 um
 computed in the floorplan chapter. The tile is signed off: its whole
 sign-off run gives SIGNOFF PASS (run s06, on commit 6eccaca). The top is
-routed with no router violation and has been through its ECO (run t41,
-built from commit 4303049); its whole sign-off (s10) passes 27 checks,
-among them setup (+0.404 ns) and hold (+0.059 ns) at every corner, DRC,
-antennas, LVS, drop, bench, coverage and mutants. It fails on clock slew
-at three AXI registers (158 ps at tt against 150) and on slew at 464 pins
-and load at 7 pins, so the block as a whole is not signed off. Figures
-below come from commit 4303049 for the top and 6eccaca for the tile,
-unless a row says otherwise.
+routed with no router violation and has been through its ECO (run t43,
+built from commit 04f448c); its whole sign-off (s12) passes 28 checks,
+among them setup (+0.412 ns) and hold (+0.058 ns) at every corner, clocks,
+DRC, antennas, LVS, drop, bench, coverage and mutants. Electrical is open
+(slew at 292 pins and load at one pin), so the block as a whole is not
+signed off; s12's one failed check, clocks, failed only on a pending row
+that no longer fails, which is now removed. Figures below come from
+commit 04f448c for the top and 6eccaca for the tile, unless a row says
+otherwise.
 
 Closed:
 
@@ -41,9 +42,10 @@ Closed:
 - the tile from synthesis to GDS, signed off;
 - the top from synthesis to GDS: floorplan, scan chains, clock tree
   balanced against the tiles' insertion, `axi_clk` delayed to `clk`'s
-  mean, routing with no router violation, no antenna violation and no DRC
-  violation, an ECO stage on the kit's slow-corner extraction, setup and
-  hold met at sign-off;
+  mean, the `test_mode` and `scan_en` trees repaired on the cells' final
+  places, routing with no router violation, no antenna and no DRC
+  violation, an ECO stage on the kit's slow-corner extraction, setup,
+  hold and clocks met at sign-off;
 - flat timing across both levels at ss and ff, the static drop at the
   sensor's supply pins and summed over the levels, the scan shift
   simulation through every chain at both levels, and the keep-out and
@@ -51,24 +53,21 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- slew over the limit at 464 pins at ss (s10): 126 at the returning
-  chain's repeaters, 40 of whose wires the router takes down into the bus
-  channels and band, 86 in the `scan_en` tree, whose loads the setup
-  repair after the tree moved, and 252 on tile pins and long nets of the
-  loader and the spine, whose repeaters the ECO finds no rows for; seven
-  pins over their load limit, among them SRAM data outputs at up to
-  35.7 fF against 27.56 fF;
-- clock slew of 158 ps at tt at three AXI registers under one leaf of
-  `axi_clk`'s tree (limit 150 ps; s10);
-- nine of the 64 tile budget figures in the four places, all early
-  arrivals, missed by up to 0.19 ns, which the tiles' own hold margins
+- slew over the limit at 292 pins at ss (s12): 116 at the returning
+  chain's repeaters, whose wires the router takes down into the bus
+  channels and band where met5 over the tile row runs out of tracks, and
+  176 on tile pins and long nets of the loader and the spine, whose
+  repeaters the ECO finds no rows for; one SRAM data output at 27.64 fF
+  against 27.56 fF;
+- eight of the 64 tile budget figures in the four places, all early
+  arrivals, missed by up to 0.169 ns, which the tiles' own hold margins
   absorb (flat hold passes);
 - the locked cell counts, which the pending list shows to misstate the
   requirements' estimates.
 
-`axi_clk`'s registers now sit 0.73 ns ahead of `clk`'s mean at ss,
-0.35 ns at tt and 0.19 ns at ff (s10; 3.96 ns at ss before). Not run as a
-whole: `make signoff` (its parts ran one by one for s06 and s10); the
+`axi_clk`'s registers now sit 0.78 ns ahead of `clk`'s mean at ss,
+0.37 ns at tt and 0.20 ns at ff (s12; 3.96 ns at ss on t38). Not run as
+a whole: `make signoff` (its parts ran one by one for s06 and s12); the
 scan shift simulation on gate delays and a capture cycle.
 
 Two mutants survive the top's bench (the reset value of the loader's
@@ -86,21 +85,21 @@ Figures below name their run in [runs/](runs/README.rst).
 |---|---|---|---|
 | Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s06 |
 | Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s06 |
-| Setup: top | slack >= 0 | +0.404 ns | s10 |
-| Hold at every corner: top | slack >= 0 | +0.059 ns | s10 |
-| Flat timing across both levels, ss and ff | met | setup +0.265 ns, hold +0.059 ns | s10, s06 |
-| Tile budgets in all four places | met | 55 of 64 figures met, worst -0.186 ns (early config_data at tile 1) | s10, s06 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s06 and s10 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s06 and s10 |
-| Static drop per rail, summed over the levels | within 3% | 0.619% (top 0.611% at a tile, tile 0.008%) | s10, s06 |
-| Static drop in the top (its share) | within 2% | 1.280% VDD, 1.243% VSS, fed at the die edge | s10 |
-| Static drop at the sensor's supply pins | within 2% | 0.693% VDD, 0.697% VSS | s10 |
-| Sensor interface timing at the macro pins | met | met within the top's setup and hold (+0.404 ns, +0.059 ns) | s10 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | t41 |
-| Design rules (slew, load) | none over | 464 pins over slew, 7 over load | s10 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | t41 |
-| Channels between tiles | at most 40 um | 39.56 um | t41 |
-| Cells, four tiles and the top | about 105,000 | 93,297 at five rows | s10 |
+| Setup: top | slack >= 0 | +0.412 ns | s12 |
+| Hold at every corner: top | slack >= 0 | +0.058 ns | s12 |
+| Flat timing across both levels, ss and ff | met | setup +0.289 ns, hold +0.058 ns | s12, s06 |
+| Tile budgets in all four places | met | 56 of 64 figures met, all late ones; worst -0.169 ns (early config_data at tiles 1 and 2) | s12, s06 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s06 and s12 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s06 and s12 |
+| Static drop per rail, summed over the levels | within 3% | 0.618% (top 0.611% at a tile, tile 0.008%) | s12, s06 |
+| Static drop in the top (its share) | within 2% | 1.280% VDD, 1.243% VSS, fed at the die edge | s12 |
+| Static drop at the sensor's supply pins | within 2% | 0.693% VDD, 0.696% VSS | s12 |
+| Sensor interface timing at the macro pins | met | met within the top's setup and hold (+0.412 ns, +0.058 ns) | s12 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | t43 |
+| Design rules (slew, load) | none over | 292 pins over slew, 1 over load | s12 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | t43 |
+| Channels between tiles | at most 40 um | 39.56 um | t43 |
+| Cells, four tiles and the top | about 105,000 | 93,297 at five rows | s12 |
 
 ## Building and testing
 
