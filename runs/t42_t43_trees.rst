@@ -89,6 +89,15 @@ lines, 99.1% of branches) and mutants (96.7%, control 95.0%). ``axi_clk``'s
 registers sit 0.78 ns ahead of ``clk``'s mean at ss, 0.37 ns at tt and
 0.20 ns at ff; power is 225 mW.
 
+Clock trees of t43, by our own measurement on the ECO's extraction at the
+slow corner (``eco.log``, before its rounds): the ``clk`` registers' mean
+arrival is 5.04 ns, the tiles' clock pins 3.26 to 3.42 ns, so that with
+the tile's own insertion of 2.00 ns the tiles' registers sit 0.23 to 0.38
+ns after the top's mean (aim 0.5 ns), and the ``axi_clk`` registers' mean
+is 4.34 ns. Sign-off counts the top's registers only: 4.95 ns for ``clk``
+with 0.51 ns of skew, 4.17 ns for ``axi_clk``, 110 ps of clock slew at tt
+and 0.27 ns between the port registers and their mean (s12).
+
 The project's own checks on s12 and s06
 ---------------------------------------
 
