@@ -65,8 +65,11 @@ Open (each stands in [signoff/pending](signoff/pending)):
 - the locked cell counts, which the pending list shows to misstate the
   requirements' estimates.
 
-`axi_clk`'s registers now sit 0.78 ns ahead of `clk`'s mean at ss,
-0.37 ns at tt and 0.20 ns at ff (s12; 3.96 ns at ss on t38). Not run as
+Also open: `axi_clk`'s registers sit 0.78 ns ahead of `clk`'s mean at ss,
+0.37 ns at tt and 0.20 ns at ff (s12; 3.96 ns at ss on t38). Its delay
+cells are aimed on placement's wires, where `clk`'s tree grows more on
+routing, and the ECO's re-aim found them already the largest cell of
+their width; an added cell in the ECO is the next step. Not run as
 a whole: `make signoff` (its parts ran one by one for s06 and s12); the
 scan shift simulation on gate delays and a capture cycle.
 
