@@ -134,6 +134,7 @@ resistances, which sign-off's slow corner uses too, and t41's figures are
 those after its ECO. Their area is the cell area that sign-off measured.
 
 t42 and t43 are recorded in ``t42_t43_trees.rst``, with their sign-off
-runs s11 and s12. Their figures are those after the ECO, on its own
+runs s11, s12 and s13 (t43 again, with the pending list brought up to
+date). Their figures are those after the ECO, on its own
 extraction; t43 repeats t42's ECO on t42's routed database with 0.3 ns of
 setup in hand.

@@ -83,7 +83,12 @@ s12 (t43)::
   remove the row
 
 Clocks failed only on their stale pending row, now removed: the clock slew
-is 110 ps at tt. Every other check passes: setup +0.412 ns at ss and hold
+is 110 ps at tt. With the pending list of commit 6651545 the whole
+sign-off of the same layout (s13, ``-j 6``, 32 minutes) gives::
+
+  SIGNOFF OPEN ixf_top (not signed off): 30 passed; open: electrical;
+  not applicable: frozen, rebuilt, faults
+ Every other check passes: setup +0.412 ns at ss and hold
 +0.058 ns, DRC, LVS, antennas, drop (1.28%), bench, coverage (99.8% of
 lines, 99.1% of branches) and mutants (96.7%, control 95.0%). ``axi_clk``'s
 registers sit 0.78 ns ahead of ``clk``'s mean at ss, 0.37 ns at tt and

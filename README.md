@@ -24,12 +24,12 @@ The RTL is frozen (commit f46af2a), with the outline of 2,450 by 2,040 um
 computed in the floorplan chapter. The tile is signed off: its whole
 sign-off run gives SIGNOFF PASS (run s06, on commit 6eccaca). The top is
 routed with no router violation and has been through its ECO (run t43,
-built from commit 04f448c); its whole sign-off (s12) passes 28 checks,
-among them setup (+0.412 ns) and hold (+0.058 ns) at every corner, clocks,
-DRC, antennas, LVS, drop, bench, coverage and mutants. Electrical is open
-(slew at 292 pins and load at one pin), so the block as a whole is not
-signed off; s12's one failed check, clocks, failed only on a pending row
-that no longer fails, which is now removed. Figures below come from
+built from commit 04f448c); its whole sign-off with the present pending
+list (s13) gives `SIGNOFF OPEN ixf_top (not signed off): 30 passed; open:
+electrical`. Setup (+0.412 ns) and hold (+0.058 ns) are met at every
+corner, and clocks, DRC, antennas, LVS, drop, bench, coverage and mutants
+pass. Electrical is open (slew at 292 pins and load at one pin), so the
+block as a whole is not signed off. Figures below come from
 commit 04f448c for the top and 6eccaca for the tile, unless a row says
 otherwise.
 
