@@ -121,12 +121,13 @@ equivalence of each level's final netlist with the RTL, the
 synchronous-reset check and every own check's bad case. The flow's gate
 fails on a router violation or negative slack that signoff/pending does
 not list. It ends with a line `ci: N passed, N failed`. On this machine a
-clean run takes about 75 minutes (31 steps), the top's flow to GDS the
-longest at 22 minutes. The last clean runs of `.ci/run` passed every step:
-on commit 6eccaca up to the tile's steps and the checks that need no top,
-and, after the kit path was exported to the layout flow, on commit 1d68cb5
-for the top's steps and the flat timing's bad cases. That run repeated
-t38's routed top exactly.
+clean run takes about 65 minutes (31 steps). The last clean run of
+`.ci/run` (a fresh clone, an empty HOME) passed every step on commit
+04f448c (`ci: 31 passed, 0 failed`, 3,906 s) and repeated t43's ECO
+exactly (setup +0.329 ns, hold +0.043 ns, 475 pins at or over a limit on
+the ECO's extraction); the one before passed on commit 4303049 (3,638 s)
+and repeated t41. The commits after 04f448c change records, chapters,
+this page and the pending list only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off on the tile and then the top, and runs the own checks that
