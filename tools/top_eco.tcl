@@ -52,7 +52,10 @@ set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routin
 source $::env(IXF_FLOW_DIR)/clock_reaim.tcl
 report_state reaimed
 
-repair_routed_timing -rounds 3 -setup_margin $::env(IXF_ECO_SETUP_MARGIN) -hold_margin $::env(IXF_ECO_HOLD_MARGIN) \
+# Three rounds ended with 475 pins at or over a limit on t43; with the extra
+# rounds for limits taken in turns, 15 rounds in the same ten minutes
+# ended with 413 on t43's routed database.
+repair_routed_timing -rounds 8 -more_rounds -setup_margin $::env(IXF_ECO_SETUP_MARGIN) -hold_margin $::env(IXF_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] -route_args $route_args
 
 # router violations left, for the flow's gate
