@@ -144,6 +144,38 @@ foreach inst [$block getInsts] {
 }
 lappend changed {*}[reaim_chain "axi_clk registers" $axi_cells {reaim_mean axi_clk} $clk_mean]
 
+# A delay cell more at axi_clk's root where its ladder ends short. On t43
+# the ladder's cells were at its top and the axi_clk registers stayed
+# 0.70 ns ahead of clk's mean on this extraction (0.78 ns at sign-off,
+# s12). A clkdlybuf4s50_2 adds about 0.66 ns at the slow corner, so one is
+# added beside the port while the registers are short by more than half
+# that, and gives way to a plain clock buffer where it overshoots further.
+set axi_port [$block findBTerm axi_clk]
+set axi_box [[lindex [$axi_port getBPins] 0] getBBox]
+set axi_location [list [ord::dbu_to_microns [expr {([$axi_box xMin] + [$axi_box xMax]) / 2}]] \
+  [expr {[ord::dbu_to_microns [expr {([$axi_box yMin] + [$axi_box yMax]) / 2}]] + 20.0}]]
+set axi_added 0
+while {$axi_added < 2} {
+  set lead [expr {$clk_mean - [reaim_mean axi_clk]}]
+  if {$lead < 0.33} {
+    break
+  }
+  set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -net [[$axi_port getNet] getName] \
+    -location $axi_location -buffer_name axi_clk_delay -net_name axi_clk_delay]
+  # the two nets at the new cell have no parasitics until they are routed
+  if {[reaim_mean axi_clk] - $clk_mean > $lead} {
+    replace_cell $cell sky130_fd_sc_hd__clkbuf_2
+  }
+  set_dont_touch $cell
+  lappend changed [$block findInst [get_full_name $cell]]
+  incr axi_added
+}
+if {$axi_added > 0} {
+  detailed_placement
+  utl::info FLW 954 [format "axi_clk: %d delay cells added at the root, registers at %.3f ns, clk's mean %.3f ns" \
+    $axi_added [reaim_mean axi_clk] $clk_mean]
+}
+
 # The changed cells' pins moved with their masters: their nets are routed
 # again.
 if {[llength $changed] > 0} {
