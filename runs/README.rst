@@ -71,6 +71,11 @@ t40                       top      GDS            +0.119  0.000   0.036   1,546 
 t41                       top      GDS            +0.298  0.000   0.078   2,063    0     317,463 all cells
 t42                       top      GDS            +0.065  0.000   0.043   2,054    0     317,239 all cells
 t43                       top      GDS            +0.329  0.000   0.043   2,054    0     317,214 all cells
+t44                       top      ECO            +0.306  0.000   0.073   2,114    0     not recorded
+t45                       top      global route   --      --      --      1,439    --    not recorded
+t46                       top      GDS            +0.329  0.000   0.043   2,054    0     319,510 all cells
+t47                       top      global route   --      --      --      2,841    --    not recorded
+t48                       top      GDS            +0.297  0.000   0.041   2,054    0     321,640 all cells
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -138,3 +143,13 @@ runs s11, s12 and s13 (t43 again, with the pending list brought up to
 date). Their figures are those after the ECO, on its own
 extraction; t43 repeats t42's ECO on t42's routed database with 0.3 ns of
 setup in hand.
+
+t44 to t48 are recorded in ``t44_t48_chain_grid.rst``, with the tile's
+sign-off runs s14 and s15 and the top's s16 (t46) and s17 (t48). t44 and
+t45 changed the grid over the tiles and the chain's routing, and t47 the
+tile's chain inputs; none was kept. t44 stopped after its ECO, and t45
+and t47 failed in global routing with gcell edges short of tracks. t46
+is t43's routed database with the ECO's extra rounds, and t48 adds the
+delay cell at ``axi_clk``'s root in the ECO. The figures of t44, t46 and
+t48 are those after the ECO, on its own extraction, and their area is the
+cell area that sign-off measured where it ran.
