@@ -299,36 +299,41 @@ registers of the AXI slave, whose words cross to and from the loader's
 registers at ss (t38). From t40 on ``axi_clock.tcl`` puts delay cells
 between its port and its tree after the trees are built, until the two
 means meet on placement's wires. On the routed wires ``clk``'s tree grows
-more than the delay cells, and s12 (t43) puts the ``axi_clk`` registers
+more than the delay cells, and s12 (t43) put the ``axi_clk`` registers
 0.78 ns ahead of ``clk``'s mean at ss, 0.37 ns at tt and 0.20 ns at ff.
 
 In the ECO, ``clock_reaim.tcl`` steps the tiles' and ``axi_clk``'s delay
 cells along ladders of cells of one width on the extracted wires, while a
 step brings a pin nearer its aim and costs no setup or hold slack. On t41
-and t43 no step paid.
+and t43 no step paid, and ``axi_clk``'s cells were at the top of their
+ladder. The re-aim therefore adds a ``clkdlybuf4s50_2`` beside the port
+while the ``axi_clk`` registers are more than 0.33 ns (about half a cell)
+short of ``clk``'s mean, places it legally and routes its two nets again.
+On t48 one cell was added, and s17 puts the ``axi_clk`` registers 0.10 ns
+after ``clk``'s mean at ss, 0.12 ns at tt and 0.13 ns at ff.
 
 Routing
 ~~~~~~~
 
 We checked the arrangement by placing the top's synthesized netlist at full
 size, building the clock tree and routing it. The runs are recorded in
-``runs/`` (t01 to t43). Runs t12 to t22 read a copy of the tile abstract
+``runs/`` (t01 to t48). Runs t12 to t22 read a copy of the tile abstract
 whose chain pins are spread and ordered as above, and from t23 on the top
 reads the tile's own abstract, which has them so, and its timing views
 from its routed database.
 
-================================= ========= ========= ========= ========= ========= =========
-Figure                            t18       t21       t25       t33       t38       t43
-================================= ========= ========= ========= ========= ========= =========
-die (um)                          2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040
-fill of the rows for logic        35.4%     56.4%     56.6%     56.2%     56.2%     56.6%
-clock-tree WNS, functional (ns)   +0.221    +0.209    +0.139    +0.070    +0.326    +0.640
-global-route WNS, functional (ns) -0.540    -1.088    -1.266    -0.140    -1.785    +0.368
-routed WNS, functional (ns)       --        --        -0.220    -0.125    +0.063    +0.329
-total congestion (tracks)         1,919     1,926     3,613     1,382     1,920     2,054
-gcell edges over capacity         0         0         0         0         0         0
-router violations                 --        --        0         0         0         0
-================================= ========= ========= ========= ========= ========= =========
+================================= ========= ========= ========= ========= ========= ========= =========
+Figure                            t18       t21       t25       t33       t38       t43       t48
+================================= ========= ========= ========= ========= ========= ========= =========
+die (um)                          2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040
+fill of the rows for logic        35.4%     56.4%     56.6%     56.2%     56.2%     56.6%     56.6%
+clock-tree WNS, functional (ns)   +0.221    +0.209    +0.139    +0.070    +0.326    +0.640    +0.640
+global-route WNS, functional (ns) -0.540    -1.088    -1.266    -0.140    -1.785    +0.368    +0.368
+routed WNS, functional (ns)       --        --        -0.220    -0.125    +0.063    +0.329    +0.297
+total congestion (tracks)         1,919     1,926     3,613     1,382     1,920     2,054     2,054
+gcell edges over capacity         0         0         0         0         0         0         0
+router violations                 --        --        0         0         0         0         0
+================================= ========= ========= ========= ========= ========= ========= =========
 
 The total congestion counts tracks over the router's adjusted capacity
 (met1 to met3 at 80%, met4 at 90%, met5 at 95%). From t18 on no gcell
@@ -344,11 +349,12 @@ t25 closed that way but t27 and t29 did not, with 2,407 and more faults in
 the spine's upper rows. From t33 on, with the register file's read
 addresses kept once per lane and ``scan_en`` held in the flow, global
 routing ends with about half of t25's congestion, and every routed top
-has closed (t33, t35, t36, t38, t40 to t43). t38's global-route WNS is
+has closed (t33, t35, t36, t38, t40 to t43, t46, t48). t38's global-route WNS is
 one path out of a tile through an undersized gate, which the ECO mends.
 From t41 on the routed WNS is the ECO's, with the kit's max extraction
-rules and cut resistances, as at sign-off's slow corner. The layout handed
-on is t43's.
+rules and cut resistances, as at sign-off's slow corner. The layout
+handed on is t48's, which is t43's up to routing, with the ECO's extra
+rounds and the delay cell at ``axi_clk``'s root.
 
 Static IR drop at the sensor and across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,20 +381,20 @@ and a voltage file without its Voltage column.
 
 The analysis gives each macro supply pin one node, joined to every shape of
 the pin, so a tile's figure is close to the mean over its 57 pin shapes.
-The top's worst node anywhere bounds every shape, so on t43 the sum stays
+The top's worst node anywhere bounds every shape, so on t48 the sum stays
 under 1.29% even at a tile's worst shape.
 
-Results on the routed top of t43 (s12), fed at the die's edges, at the
-typical corner (1.80 V), with the tile's run s06:
+Results on the routed top of t48 (s17), fed at the die's edges, at the
+typical corner (1.80 V), with the tile's run s15:
 
 =================================== ======= ======= =====
 Figure                              VDD     VSS     Limit
 =================================== ======= ======= =====
-Sensor pins                         0.693%  0.696%  2%
-Top at the tile pins (worst tile)   0.597%  0.611%  2.0%
+Sensor pins                         0.695%  0.698%  2%
+Top at the tile pins (worst tile)   0.598%  0.611%  2.0%
 Tile's own run                      0.010%  0.008%  1.0%
-Sum of the levels (worst tile)      0.607%  0.618%  3%
-Top's worst node (u_ctx_sram4)      1.280%  1.243%  2.0%
+Sum of the levels (worst tile)      0.608%  0.619%  3%
+Top's worst node (u_ctx_sram4)      1.281%  1.244%  2.0%
 =================================== ======= ======= =====
 
 Fed over the whole length of every strap, the routed top of t25 showed
@@ -416,30 +422,45 @@ rule never counted.
 Level          Placed     Final      Rule
 ============== ========== ========== ========
 Tile           56.8%      57.7%      58 +- 3
-Top's rows     56.6%      67.8%      55 +- 5, placed only
+Top's rows     56.6%      68.2%      55 +- 5, placed only
 ============== ========== ========== ========
 
-The top's figures are those of t43.
+The top's figures are those of t48.
 
 Open points
 ~~~~~~~~~~~
 
 The frozen outline routes with no router violation, meets setup and hold
 at sign-off, passes DRC and the clock checks, and keeps the drop under
-its shares (t43, s12).
+its shares (t48, s17).
 These points stay open:
 
 #. The returning chain. The router takes some of its 133 wires down from
    the repeater columns into the bus channels and band below the tile
    row, where their resistance gives 50 western repeaters over 0.75 ns of
-   slew, up to 2.4 ns (s12). Met5 over the tile row has 143 tracks, and the chain
-   shares them with the hops between neighbouring tiles that the repair
-   buffered. Three ways to keep the chain on met5 failed (t34, t36, t37,
-   in ``runs/t30_top_read_copies.rst``), and closing the columns to other
-   cells and a length limit (t40, t41) halved the pins over the limit. Room
-   on met5 (the grid's straps over the tile row, or the hops) or a third
-   column of repeaters in the gap between tiles 1 and 2, which has no rows,
-   is the next step.
-#. Long nets in the bus band and channels. The ECO's repair asks for
-   repeaters along them and finds no rows there (``DPL-0033``), so its
-   rounds are undone.
+   slew, up to 2.4 ns (s12, s17). The global router counts one met5 track in
+   each of its 6.9 um gcell rows over tiles 1 and 2: routed alone, the
+   chain's 133 nets get 71 to 78 places on met5 there and the rest go
+   through the gaps between the tiles into the band (t45, in
+   ``runs/t44_t46_chain_grid.rst``). Three ways to keep the chain on met5
+   failed before (t34, t36, t37), closing the columns to other cells and
+   a length limit (t40, t41) halved the pins over the limit, and neither
+   every second met5 pair left out over the tiles (t44) nor the wires
+   spread over the free met5 tracks with routing fences at the columns'
+   feet and along the north edge (t45) kept them there. Routes laid on
+   met5 for these nets before the router runs, which it keeps, or a third
+   column of repeaters in the gap between tiles 1 and 2, are the next
+   steps.
+#. Long nets of the spine. Many of them run 1 to 1.3 mm along the band
+   on met1, 1.7 times their bounding box on the median, where the ECO's
+   repair finds no rows for repeaters (``DPL-0033``) and the rounds that
+   add them leave router violations in the spine and are undone. More
+   rounds taken in turns (t46) cure some of them.
+#. The chain's pins on the tile. Each ``chain_in`` pin carries 60 to
+   110 fF of the tile's own wire, because the tile's setup repair puts its
+   buffer up to 400 um in from the pin, and three chain outputs are over
+   the slew limit at every hop (s12, s17). A buffer held beside each pin takes
+   them under 25 fF (t47), but the top's synthesis reads the new views,
+   and that top did not route globally (192 gcell edges short, in the
+   channels under tiles 0 and 3), so the change waits for those channels
+   to be looked at again.

@@ -16,21 +16,21 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (run t43)](doc/images/ixf_top_routed.png)
+![Top level after routing (run t48)](doc/images/ixf_top_routed.png)
 
 ## Status
 
 The RTL is frozen (commit f46af2a), with the outline of 2,450 by 2,040 um
 computed in the floorplan chapter. The tile is signed off: its whole
-sign-off run gives SIGNOFF PASS (run s06, on commit 6eccaca). The top is
-routed with no router violation and has been through its ECO (run t43,
-built from commit 04f448c); its whole sign-off with the present pending
-list (s13) gives `SIGNOFF OPEN ixf_top (not signed off): 30 passed; open:
-electrical`. Setup (+0.412 ns) and hold (+0.058 ns) are met at every
-corner, and clocks, DRC, antennas, LVS, drop, bench, coverage and mutants
-pass. Electrical is open (slew at 292 pins and load at one pin), so the
-block as a whole is not signed off. Figures below come from
-commit 04f448c for the top and 6eccaca for the tile, unless a row says
+sign-off run gives SIGNOFF PASS (run s06, on commit 6eccaca, and again
+s15 on the same layout). The top is routed with no router violation and
+has been through its ECO (run t48, built from commit 98dc2ba); its whole
+sign-off (s17) gives `SIGNOFF OPEN ixf_top (not signed off): 29 passed;
+open: electrical`. Setup (+0.359 ns) and hold (+0.026 ns) are met at
+every corner, and clocks, DRC, antennas, LVS, drop, bench, coverage and
+mutants pass. Electrical is open (slew at 203 pins and load at one pin),
+so the block as a whole is not signed off. Figures below come from
+commit 98dc2ba for the top and 6eccaca for the tile, unless a row says
 otherwise.
 
 Closed:
@@ -41,11 +41,11 @@ Closed:
 - constraints by mode, and the sign-off configurations of both levels;
 - the tile from synthesis to GDS, signed off;
 - the top from synthesis to GDS: floorplan, scan chains, clock tree
-  balanced against the tiles' insertion, `axi_clk` delayed to `clk`'s
-  mean, the `test_mode` and `scan_en` trees repaired on the cells' final
-  places, routing with no router violation, no antenna and no DRC
-  violation, an ECO stage on the kit's slow-corner extraction, setup,
-  hold and clocks met at sign-off;
+  balanced against the tiles' insertion, `axi_clk` within 0.13 ns of
+  `clk`'s mean at every corner, the `test_mode` and `scan_en` trees
+  repaired on the cells' final places, routing with no router violation,
+  no antenna and no DRC violation, an ECO stage on the kit's slow-corner
+  extraction, setup, hold and clocks met at sign-off;
 - flat timing across both levels at ss and ff, the static drop at the
   sensor's supply pins and summed over the levels, the scan shift
   simulation through every chain at both levels, and the keep-out and
@@ -53,25 +53,27 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- slew over the limit at 292 pins at ss (s12): 116 at the returning
-  chain's repeaters, whose wires the router takes down into the bus
-  channels and band where met5 over the tile row runs out of tracks, and
-  176 on tile pins and long nets of the loader and the spine, whose
-  repeaters the ECO finds no rows for; one SRAM data output at 27.64 fF
-  against 27.56 fF;
-- eight of the 64 tile budget figures in the four places, all early
-  arrivals, missed by up to 0.169 ns, which the tiles' own hold margins
-  absorb (flat hold passes);
+- slew over the limit at 203 pins at ss (s17): 118 at the returning
+  chain's repeaters, whose wires the global router sends down into the
+  bus channels and band because it counts one met5 track per gcell row
+  over the middle tiles, 19 at tile pins on the chain, and 66 on long
+  nets of the spine that run along the bus band on met1, whose repeaters
+  the ECO finds no rows for; one SRAM data output at 27.64 fF against
+  27.56 fF;
+- 11 of the 64 tile budget figures in the four places: nine early
+  arrivals, missed by up to 0.170 ns, and two late ones after the ECO's
+  rounds (tile 0's reset by 0.786 ns, tile 3's operand bus by 0.157 ns),
+  which the tiles' own margins absorb (flat setup and hold pass);
 - the locked cell counts, which the pending list shows to misstate the
   requirements' estimates.
 
-Also open: `axi_clk`'s registers sit 0.78 ns ahead of `clk`'s mean at ss,
-0.37 ns at tt and 0.20 ns at ff (s12; 3.96 ns at ss on t38). Its delay
-cells are aimed on placement's wires, where `clk`'s tree grows more on
-routing, and the ECO's re-aim found them already the largest cell of
-their width; an added cell in the ECO is the next step. Not run as
-a whole: `make signoff` (its parts ran one by one for s06 and s12); the
-scan shift simulation on gate delays and a capture cycle.
+Also open: not run as a whole, `make signoff` (its parts ran one by one
+for s15 and s17); the scan shift simulation on gate delays and a capture
+cycle. Tried this pass and not kept (runs t44 to t47): a thinner met5
+grid over the tiles, the chain's wires spread over the free met5 tracks
+with routing fences, a real load on the tile's chain outputs, and
+buffers held at the tile's chain inputs, whose new views changed the
+top's synthesis and left a top that did not route globally.
 
 Two mutants survive the top's bench (the reset value of the loader's
 configuration word index and tile 2's row-0 valid when it is not chained).
@@ -88,21 +90,21 @@ Figures below name their run in [runs/](runs/README.rst).
 |---|---|---|---|
 | Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s06 |
 | Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s06 |
-| Setup: top | slack >= 0 | +0.412 ns | s12 |
-| Hold at every corner: top | slack >= 0 | +0.058 ns | s12 |
-| Flat timing across both levels, ss and ff | met | setup +0.289 ns, hold +0.058 ns | s12, s06 |
-| Tile budgets in all four places | met | 56 of 64 figures met, all late ones; worst -0.169 ns (early config_data at tiles 1 and 2) | s12, s06 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s06 and s12 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s06 and s12 |
-| Static drop per rail, summed over the levels | within 3% | 0.618% (top 0.611% at a tile, tile 0.008%) | s12, s06 |
-| Static drop in the top (its share) | within 2% | 1.280% VDD, 1.243% VSS, fed at the die edge | s12 |
-| Static drop at the sensor's supply pins | within 2% | 0.693% VDD, 0.696% VSS | s12 |
-| Sensor interface timing at the macro pins | met | met within the top's setup and hold (+0.412 ns, +0.058 ns) | s12 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | t43 |
-| Design rules (slew, load) | none over | 292 pins over slew, 1 over load | s12 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | t43 |
-| Channels between tiles | at most 40 um | 39.56 um | t43 |
-| Cells, four tiles and the top | about 105,000 | 93,297 at five rows | s12 |
+| Setup: top | slack >= 0 | +0.359 ns | s17 |
+| Hold at every corner: top | slack >= 0 | +0.026 ns | s17 |
+| Flat timing across both levels, ss and ff | met | setup +0.311 ns, hold +0.026 ns | s17, s15 |
+| Tile budgets in all four places | met | 53 of 64 figures met; late: tile 0's reset -0.786 ns, tile 3's operands -0.157 ns; early: worst -0.170 ns (config_data at tiles 1 and 2) | s17, s15 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s15 and s17 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s15 and s17 |
+| Static drop per rail, summed over the levels | within 3% | 0.619% (top 0.611% at a tile, tile 0.008%) | s17, s15 |
+| Static drop in the top (its share) | within 2% | 1.281% VDD, 1.244% VSS, fed at the die edge | s17 |
+| Static drop at the sensor's supply pins | within 2% | 0.695% VDD, 0.698% VSS | s17 |
+| Sensor interface timing at the macro pins | met | met within the top's setup and hold (+0.359 ns, +0.026 ns) | s17 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | t48 |
+| Design rules (slew, load) | none over | 203 pins over slew, 1 over load | s17 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | t48 |
+| Channels between tiles | at most 40 um | 39.56 um | t48 |
+| Cells, four tiles and the top | about 105,000 | 93,297 at five rows | s17 |
 
 ## Building and testing
 
