@@ -315,18 +315,21 @@ period differs from the top's.
 Results
 -------
 
-On the routed top of t43 and the tile of s06 (sign-off runs s12 and s06),
-flat timing passes in both modes: setup +0.289 ns at ss, hold +0.058 ns
-at ff. Of the 64 budget figures, 56 are met, every late one among them
-(on t38 tile 0's reset came 0.323 ns late and tile 3's operand bus 0.114
-ns late). The eight misses are early arrivals from the configuration,
-chain, operand and result-row registers near the tiles: config_data at
-all four tiles, by up to 0.169 ns, and tile 0's operand bus, chain_in at
-tiles 1 and 3 and result_row at tiles 1 and 2, by 0.006 to 0.042 ns. The
-tiles' clock pins sit after the top's registers on purpose (floorplan
-chapter, Clock tree), which makes those arrivals early against the tile's
-clock. Each stands in signoff/pending with its figure. The tiles' own hold
-margins absorb them, which the flat run shows.
+On the routed top of t48 and the tile of s06 (sign-off runs s17 and
+s15), flat timing passes in both modes: setup +0.311 ns at ss, hold
++0.026 ns at ff. Of the 64 budget figures, 53 are met. Nine misses are
+early arrivals from the configuration, chain, operand and result-row
+registers near the tiles: config_data at all four tiles, by up to
+0.170 ns, and tile 0's operand bus, chain_in at tiles 1 and 3 and
+result_row at tiles 1 and 2, by 0.006 to 0.042 ns. The tiles' clock pins
+sit after the top's registers on purpose (floorplan chapter, Clock tree),
+which makes those arrivals early against the tile's clock. Two are late:
+tile 0's reset by 0.786 ns and tile 3's operand bus by 0.157 ns. Both
+were met on t43, whose routed database t48 shares, so they come from the
+ECO's extra rounds, which the top's own constraints do not hold to these
+budgets. Each stands in signoff/pending with its
+figure. The tiles' own margins absorb all eleven, which the flat run
+shows. On t43 the count was 55 of 64, with the nine early misses alone.
 
 Self-tests
 ----------

@@ -116,13 +116,13 @@ flat timing, hold, shift, ff        +0.058 ns         >= 0
 drop at the sensor's VDD, VSS pins  0.693%, 0.696%    2%
 top's worst drop, VDD, VSS          1.280%, 1.243%    2.0%
 top at a tile plus the tile, worst  0.618% (VSS)      3%
-tile budgets, four places           56 of 64 met      all
+tile budgets, four places           55 of 64 met      all
 scan shift, top                     32 chains         all pass
 keep-out on the final layout        clean             clean
 utilization, top's rows             56.6% placed      55 +- 5
 =================================== ================= ==========
 
-The eight budget misses are early arrivals: config_data at all four tiles
+The nine budget misses are early arrivals: config_data at all four tiles
 (down to -0.169 ns), tile 0's operand bus (-0.042 ns), chain_in at tiles 1
 and 3 (-0.022 and -0.015 ns) and result_row at tiles 1 and 2 (-0.006 and
 -0.017 ns). Each stands in signoff/pending with its figure.
