@@ -1,5 +1,5 @@
 t44 to t48, s14 to s17: met5 room for the returning chain, the chain's pins on the tile, ECO rounds and axi_clk
-==============================================================================================================
+===============================================================================================================
 
 These runs act on the open items of s12 (t43): 116 slew pins at the
 returning chain's repeaters, 19 at tile pins and 157 on long nets of the
@@ -66,7 +66,7 @@ and the repeaters' places. t45 was stopped in global routing and its
 changes were taken back.
 
 s14: the chain outputs of the tile given their real load
--------------------------------------------------------
+--------------------------------------------------------
 
 Three of s12's tile pins are outputs ``chain_out[124]``, ``[126]`` and
 ``[127]`` at every hop (up to 1.17 ns), and six are the ``chain_in``
@@ -95,6 +95,7 @@ reads were still s06's, so s14 timed s06's layout (``output859`` is the
 rebuilt tile's own flow showed no slew violation and +0.055 ns of routed
 setup (+0.101 ns for s06's layout). The change was taken back untested at
 sign-off.
+
 t46 and s16: t43 with the ECO's extra rounds
 --------------------------------------------
 
@@ -180,7 +181,8 @@ of them at tile pins                        19         17         19
 of them on long nets                        157        104        66
 pins over the load limit, ss                1          1          1
 axi_clk mean less clk mean, ss (ns)         -0.78      -0.78      +0.10
-axi_clk mean less clk mean, tt, ff (ns)     -0.37,-0.20 -0.37,-0.20 +0.12,+0.13
+axi_clk mean less clk mean, tt (ns)         -0.37      -0.37      +0.12
+axi_clk mean less clk mean, ff (ns)         -0.20      -0.20      +0.13
 clock slew at tt (ps, limit 150)            110        110        112
 static drop, top's worst (%)                1.280      1.280      1.281
 =========================================== ========== ========== ==========
