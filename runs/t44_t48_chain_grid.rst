@@ -225,6 +225,11 @@ times rst_n by its maximum delay alone and the tiles by their views, so
 the ECO's rounds do not see these budgets; flat setup passes at
 +0.311 ns. Each stands in signoff/pending with its figure.
 
-Not run: ``make signoff`` as a whole (its parts ran one by one for s15
-and s17), and the scan shift simulation on gate delays with a capture
-cycle.
+``make signoff`` then ran as a whole on a fresh clone of commit c1c2c26
+(82 minutes, beside CI): it rebuilt both levels from synthesis, and both
+sign-off runs and every own check above gave the same verdicts and
+figures (``SIGNOFF PASS ixf_tile``; ``SIGNOFF OPEN ixf_top (not signed
+off): 29 passed; open: electrical``). CI's clean run of ``.ci/run`` on
+commit 98dc2ba passed all 31 steps in 4,768 s and gave t48's final DEF
+exactly. Not run: the scan shift simulation on gate delays with a
+capture cycle.

@@ -67,8 +67,7 @@ Open (each stands in [signoff/pending](signoff/pending)):
 - the locked cell counts, which the pending list shows to misstate the
   requirements' estimates.
 
-Also open: not run as a whole, `make signoff` (its parts ran one by one
-for s15 and s17); the scan shift simulation on gate delays and a capture
+Also open: the scan shift simulation on gate delays and a capture
 cycle. Tried this pass and not kept (runs t44 to t47): a thinner met5
 grid over the tiles, the chain's wires spread over the free met5 tracks
 with routing fences, a real load on the tile's chain outputs, and
@@ -123,18 +122,23 @@ equivalence of each level's final netlist with the RTL, the
 synchronous-reset check and every own check's bad case. The flow's gate
 fails on a router violation or negative slack that signoff/pending does
 not list. It ends with a line `ci: N passed, N failed`. On this machine a
-clean run takes about 65 minutes (31 steps). The last clean run of
+clean run takes about 80 minutes (31 steps). The last clean run of
 `.ci/run` (a fresh clone, an empty HOME) passed every step on commit
-04f448c (`ci: 31 passed, 0 failed`, 3,906 s) and repeated t43's ECO
-exactly (setup +0.329 ns, hold +0.043 ns, 475 pins at or over a limit on
-the ECO's extraction); the one before passed on commit 4303049 (3,638 s)
-and repeated t41. The commits after 04f448c change records, chapters,
-this page and the pending list only.
+98dc2ba (`ci: 31 passed, 0 failed`, 4,768 s, beside other runs) and
+repeated t48 exactly (the same final DEF; setup +0.297 ns, hold +0.041 ns
+and 346 pins at or over a limit on the ECO's extraction). The commits
+after 98dc2ba change records, chapters, notes, this page and the pending
+list only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off on the tile and then the top, and runs the own checks that
-read their results (flat timing, tile budgets, drop at the sensor), in
-about 2 hours on this machine. It is not part of CI.
+read their results (flat timing, tile budgets, drop at the sensor, scan
+shift at both levels, keep-out and utilization). It is not part of CI. On
+a fresh clone of commit c1c2c26 it ran through in 82 minutes and gave
+s15's and s17's verdicts and figures again: `SIGNOFF PASS ixf_tile`,
+`SIGNOFF OPEN ixf_top (not signed off): 29 passed; open: electrical`,
+flat setup +0.311 ns and hold +0.026 ns, and the same 53 of 64 tile
+budgets.
 
 Other targets are listed by `make help`. The main ones:
 
