@@ -195,11 +195,9 @@ utl::info FLW 923 "$count chain wires return with a repeater at each end"
 # under 300 ohm for a straight wire), and 51 western inputs were over the
 # slew limit. A length limit of 5% over the straight way between the
 # columns has the routers take these nets first and keep them straight.
-# They are also held to met4 and met5, which over the tiles leaves them
-# met5 alone (fastroute.tcl).
 set straight [ord::dbu_to_microns [expr {$east_x - $west_x}]]
-set_net_routing -max_length [expr {round(1.05 * $straight)}] -layers met4-met5 [get_nets $long_nets]
-utl::info FLW 928 "[llength $long_nets] chain wires held to [expr {round(1.05 * $straight)}] um on met4 and met5"
+set_net_routing -max_length [expr {round(1.05 * $straight)}] [get_nets $long_nets]
+utl::info FLW 928 "[llength $long_nets] chain wires held to [expr {round(1.05 * $straight)}] um"
 
 # The columns are kept for the chain's repeaters alone. Left open to the
 # repair's buffers, they took 177 and 175 cells on t38, most of them on
