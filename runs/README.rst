@@ -76,6 +76,7 @@ t45                       top      global route   --      --      --      1,439 
 t46                       top      GDS            +0.329  0.000   0.043   2,054    0     319,510 all cells
 t47                       top      global route   --      --      --      2,841    --    not recorded
 t48                       top      GDS            +0.297  0.000   0.041   2,054    0     321,640 all cells
+t49                       top      ECO            +0.309  0.000   0.070   1,824    --    not recorded
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -153,3 +154,7 @@ is t43's routed database with the ECO's extra rounds, and t48 adds the
 delay cell at ``axi_clk``'s root in the ECO. The figures of t44, t46 and
 t48 are those after the ECO, on its own extraction, and their area is the
 cell area that sign-off measured where it ran.
+
+t49 is recorded in ``t49_chain_met5.rst``: the returning chain held to
+met4 and met5 with met5's full capacity, not kept; the record also holds
+the whole ``make signoff`` on commit 364464a, which repeated s15 and s17.

@@ -31,7 +31,8 @@ every corner, and clocks, DRC, antennas, LVS, drop, bench, coverage and
 mutants pass. Electrical is open (slew at 203 pins and load at one pin),
 so the block as a whole is not signed off. Figures below come from
 commit 98dc2ba for the top and 6eccaca for the tile, unless a row says
-otherwise.
+otherwise. `make signoff` on commit 364464a, from an empty build
+folder, gave the same verdicts and figures.
 
 Closed:
 
@@ -72,7 +73,11 @@ cycle. Tried this pass and not kept (runs t44 to t47): a thinner met5
 grid over the tiles, the chain's wires spread over the free met5 tracks
 with routing fences, a real load on the tile's chain outputs, and
 buffers held at the tile's chain inputs, whose new views changed the
-top's synthesis and left a top that did not route globally.
+top's synthesis and left a top that did not route globally. t49 held the
+returning chain to met4 and met5 with met5's full routing capacity: the
+chain then ran on met5 and its worst input fell from 2.03 to 1.24 ns, but
+every 2.3 mm met5 wire broke the slew limit, so the chain needs a
+repeater between its ends (runs/t49_chain_met5.rst).
 
 Two mutants survive the top's bench (the reset value of the loader's
 configuration word index and tile 2's row-0 valid when it is not chained).
