@@ -25,6 +25,22 @@ addresses once for each lane (f46af2a), together with the outline of
 synthesized areas. From then on an RTL change needs a reason from a
 report, a review or a failing test, and names it.
 
+Size
+----
+
+The requirements estimate about 20,000 cells for a tile and about 25,000
+for the top's own logic, some 105,000 in all. They were made before the
+RTL. With ``ROWS`` at 5, the top of its accepted range, synthesis of the
+frozen RTL gives 19,218 cells for a tile and 16,923 for the top's own
+logic, 93,795 in all, and these measured counts are the planned size from
+here on. The tile lands within 4% of its estimate and the top a third
+under its own, whose bulk is the register file: 2,048 flip-flops and about
+8,000 and-or cells in the muxes of its four read ports. Nothing was added
+to reach the estimate and no function was cut to stay under it. The
+locked cell limits
+are ceilings at twice each estimate, since synthesis settings alone move a
+count by half.
+
 Clocks and modes
 ----------------
 

@@ -2,6 +2,8 @@
 
 kind = "block"
 kit = "sky130hd"
+# ceiling on synthesized cells: twice the estimate of 20,000, since synthesis
+# settings alone move a count by half
 cells = 40000
 
 [limits]
@@ -23,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# tile outline frozen with the RTL: 537.74 x 598.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 321784

@@ -2,6 +2,8 @@
 
 kind = "block"
 kit = "sky130hd"
+# ceiling on synthesized cells: twice the estimate of 25,000, since synthesis
+# settings alone move a count by half
 cells = 50000
 
 [limits]
@@ -70,3 +72,8 @@ min = 1.0
 [[goal]]
 figure = "bench_alu_latency_cycles"
 max = 5
+
+# outline frozen with the RTL: 2,450 x 2,040 um
+[[goal]]
+figure = "die_area_um2"
+max = 4998000
