@@ -53,7 +53,11 @@ ci:
 # read its results. The tile's run must pass before the top's.
 SIGNOFF_THREADS ?= 8
 
-signoff: tile-final tile-views top-final
+# The top's synthesis reads the tile's slow view, so the top starts in a
+# make of its own once the tile's views exist.
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory top-final
 	signoff run signoff/ixf_tile.toml -j $(SIGNOFF_THREADS)
 	signoff run signoff/ixf_top.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory check-flat-timing check-tile-budgets check-ir-drop \
