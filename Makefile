@@ -11,6 +11,7 @@ include checks/checks.mk
 include checks/layout.mk
 include checks/timing.mk
 include tools/scan.mk
+include tools/handoff.mk
 
 .PHONY: help
 help:
@@ -40,6 +41,7 @@ help:
 	@echo "  check-ir-drop   drop at the sensor's pins and over both levels, from the sign-off runs"
 	@echo "  check-keepout-final, check-utilization-final  rules on the final layouts"
 	@echo "  signoff         every level from synthesis to GDS, the sign-off command and the own checks"
+	@echo "  handoff         the hand-off views of both levels in build/handoff, read back"
 	@echo "  ci              what CI runs on every landing"
 	@echo "Settings: TILE_SDC and TOP_SDC name the constraints (default constraints/ixf_tile.sdc, constraints/ixf_top.sdc)."
 
