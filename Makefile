@@ -10,6 +10,7 @@ include flow/ixf_top/top.mk
 include checks/checks.mk
 include checks/layout.mk
 include checks/timing.mk
+include checks/sensor_timing.mk
 include tools/scan.mk
 include tools/handoff.mk
 
@@ -38,6 +39,7 @@ help:
 	@echo "  check-sync-reset synchronous resets at SRAM and clock-domain boundaries"
 	@echo "  scan-shift-tile, scan-shift-top  scan shift simulation through every chain"
 	@echo "  check-flat-timing, check-tile-budgets  timing across both levels, from the sign-off runs"
+	@echo "  check-sensor-timing  setup and hold at the sensor's pins, each mode and corner"
 	@echo "  check-ir-drop   drop at the sensor's pins and over both levels, from the sign-off runs"
 	@echo "  check-keepout-final, check-utilization-final  rules on the final layouts"
 	@echo "  signoff         every level from synthesis to GDS, the sign-off command and the own checks"
