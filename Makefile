@@ -38,6 +38,7 @@ help:
 	@echo "  check-floorplan floorplan and scan rules, and their spoiled case"
 	@echo "  check-sync-reset synchronous resets at SRAM and clock-domain boundaries"
 	@echo "  scan-shift-tile, scan-shift-top  scan shift simulation through every chain"
+	@echo "  scan-capture-tile, scan-capture-top  one capture cycle in test mode, against the RTL"
 	@echo "  check-flat-timing, check-tile-budgets  timing across both levels, from the sign-off runs"
 	@echo "  check-sensor-timing  setup and hold at the sensor's pins, each mode and corner"
 	@echo "  check-ir-drop   drop at the sensor's pins and over both levels, from the sign-off runs"
@@ -65,7 +66,8 @@ signoff:
 	signoff run signoff/ixf_tile.toml -j $(SIGNOFF_THREADS)
 	signoff run signoff/ixf_top.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory check-flat-timing check-tile-budgets check-ir-drop \
-	  scan-shift-tile scan-shift-top check-keepout-final check-utilization-final
+	  scan-shift-tile scan-shift-top scan-capture-tile scan-capture-top check-sensor-timing \
+	  check-keepout-final check-utilization-final
 
 # tile picture from its final DEF
 TILE_IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \

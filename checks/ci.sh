@@ -171,6 +171,8 @@ tile_check_steps() {
     --out build/signoff-ci/ixf_tile_layout
   step scan-shift-tile make scan-shift-tile SCAN_THREADS=$threads
   step scan-shift-selftest make scan-shift-selftest SCAN_THREADS=$threads
+  step scan-capture-tile make scan-capture-tile SCAN_THREADS=$threads SCAN_CAPTURE_SDF_PATTERNS=4
+  step scan-capture-selftest make scan-capture-selftest SCAN_THREADS=$threads
   step equiv-tile make equiv-tile EQUIV_TILE_NETLIST=build/ixf_tile/final.v EQUIV_THREADS=$threads
   # The top's flow rewrites the tile's stage stamps as it checks them, so
   # this make is kept off them (-o) and takes the synthesized tile as the
@@ -189,6 +191,7 @@ top_signoff_steps() {
 
 top_scan_steps() {
   step scan-shift-top make scan-shift-top SCAN_THREADS=$top_scan_threads
+  step scan-capture-top make scan-capture-top SCAN_THREADS=$top_scan_threads SCAN_CAPTURE_SDF_PATTERNS=4
 }
 
 # Keep-out and utilization judge one rule report, which the first of them
@@ -207,6 +210,7 @@ flat_steps() {
   step flat-inputs stage_flat_inputs
   step flat-timing-selftest make check-flat-timing-selftest $flat_inputs
   step tile-budgets-selftest make check-tile-budgets-selftest $flat_inputs
+  step sensor-timing-selftest make check-sensor-timing-selftest
 }
 
 schedule() {
