@@ -55,17 +55,20 @@ ci:
 	bash checks/ci.sh
 
 # Both levels to GDS, the whole sign-off of each, then the own checks that
-# read its results. The tile's run must pass before the top's.
+# read its results. The tile's sign-off runs beside the top's flow, since
+# the top reads only the tile's views, and the own checks run three at a
+# time.
 SIGNOFF_THREADS ?= 8
 
-# The top's synthesis reads the tile's slow view, so the top starts in a
-# make of its own once the tile's views exist.
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
-	$(MAKE) --no-print-directory top-final
-	signoff run signoff/ixf_tile.toml -j $(SIGNOFF_THREADS)
+	mkdir -p $(BUILD)
+	{ signoff run signoff/ixf_tile.toml -j 4 > $(BUILD)/signoff_tile.log 2>&1; echo $$? > $(BUILD)/signoff_tile.status; } & \
+	$(MAKE) --no-print-directory top-final; top=$$?; wait; \
+	tail -3 $(BUILD)/signoff_tile.log; \
+	[ $$top -eq 0 ] && [ "$$(cat $(BUILD)/signoff_tile.status)" = 0 ]
 	signoff run signoff/ixf_top.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory check-flat-timing check-tile-budgets check-ir-drop \
+	$(MAKE) --no-print-directory -j 3 -O check-flat-timing check-tile-budgets check-ir-drop \
 	  scan-shift-tile scan-shift-top scan-capture-tile scan-capture-top check-sensor-timing \
 	  check-keepout-final check-utilization-final
 
