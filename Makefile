@@ -11,6 +11,7 @@ include checks/checks.mk
 include checks/layout.mk
 include checks/timing.mk
 include checks/sensor_timing.mk
+include checks/mutant_proof.mk
 include tools/scan.mk
 include tools/handoff.mk
 
@@ -40,6 +41,7 @@ help:
 	@echo "  scan-shift-tile, scan-shift-top  scan shift simulation through every chain"
 	@echo "  scan-capture-tile, scan-capture-top  one capture cycle in test mode, against the RTL"
 	@echo "  check-flat-timing, check-tile-budgets  timing across both levels, from the sign-off runs"
+	@echo "  check-mutant-proof  proofs that the two surviving mutants change no port"
 	@echo "  check-sensor-timing  setup and hold at the sensor's pins, each mode and corner"
 	@echo "  check-ir-drop   drop at the sensor's pins and over both levels, from the sign-off runs"
 	@echo "  check-keepout-final, check-utilization-final  rules on the final layouts"

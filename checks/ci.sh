@@ -153,6 +153,7 @@ simulation_steps() {
   step sync-reset-selftest make check-sync-reset-selftest
   step flow-results-selftest make check-flow-gate-selftest
   step ir-drop-selftest make check-ir-drop-selftest
+  step mutant-proof make check-mutant-proof
 }
 
 # the tile, then the top, at full size through detailed routing

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# One line for each bad case and each mutant, then the verdict, from the
+# exit files that checks/mutant_proof.mk leaves in its build folder
+
+build=$1
+failed=0
+
+# step exit_expected
+step_ok() {
+  local file=$build/$1.exit
+  [ -f "$file" ] && [ "$(cat "$file")" = "$2" ]
+}
+
+step_text() {
+  if [ -f "$build/$1.exit" ]; then echo "exit $(cat "$build/$1.exit")"; else echo "did not run"; fi
+}
+
+# bad cases
+if step_ok loaded_valid_reset_bad 0; then
+  echo "bad case  loaded_valid reset to 1: caught, not equivalent"
+else
+  echo "bad case  loaded_valid reset to 1: NOT CAUGHT ($(step_text loaded_valid_reset_bad))"
+  failed=1
+fi
+if step_ok row0_valid_stuck0_bad 1; then
+  echo "bad case  row-0 valid stuck at 0 when not chained: caught, relation broken"
+else
+  echo "bad case  row-0 valid stuck at 0 when not chained: NOT CAUGHT ($(step_text row0_valid_stuck0_bad))"
+  failed=1
+fi
+
+if step_ok operand_b_swapped_bad 1; then
+  echo "bad case  operand B captured from operand A: caught, relation broken"
+else
+  echo "bad case  operand B captured from operand A: NOT CAUGHT ($(step_text operand_b_swapped_bad))"
+  failed=1
+fi
+
+passed=0
+
+# mutant 1: every reset value of config_word, and the reset lost
+missing=""
+for name in config_word_reset_bit0 config_word_reset_bit1 config_word_reset_bit2 config_word_reset_bit3 config_word_reset_lost; do
+  step_ok "$name" 0 || missing="$missing $name ($(step_text "$name"))"
+done
+if [ -z "$missing" ]; then
+  echo "mutant 1  u_ctx_loader config_word reset value: PASS, equivalent from reset with each bit inverted and with the reset lost"
+  passed=$((passed + 1))
+else
+  echo "mutant 1  u_ctx_loader config_word reset value: FAIL:$missing"
+fi
+
+# mutant 2: the changed tile, and an unchanged tile on a related chain input
+missing=""
+for name in row0_valid_stuck1 tile_unchanged; do
+  step_ok "$name" 0 || missing="$missing $name ($(step_text "$name"))"
+done
+if [ -z "$missing" ]; then
+  echo "mutant 2  u_tile2 row-0 valid when not chained: PASS, relation proved by k-induction on the changed and the unchanged tile"
+  passed=$((passed + 1))
+else
+  echo "mutant 2  u_tile2 row-0 valid when not chained: FAIL:$missing"
+fi
+
+echo "mutant-proof: $passed of 2 mutants proved, bad cases $([ $failed -eq 0 ] && echo caught || echo NOT caught)"
+[ $passed -eq 2 ] && [ $failed -eq 0 ]
