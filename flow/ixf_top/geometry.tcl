@@ -54,13 +54,6 @@ set ::fp(tile_ux) [expr {$::fp(tile_lx) + $row_w}]
 # tiles, holds the repeaters of the returning chain.
 set ::fp(repeater_column) 30.0
 
-# A third column in the gap between tiles 1 and 2, 10 um off both, holds a
-# repeater halfway along each returning wire. The gap's met4 strap feeds
-# its rails.
-set middle_x [expr {$::fp(tile_lx) + 2 * $::fp(tile_w) + $::fp(tile_gap)}]
-set ::fp(middle_column) [list [expr {$middle_x + 10.0}] $::fp(tile_ly) \
-  [expr {$middle_x + $::fp(tile_gap) - 10.0}] $::fp(core_uy)]
-
 # SRAM band: the lower row unturned, the upper row turned by 90 degrees
 set ::fp(lower_ly) $::fp(core_ly)
 set ::fp(upper_ly) [snap_y [expr {$::fp(lower_ly) + $::fp(sram_h) + $::fp(sram_channel)}]]
