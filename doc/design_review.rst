@@ -156,3 +156,73 @@ Second review
      - The interface now says that such a word holds its old or its new
        value, and the model accepts both.
      - ``test=resets``
+
+Reading of the closure changes
+------------------------------
+
+The column of chain repeaters in the gap between tiles 1 and 2 and the
+buffers at the SRAM data outputs (runs t50 to t52) changed the
+floorplan's structure, so a reader who had no part in them got the
+requirements, the specification and the change before they were judged.
+The changes are not in the release (see the run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The SRAM buffers held the net at the buffer's output, because the
+       insertion leaves the original net there, so the long wires to the
+       read flip-flops (median 847 um) could not be buffered, and their
+       antennas kept detailed routing busy.
+     - serious
+     - The net at the buffer's input is held and the buffer is left open
+       to sizing.
+     - t51: no SRAM buffer over a limit at global route, detailed routing
+       in 11 minutes with no violation and no antenna
+   * - 2
+     - The change as read left out the two new scripts that the flow's
+       settings name, so a clean checkout stopped at placement.
+     - moderate
+     - Both scripts travel with the change.
+     - t51 and t52, each built in a new clone
+   * - 3
+     - 35 eastern halves of the chain leave met5 over tile 3 for up to
+       558 um, although they carry the layer hold.
+     - moderate
+     - Open: 6 chain pins stay over the limit, worst 0.77 ns.
+     - t51's ECO, chain_middle867/A
+   * - 4
+     - Documents, pending list and a script's header did not follow the
+       change.
+     - moderate
+     - The run record and the pending list carry the change; the
+       floorplan chapter changes only with a kept change.
+     - runs/t50_t53_closure.rst
+   * - 5
+     - About 66 hops between tiles 1 and 2 now pass the column's power via
+       stacks, and the global route's crosstalk estimate put one at
+       0.732 ns against 0.75 ns.
+     - watch
+     - None needed so far.
+     - t51's ECO: the hops between tiles 1 and 2 over the limit are
+       the tile's own chain pins that t48 had (tile 2's chain_out[124] at
+       0.91 ns against 1.09 ns)
+   * - 6
+     - The tile clock pins spread over 0.178 ns after the tree, against
+       0.085 ns on t48, which costs the hop from tile 0 to tile 1 hold.
+     - watch
+     - The ECO re-aims the tile clock pins on the routed wires.
+     - t51's ECO, hold +0.044 ns
+   * - 7
+     - The rule check's spoiled case moves a middle repeater off its
+       column, but no case removes one or puts a logic cell there.
+     - minor
+     - Open, with the column.
+     - ``make check-floorplan`` on t50's placement: 133 repeaters in
+       each column, and the moved repeater caught

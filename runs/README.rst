@@ -77,6 +77,11 @@ t46                       top      GDS            +0.329  0.000   0.043   2,054 
 t47                       top      global route   --      --      --      2,841    --    not recorded
 t48                       top      GDS            +0.297  0.000   0.041   2,054    0     321,640 all cells
 t49                       top      ECO            +0.309  0.000   0.070   1,824    --    not recorded
+t50                       top      detailed route +0.179  0.000   0.066   1,683    --    not recorded
+t51                       top      ECO            +0.029  0.000   0.044   1,615    0     not recorded
+t52                       top      detailed route +0.006  0.000   0.072   1,517    4     not recorded
+t53                       top      global route   --      --      --      2,853    --    not recorded
+s18 (t48's layout again)  top      GDS            +0.297  0.000   0.041   2,054    0     321,640 all cells
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -158,3 +163,15 @@ cell area that sign-off measured where it ran.
 t49 is recorded in ``t49_chain_met5.rst``: the returning chain held to
 met4 and met5 with met5's full capacity, not kept; the record also holds
 the whole ``make signoff`` on commit 364464a, which repeated s15 and s17.
+
+t50 to t53 are recorded in ``t50_t53_closure.rst``: a repeater halfway
+along the returning chain, buffers at the SRAM data outputs, long nets
+held off met1, and a tile with buffered chain pins and budget windows in
+its views; none is kept. t50's and t52's figures are those of their global
+routes, since t50 was stopped in detailed routing and t52 ended with
+unrouted nets, and t53 stopped in global routing. t51's are after its ECO.
+
+s18 is the release run: ``make signoff`` on a fresh clone of commit
+ac0849d, which built t48's layout again (the same final DEF, the same ECO
+figures) and gave ``SIGNOFF PASS ixf_tile`` and ``SIGNOFF OPEN ixf_top``
+with s15's and s17's figures. Its excerpts are in ``s18_release.rst``.
