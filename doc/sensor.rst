@@ -68,7 +68,7 @@ the keep-out on met4, and one of them also on met5.
 ``make check-keepout-final`` holds the final layout to three rules:
 
 ======================================= ================================== ======
-Rule                                    Meaning                            t48
+Rule                                    Meaning                            s18
 ======================================= ================================== ======
 ``sensor_ring_cells``                   no cell overlaps the sensor or     pass
                                         the ring
@@ -145,7 +145,9 @@ the top and nothing is shared with the tile.
 ==================== ======== ======== ======= ===================================
 Run                  VDD      VSS      Limit   Layout
 ==================== ======== ======== ======= ===================================
-s17                  0.695%   0.698%   2%      t48, the layout handed on
+s18                  0.695%   0.698%   2%      t48's layout built again, the
+                                               release and the layout handed on
+s17                  0.695%   0.698%   2%      t48
 s12                  0.693%   0.696%   2%      t43
 s10                  0.693%   0.697%   2%      t41
 s08                  0.706%   0.708%   2%      t38
@@ -223,11 +225,11 @@ What the figures rest on
 ===================================== =================================================
 Figure                                Rests on
 ===================================== =================================================
-placement                             the final DEF of t48, the sensor's LEF size, and a
+placement                             the final DEF of s18, the sensor's LEF size, and a
                                       die of 2,450 by 2,040 um
-keep-out                              the rule check on the final DEF of t48, and on its
+keep-out                              the rule check on the final DEF of s18, and on its
                                       placed DEF for the routing obstructions
-static drop at the pins               s17 at tt, 1.80 V; the workload's power; 5 mW per
+static drop at the pins               s18 at tt, 1.80 V; the workload's power; 5 mW per
                                       SRAM and 1.2 mA for the sensor (estimates); feeds
                                       at the strap ends; one node per supply pin
 interface timing                      s18's sensor timing check, extracted at each corner; the
