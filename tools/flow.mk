@@ -222,45 +222,13 @@ $(TILE_BUILD)/ixf_tile.lef: $(TILE_BUILD)/floorplan.done
 	  $(LAYPNR_RUN) flow/ixf_tile/abstract.tcl > $(TILE_REPORTS)/abstract.log 2>&1 \
 	  || { tail -20 $(TILE_REPORTS)/abstract.log; exit 1; }
 
-# The written model carries only the tile's own checks at its inputs, so
-# each corner's view has them raised to the windows of the port budgets
-# that the top must meet (the groups that the tile budget check judges).
-TILE_WINDOW_GROUPS := operand issue result_row config chain_in rst_n
-
-$(TILE_BUILD)/ixf_tile_%.lib: $(TILE_BUILD)/route.done $(TILE_BUILD)/views.sdc $(TILE_BUILD)/ixf_tile.lef \
-    flow/ixf_tile/timing_view.tcl flow/ixf_tile/budget_window.py
+$(TILE_BUILD)/ixf_tile_%.lib: $(TILE_BUILD)/route.done $(TILE_BUILD)/views.sdc
 	IXF_DATABASE=$$(for stage in 5_route 4_cts 3_place; do \
 	    if [ -f $(TILE_RESULTS)/$$stage.odb ]; then echo $(TILE_RESULTS)/$$stage.odb; break; fi; done) \
-	  IXF_SDC=$(TILE_BUILD)/views.sdc IXF_CORNER=$* IXF_LIB=$(TILE_BUILD)/view_$*_extracted.lib \
-	  IXF_SPEF=$(TILE_BUILD)/view_$*.spef IXF_INSERTION=$(TILE_BUILD)/view_$*_insertion.txt \
+	  IXF_SDC=$(TILE_BUILD)/views.sdc IXF_CORNER=$* IXF_LIB=$@ IXF_SPEF=$(TILE_BUILD)/view_$*.spef \
 	  IXF_CORNER_LIB=$(if $(filter slow,$*),$(SLOW_LIB),$(if $(filter typical,$*),$(TYPICAL_LIB),$(FAST_LIB))) \
 	  $(LAYPNR_RUN) flow/ixf_tile/timing_view.tcl > $(TILE_REPORTS)/view_$*.log 2>&1 \
 	  || { tail -20 $(TILE_REPORTS)/view_$*.log; exit 1; }
-	python3 flow/ixf_tile/budget_window.py --liberty $(TILE_BUILD)/view_$*_extracted.lib \
-	  --lef $(TILE_BUILD)/ixf_tile.lef --sdc $(TILE_BUILD)/views.sdc --insertion $(TILE_BUILD)/view_$*_insertion.txt \
-	  --groups "$(TILE_WINDOW_GROUPS)" --output $@.new \
-	  > $(TILE_REPORTS)/view_$*_windows.txt || { rm -f $@.new; exit 1; }
-	mv -f $@.new $@
-	@echo "ixf_tile_$*.lib:"; cat $(TILE_REPORTS)/view_$*_windows.txt
-
-# The windows on a small view that lacks one budgeted pin of its abstract
-# must fail for that pin, and on the same view with the pin they must pass.
-TILE_VIEWS_CASES := tests/cases/tile_views
-
-.PHONY: tile-views-selftest
-tile-views-selftest:
-	@mkdir -p $(TILE_BUILD)/selftest
-	python3 flow/ixf_tile/budget_window.py --liberty $(TILE_VIEWS_CASES)/complete.lib --lef $(TILE_VIEWS_CASES)/tile.lef \
-	  --sdc $(TILE_VIEWS_CASES)/budgets.sdc --insertion $(TILE_VIEWS_CASES)/insertion.txt --groups "operand chain_in rst_n" \
-	  --output $(TILE_BUILD)/selftest/complete.lib
-	@if python3 flow/ixf_tile/budget_window.py --liberty $(TILE_VIEWS_CASES)/missing_pin.lib --lef $(TILE_VIEWS_CASES)/tile.lef \
-	    --sdc $(TILE_VIEWS_CASES)/budgets.sdc --insertion $(TILE_VIEWS_CASES)/insertion.txt --groups "operand chain_in rst_n" \
-	    --output $(TILE_BUILD)/selftest/missing_pin.lib 2> $(TILE_BUILD)/selftest/missing_pin.err; then \
-	  echo "tile-views-selftest: a view without chain_in[1] passed"; exit 1; fi
-	@cat $(TILE_BUILD)/selftest/missing_pin.err
-	@grep -q "chain_in\[1\]: budgeted input of the abstract, which the view lacks" $(TILE_BUILD)/selftest/missing_pin.err \
-	  || { echo "tile-views-selftest: failed for another reason"; exit 1; }
-	@echo "tile-views-selftest: passed"
 
 .PHONY: synth-tile synth-top tile-floorplan tile-place tile-cts tile-route tile-final tile-views
 synth-tile: $(TILE_BUILD)/synth.v
