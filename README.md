@@ -16,75 +16,91 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (run t48)](doc/images/ixf_top_routed.png)
+![Top level after routing (release run s18, layout of t48)](doc/images/ixf_top_routed.png)
+
+## Release 1.0
+
+Release 1.0 is commit ac0849d. `make signoff` ran on a fresh clone of it
+from an empty build folder (run s18): both levels from synthesis to GDS,
+the whole sign-off of each and every own check. The tile is signed off
+(`SIGNOFF PASS ixf_tile`). The top is not: its sign-off gives
+`SIGNOFF OPEN ixf_top (not signed off)`, open on electrical, so the block
+as a whole is not signed off and goes to chip integration from this
+routed database with that item open. `signoff run --release` at both
+levels on the same build gave `SIGNOFF PASS ixf_tile: 28 passed` and
+`SIGNOFF FAIL ixf_top (not signed off): 29 passed; failed: electrical`,
+since the release bars allow no open item. The top's layout is t48's,
+built again from the same files (the same final DEF).
+
+Release 1.0 contains the RTL and testbench, the constraints by mode, the
+flow of both levels, the sign-off configurations and the own checks.
+`make signoff` builds and judges both levels, and `make handoff` then
+writes the hand-off views into build/handoff and reads each back: the
+merged GDS of `ixf_top` and the tile's GDS, the top's abstract, its
+timing models at ss, tt and ff in the functional mode, both levels'
+netlists and SPEF at each corner, the SDC of each mode, the sensor's
+views and the static drop at its pins. The notes for chip integration are
+in [doc/integration.rst](doc/integration.rst) and those for the analog
+team in [doc/sensor.rst](doc/sensor.rst).
+
+Later commits add the proofs of the two surviving mutants, records,
+documents, and two attempts that were committed and taken back (t51 and
+t53); none of them changes a flow, constraint or RTL file. The lock check
+reads the locked limits where the project keeps them, so it was not
+applicable in the release's clone; in the project's checkout `signoff
+lock` gives `LOCK PASS`.
 
 ## Status
 
 The RTL is frozen (commit f46af2a), with the outline of 2,450 by 2,040 um
-computed in the floorplan chapter. The tile is signed off: its whole
-sign-off run gives SIGNOFF PASS (run s06, on commit 6eccaca, and again
-s15 on the same layout). The top is routed with no router violation and
-has been through its ECO (run t48, built from commit 98dc2ba); its whole
-sign-off (s17) gives `SIGNOFF OPEN ixf_top (not signed off): 29 passed;
-open: electrical`. Setup (+0.359 ns) and hold (+0.026 ns) are met at
-every corner, and clocks, DRC, antennas, LVS, drop, bench, coverage and
-mutants pass. Electrical is open (slew at 203 pins and load at one pin),
-so the block as a whole is not signed off. Figures below come from
-commit 98dc2ba for the top and 6eccaca for the tile, unless a row says
-otherwise. `make signoff` on commit 364464a, from an empty build
-folder, gave the same verdicts and figures.
+computed in the floorplan chapter and now held as a goal in both levels'
+locked limits. Figures below come from the release run s18 on commit
+ac0849d unless a row says otherwise.
 
 Closed:
 
-- specification, interface and the table of both design reviews;
+- specification, interface and the tables of the design reviews;
 - reference model, RTL (frozen) and self-checking testbench (ten runs; at
-  the top 99.8% of lines and 99.1% of branches, mutants to the bars);
+  the top 99.8% of lines and 99.1% of branches, mutants to the bars); the
+  two mutants that survive the bench are proved to change no port while
+  the loaded context keeps the interface's rules (`make
+  check-mutant-proof`: an equivalence from reset for the loader's word
+  index, and a k-induction proof on the tile for tile 2's row-0 valid);
 - constraints by mode, and the sign-off configurations of both levels;
 - the tile from synthesis to GDS, signed off;
-- the top from synthesis to GDS: floorplan, scan chains, clock tree
-  balanced against the tiles' insertion, `axi_clk` within 0.13 ns of
-  `clk`'s mean at every corner, the `test_mode` and `scan_en` trees
-  repaired on the cells' final places, routing with no router violation,
-  no antenna and no DRC violation, an ECO stage on the kit's slow-corner
-  extraction, setup, hold and clocks met at sign-off;
+- the top from synthesis to GDS with its ECO: setup, hold, clocks, DRC,
+  antennas, LVS, drop, bench, coverage and mutants pass at sign-off;
 - flat timing across both levels at ss and ff, the static drop at the
-  sensor's supply pins and summed over the levels, the scan shift
-  simulation through every chain at both levels, and the keep-out and
-  utilization rules on the final layouts.
+  sensor's supply pins and summed over the levels, the sensor's interface
+  timing at its pins, the scan shift and the scan capture simulations at
+  both levels, and the keep-out and utilization rules on the final
+  layouts;
+- the hand-off views and their read-back.
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- slew over the limit at 203 pins at ss (s17): 118 at the returning
-  chain's repeaters, whose wires the global router sends down into the
-  bus channels and band because it counts one met5 track per gcell row
-  over the middle tiles, 19 at tile pins on the chain, and 66 on long
-  nets of the spine that run along the bus band on met1, whose repeaters
-  the ECO finds no rows for; one SRAM data output at 27.64 fF against
-  27.56 fF;
+- slew over the limit at 203 pins at ss: 118 at the returning chain's
+  repeaters, whose 2.3 mm wires each load one `buf_16`; 19 at the tile's
+  chain pins, whose inputs carry up to 110 fF of the tile's own wire; 66
+  on long nets of the spine that run along the bus band on met1; and one
+  SRAM data output at 27.64 fF against 27.56 fF;
 - 11 of the 64 tile budget figures in the four places: nine early
-  arrivals, missed by up to 0.170 ns, and two late ones after the ECO's
-  rounds (tile 0's reset by 0.786 ns, tile 3's operand bus by 0.157 ns),
-  which the tiles' own margins absorb (flat setup and hold pass);
-- the locked cell counts, which the pending list shows to misstate the
-  requirements' estimates.
+  arrivals, missed by up to 0.170 ns, and two late ones (tile 0's reset by
+  0.786 ns, tile 3's operand bus by 0.157 ns), which the tiles' own margins
+  absorb (flat setup and hold pass).
 
-Also open: the scan shift simulation on gate delays and a capture
-cycle. Tried this pass and not kept (runs t44 to t47): a thinner met5
-grid over the tiles, the chain's wires spread over the free met5 tracks
-with routing fences, a real load on the tile's chain outputs, and
-buffers held at the tile's chain inputs, whose new views changed the
-top's synthesis and left a top that did not route globally. t49 held the
-returning chain to met4 and met5 with met5's full routing capacity: the
-chain then ran on met5 and its worst input fell from 2.03 to 1.24 ns, but
-every 2.3 mm met5 wire broke the slew limit, so the chain needs a
-repeater between its ends (runs/t49_chain_met5.rst).
-
-Two mutants survive the top's bench (the reset value of the loader's
-configuration word index and tile 2's row-0 valid when it is not chained).
-Each was applied to a copy of the RTL and run through every bench run,
-which all passed: nothing at the ports depends on them, because an idle
-row's register and the index before its first valid word are never seen.
-They are listed here, not tested.
+Tried this pass and not kept (runs t50 to t53,
+[runs/t50_t53_closure.rst](runs/t50_t53_closure.rst)): a column of repeater
+rows between tiles 1 and 2 with a `buf_16` halfway along each returning
+wire took the chain from 175 pins over a limit to 6 (worst 0.77 ns) on the
+ECO's extraction, and a buffer at every SRAM data output cleared that
+pin; but with met5's routing adjustment at 0 and long nets held off met1
+the spine's pins over a limit rose from 76 to 481 and setup fell to
++0.029 ns, and without the long-net rule the top did not route. A tile
+with buffers at its chain pins and timing views that carry each pin's
+budget window changed the top's synthesis through its slow view (16,226
+cells against 16,936), and that top did not route globally, as t47's did.
+Earlier attempts on the chain (t44, t45, t49) are in their records.
 
 Figures below name their run in [runs/](runs/README.rst).
 
@@ -92,23 +108,23 @@ Figures below name their run in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s06 |
-| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s06 |
-| Setup: top | slack >= 0 | +0.359 ns | s17 |
-| Hold at every corner: top | slack >= 0 | +0.026 ns | s17 |
-| Flat timing across both levels, ss and ff | met | setup +0.311 ns, hold +0.026 ns | s17, s15 |
-| Tile budgets in all four places | met | 53 of 64 figures met; late: tile 0's reset -0.786 ns, tile 3's operands -0.157 ns; early: worst -0.170 ns (config_data at tiles 1 and 2) | s17, s15 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s15 and s17 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s15 and s17 |
-| Static drop per rail, summed over the levels | within 3% | 0.619% (top 0.611% at a tile, tile 0.008%) | s17, s15 |
-| Static drop in the top (its share) | within 2% | 1.281% VDD, 1.244% VSS, fed at the die edge | s17 |
-| Static drop at the sensor's supply pins | within 2% | 0.695% VDD, 0.698% VSS | s17 |
-| Sensor interface timing at the macro pins | met | met within the top's setup and hold (+0.359 ns, +0.026 ns) | s17 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | t48 |
-| Design rules (slew, load) | none over | 203 pins over slew, 1 over load | s17 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | t48 |
-| Channels between tiles | at most 40 um | 39.56 um | t48 |
-| Cells, four tiles and the top | about 105,000 | 93,297 at five rows | s17 |
+| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s18 |
+| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s18 |
+| Setup: top | slack >= 0 | +0.359 ns | s18 |
+| Hold at every corner: top | slack >= 0 | +0.026 ns | s18 |
+| Flat timing across both levels, ss and ff | met | setup +0.311 ns, hold +0.026 ns | s18 |
+| Tile budgets in all four places | met | 53 of 64 figures met; late: tile 0's reset -0.786 ns, tile 3's operands -0.157 ns; early: worst -0.170 ns (config_data at tiles 1 and 2) | s18 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s18 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s18 |
+| Static drop per rail, summed over the levels | within 3% | 0.619% (top 0.611% at a tile, tile 0.008%) | s18 |
+| Static drop in the top (its share) | within 2% | 1.281% VDD, 1.244% VSS, fed at the die edge | s18 |
+| Static drop at the sensor's supply pins | within 2% | 0.695% VDD, 0.698% VSS | s18 |
+| Sensor interface timing at the macro pins | met | setup +7.366 ns (done, func ss), hold +0.131 ns (enable, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s18 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s18 |
+| Design rules (slew, load) | none over | 203 pins over slew, 1 over load | s18 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s18 |
+| Channels between tiles | at most 40 um | 39.56 um | s18 |
+| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,795 synthesized at five rows (tile 19,218, top 16,923) | s18 |
 
 ## Building and testing
 
@@ -117,33 +133,33 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the sign-off command's source checks (lock, design, bench,
-coverage, mutants) at both levels, the project's own simulations, both
-levels at full size through detailed routing to GDS (the top with its
-ECO), `signoff run --early` on each placed level and the sign-off's
-placement, grid, routing, constraint and macro groups on each final
-layout, the floorplan and scan rule check, the keep-out and utilization
-rules on the final layouts, the scan shift simulation at both levels,
-equivalence of each level's final netlist with the RTL, the
-synchronous-reset check and every own check's bad case. The flow's gate
-fails on a router violation or negative slack that signoff/pending does
-not list. It ends with a line `ci: N passed, N failed`. On this machine a
-clean run takes about 80 minutes (31 steps). The last clean run of
-`.ci/run` (a fresh clone, an empty HOME) passed every step on commit
-98dc2ba (`ci: 31 passed, 0 failed`, 4,768 s, beside other runs) and
-repeated t48 exactly (the same final DEF; setup +0.297 ns, hold +0.041 ns
-and 346 pins at or over a limit on the ECO's extraction). The commits
-after 98dc2ba change records, chapters, notes, this page and the pending
-list only.
+coverage, mutants) at both levels, the project's own simulations and the
+proofs of the two surviving mutants, both levels at full size through
+detailed routing to GDS (the top with its ECO), `signoff run --early` on
+each placed level and the sign-off's placement, grid, routing, constraint
+and macro groups on each final layout, the floorplan and scan rule check,
+the keep-out and utilization rules on the final layouts, the scan shift
+and scan capture simulations at both levels, equivalence of each level's
+final netlist with the RTL, the synchronous-reset check and every own
+check's bad case. The flow's gate fails on a router violation or negative
+slack that signoff/pending does not list. The steps run in lanes side by
+side at pinned thread counts, at most 15 threads at once: the source
+checks and simulations beside the tile's flow, the tile's own checks
+beside the top's flow, and the top's checks side by side once it is
+built. It ends with a line `ci: N passed, N failed` (36 steps). The last
+clean run of `.ci/run` (a fresh clone, an empty HOME) passed every step
+on commit 3491955, whose flow, constraints and RTL are the release's
+(`ci: 36 passed, 0 failed`, 53 minutes, beside the release's own sign-off
+runs).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-whole sign-off on the tile and then the top, and runs the own checks that
-read their results (flat timing, tile budgets, drop at the sensor, scan
-shift at both levels, keep-out and utilization). It is not part of CI. On
-a fresh clone of commit c1c2c26 it ran through in 82 minutes and gave
-s15's and s17's verdicts and figures again: `SIGNOFF PASS ixf_tile`,
-`SIGNOFF OPEN ixf_top (not signed off): 29 passed; open: electrical`,
-flat setup +0.311 ns and hold +0.026 ns, and the same 53 of 64 tile
-budgets.
+whole sign-off of the tile beside the top's flow and then that of the top,
+and runs the own checks that read their results three at a time (flat
+timing, tile budgets, drop at the sensor, scan shift and scan capture at
+both levels, the sensor's interface timing, keep-out and utilization). It
+is not part of CI. On a fresh clone of the release commit ac0849d it ran
+through in 105 minutes (run s18). `make handoff` then writes the
+hand-off views (see Release 1.0).
 
 Other targets are listed by `make help`. The main ones:
 
@@ -155,6 +171,7 @@ Other targets are listed by `make help`. The main ones:
 | `make top-place`, `make top-grt` | the top placed, and routed globally |
 | `make top-route`, `make top-eco`, `make top-final` | the top routed, after its ECO, and to GDS |
 | `make signoff` | both levels to GDS, their sign-off and the own checks |
+| `make handoff` | the hand-off views in build/handoff, each read back |
 | `make sim`, `make reset-sim` | every bench run, and the four-state reset run |
 | `make equiv` | each level's netlist proved equal to its RTL |
 
