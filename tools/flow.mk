@@ -70,9 +70,12 @@ $(TILE_BUILD)/synth/netlist.v: $(TILE_BUILD)/synth.stamp
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth/netlist.v
 	$(call copy_if_changed,$<,$@)
 
-# The top takes the tile by its slow timing view once the tile has one, and
-# as a box without timing until then.
-TOP_MACRO_LIBS = $(SRAM_LIB) $(wildcard views/thermal_sensor_ss*.lib) $(wildcard $(TILE_BUILD)/ixf_tile_slow.lib)
+# The top's synthesis times the tile by a frozen copy of its slow timing
+# view (views/ixf_tile_synthesis_ss_100C_1v60.lib, written by tile-views
+# from the routed tile of s06 and committed with the frozen RTL), so that a
+# change to the tile's layout or views leaves the top's netlist as it is.
+# The top's layout reads the tile's current views.
+TOP_MACRO_LIBS = $(SRAM_LIB) $(wildcard views/thermal_sensor_ss*.lib) views/ixf_tile_synthesis_ss_100C_1v60.lib
 
 $(TOP_BUILD)/synth.stamp: FORCE
 	$(call stamp,sha256sum $(RTL_SOURCES) tools/synth.tcl $(TOP_SDC) $(SLOW_LIB) $(TECH_LEF) $(TOP_MACRO_LIBS))
