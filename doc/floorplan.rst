@@ -464,3 +464,16 @@ These points stay open:
    and that top did not route globally (192 gcell edges short, in the
    channels under tiles 0 and 3), so the change waits for those channels
    to be looked at again.
+#. Routing margin of the spine. With the top's synthesis held apart from
+   the tile's views (from commit 1a0854f), the same top still fails global
+   routing with t53's tile (t55), and with the release's tile whose views
+   change the check at one pin, ``rst_n`` (t60): 19 to 252 gcell edges
+   short, in the spine's upper rows, the bus band and the channels under
+   tiles 0 and 3. Each of these changes moves the timing-driven placement
+   and the repairs, and t48's layout is the one that fits. The band's
+   height was set at 190 um where the wires at its worst cut ask 217 um
+   (see Spine), counting on the spine's rows to lend tracks; the runs say
+   that the count holds at t48 and no further. Every fix of the open
+   points above moves the placement, so the band and the spine's rows
+   need that room before those fixes can be judged
+   (``runs/t54_t62_margin.rst``).

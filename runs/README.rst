@@ -82,6 +82,15 @@ t51                       top      ECO            +0.029  0.000   0.044   1,615 
 t52                       top      detailed route +0.006  0.000   0.072   1,517    4     not recorded
 t53                       top      global route   --      --      --      2,853    --    not recorded
 s18 (t48's layout again)  top      GDS            +0.297  0.000   0.041   2,054    0     321,640 all cells
+t54                       top      global route   +0.249  --      -0.177  3,886    --    not recorded
+t55                       top      global route   +0.787  --      0.066   4,300    --    not recorded
+t56                       top      detailed route +0.059  0.000   0.068   1,679    492   not recorded
+t57                       top      ECO (stopped)  -0.230  --      0.020   2,245    0     not recorded
+t58                       top      global route   +0.795  --      0.077   1,489    --    not recorded
+t59                       top      global route   +0.790  --      0.079   1,860    --    not recorded
+t60                       top      global route   +0.644  --      0.081   4,835    --    not recorded
+t61                       top      ECO            +0.204  0.000   0.047   1,713    0     not recorded
+t62                       top      ECO            +0.308  0.000   0.040   1,897    0     not recorded
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -175,3 +184,11 @@ s18 is the release run: ``make signoff`` on a fresh clone of commit
 ac0849d, which built t48's layout again (the same final DEF, the same ECO
 figures) and gave ``SIGNOFF PASS ixf_tile`` and ``SIGNOFF OPEN ixf_top``
 with s15's and s17's figures. Its excerpts are in ``s18_release.rst``.
+
+t54 to t62 are recorded in ``t54_t62_margin.rst``: the tile with buffered
+chain pins, budget windows in the tile's views, buffered SRAM outputs and
+t51's column again, each with the top's synthesis held apart from the
+tile's views; none is kept. Where a run stopped at global routing its WNS
+and hold are those after the tree (t54, t55, t58 to t60); t56's is at
+global route, with its first detailed route's violations; t57's are
+before its ECO and its first rounds; t61's and t62's after their ECO.

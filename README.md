@@ -45,7 +45,11 @@ team in [doc/sensor.rst](doc/sensor.rst).
 
 Later commits add the proofs of the two surviving mutants, records,
 documents, and two attempts that were committed and taken back (t51 and
-t53); none of them changes a flow, constraint or RTL file. The lock check
+t53); none of them changes a constraint or RTL file. One changes a flow
+file: from commit 1a0854f the top's synthesis reads a frozen copy of the
+tile's slow view (views/ixf_tile_synthesis_ss_100C_1v60.lib, the view of
+s06's routed tile) instead of the tile's current one, and gives the
+release's netlist byte for byte, so no layout stage is redone. The lock check
 reads the locked limits where the project keeps them, so it was not
 applicable in the release's clone; in the project's checkout `signoff
 lock` gives `LOCK PASS`.
@@ -101,6 +105,24 @@ with buffers at its chain pins and timing views that carry each pin's
 budget window changed the top's synthesis through its slow view (16,226
 cells against 16,936), and that top did not route globally, as t47's did.
 Earlier attempts on the chain (t44, t45, t49) are in their records.
+
+Tried after the release and not kept (runs t54 to t62,
+[runs/t54_t62_margin.rst](runs/t54_t62_margin.rst)), with the top's
+synthesis held apart from the tile's views: the same top with t53's tile
+still fails global routing (t55), and so does the release's top with one
+pin's check changed in the tile's views (t60, the late window of
+`rst_n`), at the spine's upper rows, the bus band and the channels under
+tiles 0 and 3. The spine has no routing margin, so each fix that moves
+its placement has to be judged against a new set of long nets that the
+ECO cannot buffer. The best combination, t62 (t53's tile, a buffer at
+every SRAM data output, the window of `rst_n`), routed clean and took the
+tile pins over a limit from 20 to 5 on the ECO's extraction, but ended
+with 353 pins at or over a limit against t48's 271, since the spine's
+rose from 76 to 154. Its sign-off gave 298 slew pins against 203 and no
+load pin, and its tile budgets 56 of 64 against 53 (tile 0's reset and
+tile 3's operands met, tile 3's results 0.050 ns over). Early-side windows in the views cost 581 hold
+buffers in the spine (t54). The next step is the spine's floorplan, whose
+bus band is 190 um high where its worst cut's wires ask for 217 um.
 
 Figures below name their run in [runs/](runs/README.rst).
 
@@ -200,7 +222,7 @@ Verilator). The PDK is sky130A with its SRAM macros, from `$PDK_ROOT`.
 | constraints/ | SDC for each level and mode |
 | flow/ | floorplan, power grid, scan, clock tree and routing scripts |
 | tools/ | synthesis script and the make rules that run the tools |
-| views/ | the sensor's LEF and Liberty |
+| views/ | the sensor's LEF and Liberty, and the tile's slow view that the top's synthesis reads (written by `make tile-views` from s06's routed tile) |
 | signoff/, designs/ | sign-off configurations, locked limits, design files |
 | checks/ | the project's own checks |
 | doc/ | specification, interface, floorplan, budgets, review |
