@@ -225,7 +225,11 @@ $(TILE_BUILD)/ixf_tile.lef: $(TILE_BUILD)/floorplan.done
 	  $(LAYPNR_RUN) flow/ixf_tile/abstract.tcl > $(TILE_REPORTS)/abstract.log 2>&1 \
 	  || { tail -20 $(TILE_REPORTS)/abstract.log; exit 1; }
 
-$(TILE_BUILD)/ixf_tile_%.lib: $(TILE_BUILD)/route.done $(TILE_BUILD)/views.sdc
+# The views are written again when the script that writes them changes.
+$(TILE_BUILD)/views.stamp: FORCE
+	$(call stamp,sha256sum flow/ixf_tile/timing_view.tcl)
+
+$(TILE_BUILD)/ixf_tile_%.lib: $(TILE_BUILD)/route.done $(TILE_BUILD)/views.sdc $(TILE_BUILD)/views.stamp
 	IXF_DATABASE=$$(for stage in 5_route 4_cts 3_place; do \
 	    if [ -f $(TILE_RESULTS)/$$stage.odb ]; then echo $(TILE_RESULTS)/$$stage.odb; break; fi; done) \
 	  IXF_SDC=$(TILE_BUILD)/views.sdc IXF_CORNER=$* IXF_LIB=$@ IXF_SPEF=$(TILE_BUILD)/view_$*.spef \
