@@ -45,11 +45,13 @@ team in [doc/sensor.rst](doc/sensor.rst).
 
 Later commits add the proofs of the two surviving mutants, records,
 documents, and two attempts that were committed and taken back (t51 and
-t53); none of them changes a constraint or RTL file. One changes a flow
-file: from commit 1a0854f the top's synthesis reads a frozen copy of the
-tile's slow view (views/ixf_tile_synthesis_ss_100C_1v60.lib, the view of
-s06's routed tile) instead of the tile's current one, and gives the
-release's netlist byte for byte, so no layout stage is redone. The lock check
+t53); none of them changes a constraint or RTL file. Two change flow
+rules and no result: from commit 1a0854f the top's synthesis reads a
+frozen copy of the tile's slow view (views/ixf_tile_synthesis_ss_100C_1v60.lib,
+the view of s06's routed tile) instead of the tile's current one, and
+gives the release's netlist byte for byte, so no layout stage is redone;
+from commit 7aa7759 the tile's timing views are written again when the
+script that writes them changes, with the same content as before. The lock check
 reads the locked limits where the project keeps them, so it was not
 applicable in the release's clone; in the project's checkout `signoff
 lock` gives `LOCK PASS`.
