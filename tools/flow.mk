@@ -29,10 +29,11 @@ FORCE:
 
 # A stamp is rewritten only when the text that its recipe prints changes,
 # so a stage is redone when the content of its inputs changes, not their
-# dates.
+# dates. Paths are written relative to the checkout, so that a checkout in
+# another folder finds its stages current.
 define stamp
 	@mkdir -p $(@D)
-	@{ $(1); } > $@.new
+	@{ $(1); } | sed 's|$(IXF_ROOT)/||g' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
 endef
 
