@@ -226,17 +226,52 @@ $(TILE_BUILD)/ixf_tile.lef: $(TILE_BUILD)/floorplan.done
 	  $(LAYPNR_RUN) flow/ixf_tile/abstract.tcl > $(TILE_REPORTS)/abstract.log 2>&1 \
 	  || { tail -20 $(TILE_REPORTS)/abstract.log; exit 1; }
 
-# The views are written again when the script that writes them changes.
+# The views are written again when the scripts that write them change.
 $(TILE_BUILD)/views.stamp: FORCE
-	$(call stamp,sha256sum flow/ixf_tile/timing_view.tcl)
+	$(call stamp,sha256sum flow/ixf_tile/timing_view.tcl flow/ixf_tile/budget_window.py)
 
-$(TILE_BUILD)/ixf_tile_%.lib: $(TILE_BUILD)/route.done $(TILE_BUILD)/views.sdc $(TILE_BUILD)/views.stamp
+# The written model carries only the tile's own checks at its inputs, so
+# each corner's view has the late check at rst_n raised to the window of
+# its port budget, which the top's repair must then meet.
+TILE_WINDOW_GROUPS := rst_n
+# Only the late side: the early windows took about 600 hold buffers into
+# the spine at the top, whose global routing then failed (run t54).
+TILE_WINDOW_SIDES := max
+
+$(TILE_BUILD)/ixf_tile_%.lib: $(TILE_BUILD)/route.done $(TILE_BUILD)/views.sdc $(TILE_BUILD)/views.stamp \
+    $(TILE_BUILD)/ixf_tile.lef
 	IXF_DATABASE=$$(for stage in 5_route 4_cts 3_place; do \
 	    if [ -f $(TILE_RESULTS)/$$stage.odb ]; then echo $(TILE_RESULTS)/$$stage.odb; break; fi; done) \
-	  IXF_SDC=$(TILE_BUILD)/views.sdc IXF_CORNER=$* IXF_LIB=$@ IXF_SPEF=$(TILE_BUILD)/view_$*.spef \
+	  IXF_SDC=$(TILE_BUILD)/views.sdc IXF_CORNER=$* IXF_LIB=$(TILE_BUILD)/view_$*_extracted.lib \
+	  IXF_SPEF=$(TILE_BUILD)/view_$*.spef IXF_INSERTION=$(TILE_BUILD)/view_$*_insertion.txt \
 	  IXF_CORNER_LIB=$(if $(filter slow,$*),$(SLOW_LIB),$(if $(filter typical,$*),$(TYPICAL_LIB),$(FAST_LIB))) \
 	  $(LAYPNR_RUN) flow/ixf_tile/timing_view.tcl > $(TILE_REPORTS)/view_$*.log 2>&1 \
 	  || { tail -20 $(TILE_REPORTS)/view_$*.log; exit 1; }
+	python3 flow/ixf_tile/budget_window.py --liberty $(TILE_BUILD)/view_$*_extracted.lib \
+	  --lef $(TILE_BUILD)/ixf_tile.lef --sdc $(TILE_BUILD)/views.sdc --insertion $(TILE_BUILD)/view_$*_insertion.txt \
+	  --groups "$(TILE_WINDOW_GROUPS)" --sides "$(TILE_WINDOW_SIDES)" --output $@.new \
+	  > $(TILE_REPORTS)/view_$*_windows.txt || { rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+	@echo "ixf_tile_$*.lib:"; cat $(TILE_REPORTS)/view_$*_windows.txt
+
+# The windows on a small view that lacks one budgeted pin of its abstract
+# must fail for that pin, and on the same view with the pin they must pass.
+TILE_VIEWS_CASES := tests/cases/tile_views
+
+.PHONY: tile-views-selftest
+tile-views-selftest:
+	@mkdir -p $(TILE_BUILD)/selftest
+	python3 flow/ixf_tile/budget_window.py --liberty $(TILE_VIEWS_CASES)/complete.lib --lef $(TILE_VIEWS_CASES)/tile.lef \
+	  --sdc $(TILE_VIEWS_CASES)/budgets.sdc --insertion $(TILE_VIEWS_CASES)/insertion.txt --groups "operand chain_in rst_n" \
+	  --output $(TILE_BUILD)/selftest/complete.lib
+	@if python3 flow/ixf_tile/budget_window.py --liberty $(TILE_VIEWS_CASES)/missing_pin.lib --lef $(TILE_VIEWS_CASES)/tile.lef \
+	    --sdc $(TILE_VIEWS_CASES)/budgets.sdc --insertion $(TILE_VIEWS_CASES)/insertion.txt --groups "operand chain_in rst_n" \
+	    --output $(TILE_BUILD)/selftest/missing_pin.lib 2> $(TILE_BUILD)/selftest/missing_pin.err; then \
+	  echo "tile-views-selftest: a view without chain_in[1] passed"; exit 1; fi
+	@cat $(TILE_BUILD)/selftest/missing_pin.err
+	@grep -q "chain_in\[1\]: budgeted input of the abstract, which the view lacks" $(TILE_BUILD)/selftest/missing_pin.err \
+	  || { echo "tile-views-selftest: failed for another reason"; exit 1; }
+	@echo "tile-views-selftest: passed"
 
 .PHONY: synth-tile synth-top tile-floorplan tile-place tile-cts tile-route tile-final tile-views
 synth-tile: $(TILE_BUILD)/synth.v
