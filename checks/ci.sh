@@ -153,6 +153,7 @@ simulation_steps() {
   step sync-reset-selftest make check-sync-reset-selftest
   step flow-results-selftest make check-flow-gate-selftest
   step ir-drop-selftest make check-ir-drop-selftest
+  step tile-views-selftest make tile-views-selftest
   step mutant-proof make check-mutant-proof
 }
 

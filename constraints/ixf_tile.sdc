@@ -19,6 +19,13 @@ set_max_transition 0.75 [current_design]
 # must stay on one line.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+# Each chain output drives the hop across the 39.56 um channel on the top's
+# met3 (at most 6.9 fF in the top's routed extraction at ss) into the next
+# tile's chain_in receiver (3.4 fF in the slow view), and tile 3's drives
+# 2.4 fF of wire into the returning chain's buf_16 (13.3 fF). That is 15.7 fF
+# at most, under the 20 fF that sign-off asks of every output, so the chain
+# keeps 20 fF.
+set_load 0.020 [get_ports {chain_out[*]}]
 
 source /opt/signoff/sdc.tcl
 set fabric [at_mean_arrival clk]

@@ -21,3 +21,11 @@ if {$stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ixf_tile_$::env(IXF_CORNER) -cell_name ixf_tile $::env(IXF_LIB)
+
+# mean clock arrival at the registers, from which the budget windows count
+set handle [open $::env(IXF_INSERTION) w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts $handle "$name [mean_clock_arrival $name]"
+}
+close $handle
