@@ -69,7 +69,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
-export PRE_GLOBAL_PLACE_TCL = $(IXF_ROOT)/flow/ixf_top/chain_repeaters.tcl
+export PRE_GLOBAL_PLACE_TCL = $(IXF_ROOT)/flow/ixf_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(IXF_ROOT)/flow/ixf_top/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(IXF_ROOT)/flow/common/tie_padding.tcl
 

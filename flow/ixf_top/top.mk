@@ -51,7 +51,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_BUILD)/views/$(SRAM
   $(TOP_BUILD)/views/$(SRAM_NAME).lib $(TOP_BUILD)/views/ixf_tile.lef \
   $(IXF_TILE_VIEWS)/ixf_tile_slow.lib $(IXF_TILE_VIEWS)/ixf_tile_fast.lib \
   $(addprefix flow/ixf_top/,macros.tcl tapcell.tcl pdn.tcl post_floorplan.tcl pins.tcl geometry.tcl cell_free.tcl fastroute.tcl)
-TOP_PLACE_INPUTS = $(addprefix flow/ixf_top/,chain_repeaters.tcl post_global_place.tcl scan_ports.tcl) \
+TOP_PLACE_INPUTS = $(addprefix flow/ixf_top/,pre_global_place.tcl chain_repeaters.tcl sram_outputs.tcl post_global_place.tcl scan_ports.tcl) \
   flow/common/scan.tcl flow/common/tie_padding.tcl
 TOP_CTS_INPUTS = flow/ixf_top/post_cts.tcl flow/ixf_top/tile_clock.tcl flow/ixf_top/axi_clock.tcl flow/ixf_top/case_trees.tcl
 TOP_GRT_INPUTS = flow/ixf_top/post_global_route.tcl flow/ixf_top/case_trees.tcl
