@@ -233,6 +233,43 @@ for {set t 1} {$t < 4} {incr t} {
 }
 rule tile_gaps [expr {$widest <= 40.01}] [format "widest gap between tiles %.2f um (at most 40)" $widest]
 
+# Returning chain: one repeater in each of the three columns for every
+# wire, and nothing in the columns but those, their diodes, fill and taps
+set columns [list west [list [expr {$::fp(tile_lx) - $::fp(repeater_column)}] $::fp(tile_ly) $::fp(tile_lx) $::fp(core_uy)] \
+  middle $::fp(middle_column) \
+  east [list $::fp(tile_ux) $::fp(tile_ly) [expr {$::fp(tile_ux) + $::fp(repeater_column)}] $::fp(core_uy)]]
+set repeaters [dict create west 0 middle 0 east 0]
+set stray {}
+foreach inst [standard_cells $block] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  set inside ""
+  foreach {column box} $columns {
+    if {[overlaps [list $x1 $y1 $x2 $y2] $box]} {
+      set inside $column
+    }
+  }
+  set kind ""
+  regexp {^chain_(west|middle|east)[0-9]*$} $name -> kind
+  if {$kind ne ""} {
+    if {$inside eq $kind} {
+      dict incr repeaters $kind
+    } else {
+      lappend stray "$name outside the $kind column"
+    }
+  } elseif {$inside ne "" && ![regexp {^chain_(diode|column_fill)_} $name]
+            && ![regexp {__(tapvpwrvgnd|fill|decap)_} $master]} {
+    lappend stray "$name in the $inside column"
+  }
+}
+set counts [lsort -unique [dict values $repeaters]]
+rule chain_repeaters [expr {[llength $stray] == 0 && [llength $counts] == 1 && $counts > 0}] \
+  [expr {[llength $stray] ? [lrange $stray 0 4] : "repeaters west, middle, east: [dict values $repeaters]"}]
+
 # SRAMs: even ones turned in the upper row, odd ones unturned in the lower
 set wrong {}
 foreach inst $srams {

@@ -51,7 +51,8 @@ proc cell_free_areas {block} {
 
   # Bus channels and the bus band under tiles 1 and 2 carry the buses, the
   # gaps between tiles the chain's hops, and the tile row's margins, but for
-  # a column of the chain's repeaters, the returning chain.
+  # a column of the chain's repeaters, the returning chain. The gap between
+  # tiles 1 and 2 keeps its middle for the returning chain's repeaters.
   set areas [list bus_band $::fp(bus_band)]
   foreach side {west east} t {0 3} {
     lassign $::fp(${side}_channel) x1 y1 x2 y2
@@ -66,7 +67,14 @@ proc cell_free_areas {block} {
     $::fp(core_ux) $::fp(core_uy)]
   for {set t 0} {$t < 3} {incr t} {
     set x1 [expr {$::fp(tile_lx) + ($t + 1) * $::fp(tile_w) + $t * $::fp(tile_gap)}]
-    lappend areas tile_gap_$t [list $x1 $::fp(tile_ly) [expr {$x1 + $::fp(tile_gap)}] $::fp(core_uy)]
+    set x2 [expr {$x1 + $::fp(tile_gap)}]
+    if {$t == 1} {
+      lassign $::fp(middle_column) column_x1 - column_x2
+      lappend areas tile_gap_1_west [list $x1 $::fp(tile_ly) $column_x1 $::fp(core_uy)]
+      lappend areas tile_gap_1_east [list $column_x2 $::fp(tile_ly) $x2 $::fp(core_uy)]
+    } else {
+      lappend areas tile_gap_$t [list $x1 $::fp(tile_ly) $x2 $::fp(core_uy)]
+    }
   }
 
   # Gaps between SRAMs of one row that no data pins face take only address
@@ -167,5 +175,6 @@ proc buffer_only_areas {block} {
     $::fp(tile_ly) $::fp(tile_lx) $::fp(core_uy)]
   lappend areas east_repeaters [list $::fp(tile_ux) $::fp(tile_ly) \
     [expr {$::fp(tile_ux) + $::fp(repeater_column)}] $::fp(core_uy)]
+  lappend areas middle_repeaters $::fp(middle_column)
   return $areas
 }

@@ -4,8 +4,9 @@
 # across the die. Left to the repair, its buffers land in the spine and the
 # 133 wires weave through the register file. Each wire gets one strong
 # repeater at each end instead, in a column of rows beside each end of the
-# tile row, and the wire between them is kept free of buffers, so that the
-# router can take it straight over the tiles on met5.
+# tile row, and a third halfway, in the gap between tiles 1 and 2. The
+# wires between them are kept free of buffers, so that the router can take
+# them straight over the tiles on met5.
 
 source $::env(IXF_FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
@@ -75,6 +76,7 @@ set from_tile [$block findInst u_tile3]
 set to_tile [$block findInst u_tile0]
 set east_x [expr {[[$from_tile getBBox] xMax] + [ord::microns_to_dbu 10.5]}]
 set west_x [expr {[[$to_tile getBBox] xMin] - [ord::microns_to_dbu 10.5]}]
+set middle_x [ord::microns_to_dbu [expr {[lindex $::fp(middle_column) 0] + 0.5}]]
 # Buffers and inverter pairs that the floorplan's repair put on the hops
 # go first: tile 0's pin is moved onto tile 3's net and the cells between
 # are deleted.
@@ -146,8 +148,11 @@ foreach out [$from_tile getITerms] {
 
 utl::info FLW 926 "$stripped cells taken off the returning hops"
 
-# Both repeaters of a wire stand at the height of its pins, which the tile
-# gives one height on both edges, so the wire between them is straight.
+# The repeaters of a wire stand at the height of its pins, which the tile
+# gives one height on both edges, so the wires between them are straight.
+# A straight 2.3 mm wire on met5 loads its buf_16 with about 0.5 pF, and
+# every western input was over the slew limit, at up to 1.24 ns (run t49).
+# Each half has half the load and a quarter of the wire's own delay.
 set outs {}
 foreach out [$from_tile getITerms] {
   if {[string match chain_out* [[$out getMTerm] getName]]} {
@@ -174,30 +179,43 @@ foreach out $outs {
   set west [insert_buffer -buffer_cell $repeater_cell \
     -load_pins [get_pins "[$to_tile getName]/[[$load getMTerm] getName]"] \
     -buffer_name chain_west -net_name chain_west]
+  set middle [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [get_full_name $west]/A] \
+    -buffer_name chain_middle -net_name chain_middle]
   set east_inst [$block findInst [get_full_name $east]]
   set west_inst [$block findInst [get_full_name $west]]
-  put_repeater $block $east_inst $east_x [lindex [$out getAvgXY] 2] 1
+  set middle_inst [$block findInst [get_full_name $middle]]
+  set y [lindex [$out getAvgXY] 2]
+  put_repeater $block $east_inst $east_x $y 1
   put_repeater $block $west_inst $west_x [lindex [$load getAvgXY] 2] -1
+  put_repeater $block $middle_inst $middle_x $y 1
 
-  set long [[$east_inst findITerm X] getNet]
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] "chain_diode_$count"]
-  [$diode findITerm DIODE] connect $long
-  put_repeater $block $diode $west_x [lindex [$load getAvgXY] 2] -1
-  set_dont_touch [get_nets [$long getName]]
-  lappend long_nets [$long getName]
-  set_dont_touch [get_cells [list [$east_inst getName] [$west_inst getName] [$diode getName]]]
+  # a diode at the input that ends each half
+  set cells [list [$east_inst getName] [$west_inst getName] [$middle_inst getName]]
+  foreach driver [list $east_inst $middle_inst] receiver_x [list $middle_x $west_x] \
+      direction {1 -1} name [list chain_diode_middle_$count chain_diode_$count] {
+    set long [[$driver findITerm X] getNet]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] $name]
+    [$diode findITerm DIODE] connect $long
+    put_repeater $block $diode $receiver_x $y $direction
+    set_dont_touch [get_nets [$long getName]]
+    lappend long_nets [$long getName]
+    lappend cells $name
+  }
+  set_dont_touch [get_cells $cells]
   incr count
 }
-utl::info FLW 923 "$count chain wires return with a repeater at each end"
+utl::info FLW 923 "$count chain wires return with a repeater at each end and one halfway"
 
 # On t40, with the columns closed to other cells, 50 of the 133 wires still
 # left met5 for part of their way (over 500 ohm, up to 3.2 kohm, against
 # under 300 ohm for a straight wire), and 51 western inputs were over the
 # slew limit. A length limit of 5% over the straight way between the
 # columns has the routers take these nets first and keep them straight.
-set straight [ord::dbu_to_microns [expr {$east_x - $west_x}]]
-set_net_routing -max_length [expr {round(1.05 * $straight)}] [get_nets $long_nets]
-utl::info FLW 928 "[llength $long_nets] chain wires held to [expr {round(1.05 * $straight)}] um"
+# Both halves are also held to met4 and met5, which over the tiles leaves
+# them met5 alone (fastroute.tcl), the returning chain's planned layer.
+set straight [ord::dbu_to_microns [expr {max($east_x - $middle_x, $middle_x - $west_x)}]]
+set_net_routing -max_length [expr {round(1.05 * $straight)}] -layers met4-met5 [get_nets $long_nets]
+utl::info FLW 928 "[llength $long_nets] chain wires held to [expr {round(1.05 * $straight)}] um on met4 and met5"
 
 # The columns are kept for the chain's repeaters alone. Left open to the
 # repair's buffers, they took 177 and 175 cells on t38, most of them on
@@ -214,7 +232,7 @@ foreach name {decap_12 decap_8 decap_6 decap_4 decap_3 fill_2 fill_1} {
 }
 set fill_count 0
 foreach {name box} [buffer_only_areas $block] {
-  if {$name ni {west_repeaters east_repeaters}} {
+  if {$name ni {west_repeaters east_repeaters middle_repeaters}} {
     continue
   }
   lassign [lmap v $box {ord::microns_to_dbu $v}] x1 y1 x2 y2

@@ -54,6 +54,13 @@ set ::fp(tile_ux) [expr {$::fp(tile_lx) + $row_w}]
 # tiles, holds the repeaters of the returning chain.
 set ::fp(repeater_column) 30.0
 
+# A third column in the gap between tiles 1 and 2, 10 um off both, holds a
+# repeater halfway along each returning wire. The gap's met4 strap feeds
+# its rails.
+set middle_x [expr {$::fp(tile_lx) + 2 * $::fp(tile_w) + $::fp(tile_gap)}]
+set ::fp(middle_column) [list [expr {$middle_x + 10.0}] $::fp(tile_ly) \
+  [expr {$middle_x + $::fp(tile_gap) - 10.0}] $::fp(core_uy)]
+
 # SRAM band: the lower row unturned, the upper row turned by 90 degrees
 set ::fp(lower_ly) $::fp(core_ly)
 set ::fp(upper_ly) [snap_y [expr {$::fp(lower_ly) + $::fp(sram_h) + $::fp(sram_channel)}]]
@@ -73,9 +80,9 @@ set ::fp(keepout) [list \
 # Spine and bus channels. The register file, writeback and schedule sit
 # under tiles 1 and 2, in rows below a cell-free bus band of 190 um that
 # carries the buses along the tiles' south pins. The buses to tiles 0 and 3
-# run west and east in cell-free channels 340 um high. The rows below the
-# west channel hold the issue logic beside the core ports, and those below
-# the east channel only buffers.
+# run west and east in cell-free channels. The rows below the west channel
+# hold the issue logic beside the core ports, and those below the east
+# channel only buffers.
 set ::fp(spine_ly) $::fp(band_uy)
 set ::fp(spine_uy) $::fp(tile_ly)
 set ::fp(channel_h) 340.0
@@ -83,7 +90,13 @@ set ::fp(bus_band_h) 190.0
 set ::fp(spine_lx) [expr {$::fp(tile_lx) + $::fp(tile_w) + $::fp(tile_gap) / 2.0}]
 set ::fp(spine_ux) [expr {$::fp(tile_lx) + 3 * $::fp(tile_w) + 2.5 * $::fp(tile_gap)}]
 set ::fp(channel_ly) [expr {$::fp(tile_ly) - $::fp(channel_h)}]
-set ::fp(west_channel) [list $::fp(core_lx) $::fp(channel_ly) $::fp(spine_lx) $::fp(tile_ly)]
+
+# The west channel is 75 um lower than the east one. Its rows give the
+# issue logic about 48,000 um2 more, and the spine's upper rows and the
+# channel under tile 0 then keep room for the repairs (run t73).
+set ::fp(west_channel_h) 265.0
+set ::fp(west_channel) [list $::fp(core_lx) [expr {$::fp(tile_ly) - $::fp(west_channel_h)}] \
+  $::fp(spine_lx) $::fp(tile_ly)]
 set ::fp(east_channel) [list $::fp(spine_ux) $::fp(channel_ly) $::fp(core_ux) $::fp(tile_ly)]
 set ::fp(east_strip) [list $::fp(spine_ux) $::fp(spine_ly) $::fp(core_ux) $::fp(channel_ly)]
 set ::fp(bus_band) [list $::fp(spine_lx) [expr {$::fp(tile_ly) - $::fp(bus_band_h)}] \

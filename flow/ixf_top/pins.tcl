@@ -14,9 +14,10 @@ proc span {from to} {
   return "[format %.0f $from]-[format %.0f $to]"
 }
 
-# Core ports on the west edge beside the west bus channel, with the fabric
-# clock and reset that the core shares. Their wires run east in the channel
-# and leave the issue logic's rows below it to the logic.
+# Core ports on the west edge beside the west bus channel and the top of
+# the issue logic's rows below it, with the fabric clock and reset that the
+# core shares. The span stays 340 um, since 302 pins at the met3 pitch need
+# 205 um.
 set west [concat [port_names core_*] [port_names clk] [port_names rst_n]]
 set_io_pin_constraint -pin_names $west \
   -region left:[span $::fp(channel_ly) $::fp(tile_ly)]

@@ -169,7 +169,7 @@ top-check-case:
 	  > $(IXF_TOP_REPORTS)/check_spoiled.txt 2>&1
 	grep -E "^(FAIL|[0-9]+ passed)" $(IXF_TOP_REPORTS)/check_spoiled.txt
 	for rule in sensor_centre tile_orientation sensor_ring_cells sensor_ring_routing_blockage_met2 cell_free_rows \
-	    sensor_ring_wires; do \
+	    sensor_ring_wires chain_repeaters; do \
 	  grep -q "^FAIL $$rule:" $(IXF_TOP_REPORTS)/check_spoiled.txt || { echo "not caught: $$rule"; exit 1; }; \
 	done
 

@@ -1,8 +1,8 @@
-# A good top layout spoiled in six ways that the floorplan rule check must
+# A good top layout spoiled in seven ways that the floorplan rule check must
 # catch: the sensor 30 um east of its spot, tile 2 mirrored, a cell in the
 # sensor ring, the met2 blockage over the ring taken away, a row of sites
-# laid into the west bus channel and a met2 wire of a foreign net across
-# the sensor.
+# laid into the west bus channel, a met2 wire of a foreign net across the
+# sensor and one middle repeater of the returning chain moved onto tile 2.
 
 set block [ord::get_db_block]
 
@@ -48,3 +48,14 @@ set crossing_x [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2}]
 $encoder addPoint $crossing_x [expr {[$sensor_box yMin] - [ord::microns_to_dbu 30]}]
 $encoder addPoint $crossing_x [expr {[$sensor_box yMax] + [ord::microns_to_dbu 30]}]
 $encoder end
+
+set middles {}
+foreach inst [$block getInsts] {
+  if {[regexp {^chain_middle[0-9]*$} [$inst getName]]} {
+    lappend middles [$inst getName]
+  }
+}
+set repeater [$block findInst [lindex [lsort $middles] 0]]
+$repeater setPlacementStatus PLACED
+lassign [$repeater getLocation] x y
+$repeater setLocation [expr {$x + [ord::microns_to_dbu 50]}] $y
