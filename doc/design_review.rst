@@ -226,3 +226,101 @@ The changes are not in the release (see the run record).
      - Open, with the column.
      - ``make check-floorplan`` on t50's placement: 133 repeaters in
        each column, and the moved repeater caught
+
+Readings of the spine floorplan
+-------------------------------
+
+The floorplan change of runs t63 to t73 (rows under tile 0, the middle
+column of chain repeaters, met5's capacity) was read twice by a reader
+who had no part in it, with the requirements, the specification and the
+change. The first reading took the proposal of t68 (a 160 um band, both
+bus channels at 190 um, the east strip open to logic, met5 counted in
+full everywhere), and its findings shaped the kept change of t73. The
+second reading took the kept change (commits eaf533f and 2ccb688) and
+t73's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - t68's rows for logic were 33.2% full against the rule's 55 +- 5,
+       and 42.4% with the east strip kept for buffers.
+     - serious
+     - The east strip stays buffer-only and only the west channel is
+       lowered, by 75 um: 50.1% full.
+     - ``make check-floorplan`` on t73 and s19
+   * - 2
+     - t73's fill passes by 0.06 points (50.06%); a placement that put
+       278 um2 fewer cells in the rows for logic would fail.
+     - moderate
+     - Open. The next floorplan change sizes the added rows from the
+       rule and the measured cells (about 434,000 um2).
+     - t73, s19
+   * - 3
+     - t68's spine ended its ECO with 244 pins over the slew limit
+       against 76 on t48, most at repair buffers in the spine's upper
+       rows under the 160 um band.
+     - moderate
+     - The band stays 190 um. t73 ends with 22 such pins.
+     - t73's ECO
+   * - 4
+     - With a 160 um band, 547 nets crossed the tile 0/1 cut inside the
+       band, 91% of its usable tracks.
+     - moderate
+     - The band stays 190 um: 450 crossings there on t73 (448 on t62).
+     - t73's global routes
+   * - 5
+     - 42 of the 133 eastern chain halves miss their length hold and 6
+       leave met4 and met5, down into the band under tile 2 and the east
+       channel. After t73's ECO, 9 pins on three of them are over the
+       limit (up to 0.79 ns). The western halves keep both holds.
+     - moderate
+     - Open. The detours begin in global routing (28 eastern guides
+       below the tile row, no western one).
+     - t73's ECO; s19's electrical check
+   * - 6
+     - The region adjustment that keeps met5 at 0.05 below the tile row
+       never reaches global routing: the database keeps layer
+       adjustments only, and ``fastroute.tcl`` is sourced at the
+       floorplan. t72, t73 and s19 routed globally with met5 in full
+       everywhere, and only the ECO applied the region's cut.
+     - moderate
+     - Open. The run record and the floorplan chapter say what ran; the
+       next flow change moves the setting into the global-route stage or
+       drops it.
+     - ``5_1_grt.log`` of t73: met5's derated capacity 0.18% under its
+       original
+   * - 7
+     - The spoiled layout laid its channel row at 60% of the die's
+       height, which t68's 190 um channels left inside the rows.
+     - moderate
+     - With the west channel at 265 um the row lies in the channel and
+       is caught.
+     - ``make check-floorplan``: ``FAIL cell_free_rows: west_channel_a``
+       on the spoiled case
+   * - 8
+     - The core pins' span (340 um) now follows the east channel's floor
+       and faces the issue rows for its lower 75 um; 302 pins at the
+       met3 pitch need 205 um.
+     - minor
+     - The span is unchanged and passes the pin-side rule. It gets its
+       own figure with the next floorplan change.
+     - ``pin_sides`` rule
+   * - 9
+     - No rule checked the middle column.
+     - minor
+     - ``chain_repeaters`` counts one repeater a wire in each of the
+       three columns and nothing else there, and the spoiled case moves a
+       middle repeater onto tile 2.
+     - ``make check-floorplan``: 133, 133 and 133 on t73
+   * - 10
+     - The documents still described the release's floorplan.
+     - minor
+     - The floorplan chapter, the run record and this table follow t73.
+     - this change

@@ -78,20 +78,24 @@ use. Cell-free areas have no rows, and rows kept for buffers under soft
 blockages (below) are not counted. The rule check holds the placed top to
 55 +- 5%.
 
-================================= =========== =========== ========
-Rows                              Rows (um2)  Cells (um2) Fill
-================================= =========== =========== ========
-Spine                             321,561     188,511     58.6%
-Issue rows below the west channel 80,621      40,261      49.9%
-South-east corner (AXI, loader)   18,509      9,579       51.8%
-Band south of the sensor ring     8,098       3,660       45.2%
-All rows for logic                428,789     242,011     56.4%
-================================= =========== =========== ========
+================================= =========== =========== ======== ===========
+Rows                              Rows (um2)  Cells (um2) Fill     t62 (fill)
+================================= =========== =========== ======== ===========
+Spine                             322,031     170,861     53.1%    57.4%
+Issue rows below the west channel 128,923     58,069      45.0%    53.8%
+South-east corner (AXI, loader)   18,545      7,621       41.1%    48.6%
+Band south of the sensor ring     7,576       2,416       31.9%    33.2%
+All rows for logic                477,381     238,968     50.1%    55.9%
+================================= =========== =========== ======== ===========
 
-Figures are from run t21, at placement. Synthesis alone (192,209 um2 with
-the scan flops) fills 44.8% of the same rows, and the repair buffers make
-up the rest. The spine carries every bus, so its own rows are sized for
-55% and its buses get the cell-free band above them (see Spine).
+Figures are from run t73 at placement, the floorplan that s19 signs. The
+last column gives t62's, the same netlist and tile on the release's
+floorplan, before the west channel was lowered by 75 um. The issue rows
+grew from 80,331 um2, and the logic that moved into them took about
+14,000 um2 off the spine's rows. Synthesis alone (192,209 um2 with the
+scan flops) fills 40.3% of the rows, and the repair buffers make up the
+rest. The spine carries every bus, so its buses get the cell-free band
+above its rows (see Spine).
 
 Arrangement
 ~~~~~~~~~~~
@@ -148,7 +152,8 @@ rows below the west channel         logic      issue logic beside the core ports
 band south of the sensor ring, 30um logic      sensor interface
 south-east corner, 60 um beside     logic      AXI slave and the loader's SRAM side
 the channel between the SRAM rows
-west and east bus channels, 340 um  none       buses to tiles 0 and 3, core ports
+west bus channel, 265 um            none       buses to tile 0, core ports
+east bus channel, 340 um            none       buses to tile 3
 bus band under tiles 1 and 2, 190um none       buses along the tiles' south pins
 gaps between tiles, tile row        none       chain hops, returning chain's vias
 margins beyond the repeater columns
@@ -159,8 +164,9 @@ upper row's data channels, channel  buffers    read data, clock tree between the
 between the SRAM rows                          spine and the SRAM band
 islands of 120 by 50 um under the   buffers    clock and pin buffers of tiles 0 and 3,
 pin groups of tiles 0 and 3                    whose pins lie over the bus channels
-repeater columns, 20 um             chain only returning chain's repeaters; the free
-                                               sites hold fixed decap and fill cells
+three repeater columns, 20 um       chain only returning chain's repeaters, at its ends
+                                               and halfway; the free sites hold fixed
+                                               decap and fill cells
 =================================== ========== ========================================
 
 The islands exist because the tree reached the clock pins of tiles 0 and 3
@@ -170,13 +176,29 @@ Returning chain
 ~~~~~~~~~~~~~~~
 
 The chain returns from tile 3's east edge to tile 0's west edge, 2.3 mm.
-Each of its 133 wires gets one ``buf_16`` at each end and a diode at the
-western input, placed before global placement in a column of rows beside
-each end of the tile row, and the wire between them is kept free of
-buffers (dont_touch), so that the router takes it straight over the tiles
-on met5, the only layer that the tiles leave free. Left to the repair, its
-buffers landed in the spine, and the wires wove through the register file
-(runs t08 and t09).
+Each of its 133 wires gets a ``buf_16`` at each end and one halfway, and a
+diode at the input that ends each half. They are placed before global
+placement in three columns of rows, one beside each end of the tile row
+and one in the middle of the gap between tiles 1 and 2, and the two halves
+are kept free of buffers (dont_touch), so that the router takes them
+straight over the tiles on met5, the only layer that the tiles leave free.
+Left to the repair, its buffers landed in the spine, and the wires wove
+through the register file (runs t08 and t09).
+
+The repeater halfway is there because of the wire's length. A straight
+2.3 mm met5 wire loads its ``buf_16`` with about 0.5 pF, and even with
+every wire on met5 the western inputs reached 1.24 ns against the slew
+limit of 0.75 ns (t49). A half has half the load and a quarter of the
+wire's own delay. On t73 (the middle column with the floorplan below)
+the ECO left 9 chain pins over the limit, at 0.77 to 0.79 ns, against 175
+on t48. All of them are on three eastern halves that leave their straight
+met5 track. The halves are held to met4 and met5 (over the tiles that
+leaves met5), and the global router counts met5 at its full capacity,
+since an adjustment of 0.05 rounds its two tracks a gcell row over the
+tiles down to one (t49). ``fastroute.tcl`` also asks for 0.05 below the
+tile row, but the database keeps no region adjustment, so only the ECO,
+which sources the file again, applies it. Global routing ran with met5 at
+full capacity everywhere on t72, t73 and s19.
 
 The columns take nothing else. Open to the repair, they held 177 and 175
 of its buffers on t38, on tile 0's and tile 3's operand and result nets,
@@ -193,7 +215,8 @@ lane on each hop (``chain_in[128..132]`` at the height of
 ``chain_out[128..132]``). Every hop across a gap is then a straight wire,
 and the returning wire keeps its pin's height from end to end. Over the
 tile row met5 has 143 tracks between the grid's straps, and the chain takes
-133 of them.
+133 of them. The rule check counts one repeater of each wire in each
+column and nothing else there but the diodes, fill and taps.
 
 Pins
 ~~~~
@@ -213,8 +236,8 @@ Spine
 The spine runs from the top of the SRAM band (950 um) to the tile row
 (1,431 um). Its rows take the lower 280 um, above a 10 um cut over the
 SRAMs, and a cell-free bus band of 190 um lies above them, under tiles 1
-and 2. The west and east bus
-channels, 340 um high, continue the band under tiles 0 and 3.
+and 2. The west bus channel, 265 um high, and the east one, 340 um high,
+continue the band under tiles 0 and 3.
 
 The band's height comes from the wires that cross the worst cut, the gap
 between tile 0 and tile 1. Every operand bit is one net to all four tiles,
@@ -249,6 +272,25 @@ So 812 wires need 217 um of band. We take 190 um, because the spine's rows
 below add their own tracks at 55% fill. The rows hold the spine's logic,
 about 180,000 um2 as placed in t19, which at 55% over the spine's width of
 1,154 um needs 284 um, and the die's rounding gives 280 um.
+
+That count held for t48 and no further. A top whose placement moved by a
+few hundred cells, from a change of the tile's timing views alone, failed
+global routing in the spine's upper rows, the band and the channels under
+tiles 0 and 3 (t55, t60). Runs t63 to t73 then moved the band and the
+channels (``runs/t63_t74_spine.rst``). A taller band over fewer rows
+failed (t64, band 220 um, 59 gcell edges short), and rows added under
+tiles 0 and 3 gave the most room: with both channels at 190 um, t60's
+case routed with 197 tracks of congestion against 4,835 (t67). So the
+rows run out first, not the band. The spine's rows are about 59% full at
+placement and 68% after the repairs.
+
+Rows added on both sides took the fill of the rows for logic to 33% to
+46%, outside the utilization rule, and the east strip drew almost no
+logic when it was opened to it (5,000 um2 on t65). So only the west
+channel is lowered, by 75 um. The issue logic gets 48,000 um2 more rows
+beside the core ports and tile 0, the rows for logic are 50.1% full at
+placement, and t73 routed with no gcell edge short and no router
+violation.
 
 Power grid
 ~~~~~~~~~~
@@ -322,21 +364,21 @@ whose chain pins are spread and ordered as above, and from t23 on the top
 reads the tile's own abstract, which has them so, and its timing views
 from its routed database.
 
-================================= ========= ========= ========= ========= ========= ========= =========
-Figure                            t18       t21       t25       t33       t38       t43       t48
-================================= ========= ========= ========= ========= ========= ========= =========
-die (um)                          2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040
-fill of the rows for logic        35.4%     56.4%     56.6%     56.2%     56.2%     56.6%     56.6%
-clock-tree WNS, functional (ns)   +0.221    +0.209    +0.139    +0.070    +0.326    +0.640    +0.640
-global-route WNS, functional (ns) -0.540    -1.088    -1.266    -0.140    -1.785    +0.368    +0.368
-routed WNS, functional (ns)       --        --        -0.220    -0.125    +0.063    +0.329    +0.297
-total congestion (tracks)         1,919     1,926     3,613     1,382     1,920     2,054     2,054
-gcell edges over capacity         0         0         0         0         0         0         0
-router violations                 --        --        0         0         0         0         0
-================================= ========= ========= ========= ========= ========= ========= =========
+================================= ========= ========= ========= ========= ========= ========= ========= =========
+Figure                            t18       t21       t25       t33       t38       t43       t48       t73
+================================= ========= ========= ========= ========= ========= ========= ========= =========
+die (um)                          2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040 2450x2040
+fill of the rows for logic        35.4%     56.4%     56.6%     56.2%     56.2%     56.6%     56.6%     50.1%
+clock-tree WNS, functional (ns)   +0.221    +0.209    +0.139    +0.070    +0.326    +0.640    +0.640    +0.585
+global-route WNS, functional (ns) -0.540    -1.088    -1.266    -0.140    -1.785    +0.368    +0.368    +0.102
+routed WNS, functional (ns)       --        --        -0.220    -0.125    +0.063    +0.329    +0.297    +0.301
+total congestion (tracks)         1,919     1,926     3,613     1,382     1,920     2,054     2,054     1,696
+gcell edges over capacity         0         0         0         0         0         0         0         0
+router violations                 --        --        0         0         0         0         0         0
+================================= ========= ========= ========= ========= ========= ========= ========= =========
 
 The total congestion counts tracks over the router's adjusted capacity
-(met1 to met3 at 80%, met4 at 90%, met5 at 95%). From t18 on no gcell
+(met1 to met3 at 80%, met4 at 90%, met5 at 95%, and at 100% on t73). From t18 on no gcell
 edge holds more wires than it has tracks. The clock-tree WNS is after our
 repair against the built tree, at placement's wire estimates. From t25 on a setup repair on the
 global routes sizes cells (``post_global_route.tcl``), and the routed WNS
@@ -352,9 +394,12 @@ routing ends with about half of t25's congestion, and every routed top
 has closed (t33, t35, t36, t38, t40 to t43, t46, t48). t38's global-route WNS is
 one path out of a tile through an undersized gate, which the ECO mends.
 From t41 on the routed WNS is the ECO's, with the kit's max extraction
-rules and cut resistances, as at sign-off's slow corner. The layout
-handed on is t48's, which is t43's up to routing, with the ECO's extra
-rounds and the delay cell at ``axi_clk``'s root.
+rules and cut resistances, as at sign-off's slow corner. Release 1.0
+handed on t48's layout, which is t43's up to routing, with the ECO's extra
+rounds and the delay cell at ``axi_clk``'s root. t73 has the lower west
+channel, the middle column of chain repeaters, the tile with buffered
+chain pins and the buffered SRAM outputs, and s19 built it again from
+its commit.
 
 Static IR drop at the sensor and across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,50 +475,33 @@ The top's figures are those of t48.
 Open points
 ~~~~~~~~~~~
 
-The frozen outline routes with no router violation, meets setup and hold
-at sign-off, passes DRC and the clock checks, and keeps the drop under
-its shares (t48, s17).
-These points stay open:
+The frozen outline routes with no router violation and passes DRC, LVS
+and setup at sign-off (t73, s19). These points stay open:
 
-#. The returning chain. The router takes some of its 133 wires down from
-   the repeater columns into the bus channels and band below the tile
-   row, where their resistance gives 50 western repeaters over 0.75 ns of
-   slew, up to 2.4 ns (s12, s17). The global router counts one met5 track in
-   each of its 6.9 um gcell rows over tiles 1 and 2: routed alone, the
-   chain's 133 nets get 71 to 78 places on met5 there and the rest go
-   through the gaps between the tiles into the band (t45, in
-   ``runs/t44_t46_chain_grid.rst``). Three ways to keep the chain on met5
-   failed before (t34, t36, t37), closing the columns to other cells and
-   a length limit (t40, t41) halved the pins over the limit, and neither
-   every second met5 pair left out over the tiles (t44) nor the wires
-   spread over the free met5 tracks with routing fences at the columns'
-   feet and along the north edge (t45) kept them there. Routes laid on
-   met5 for these nets before the router runs, which it keeps, or a third
-   column of repeaters in the gap between tiles 1 and 2, are the next
-   steps.
-#. Long nets of the spine. Many of them run 1 to 1.3 mm along the band
-   on met1, 1.7 times their bounding box on the median, where the ECO's
-   repair finds no rows for repeaters (``DPL-0033``) and the rounds that
-   add them leave router violations in the spine and are undone. More
-   rounds taken in turns (t46) cure some of them.
-#. The chain's pins on the tile. Each ``chain_in`` pin carries 60 to
-   110 fF of the tile's own wire, because the tile's setup repair puts its
-   buffer up to 400 um in from the pin, and three chain outputs are over
-   the slew limit at every hop (s12, s17). A buffer held beside each pin takes
-   them under 25 fF (t47), but the top's synthesis reads the new views,
-   and that top did not route globally (192 gcell edges short, in the
-   channels under tiles 0 and 3), so the change waits for those channels
-   to be looked at again.
-#. Routing margin of the spine. With the top's synthesis held apart from
-   the tile's views (from commit 1a0854f), the same top still fails global
-   routing with t53's tile (t55), and with the release's tile whose views
-   change the check at one pin, ``rst_n`` (t60): 19 to 252 gcell edges
-   short, in the spine's upper rows, the bus band and the channels under
-   tiles 0 and 3. Each of these changes moves the timing-driven placement
-   and the repairs, and t48's layout is the one that fits. The band's
-   height was set at 190 um where the wires at its worst cut ask 217 um
-   (see Spine), counting on the spine's rows to lend tracks; the runs say
-   that the count holds at t48 and no further. Every fix of the open
-   points above moves the placement, so the band and the spine's rows
-   need that room before those fixes can be judged
-   (``runs/t54_t62_margin.rst``).
+#. Hold across clk to axi_clk. s19 misses hold at ff by 0.111 ns on 18
+   endpoints of the AXI read data, since the ECO judges hold on max-rule
+   parasitics alone while axi_clk's root carries four delay cells. A hold
+   round with each corner on its own extraction and a delay cell at each
+   missing endpoint mended it on s19's database (t75,
+   ``runs/s19_signoff.rst``) and goes into the ECO next.
+
+#. Eastern halves of the returning chain. 42 of the 133 eastern halves
+   miss their length hold and 6 leave met4 and met5, down into the band
+   under tile 2 and the east channel, while every western half keeps
+   both. Their detours begin in global routing (28 eastern guides below
+   the tile row, none western), and after t73's ECO three of them leave
+   9 pins at 0.77 to 0.79 ns. Routes laid on met5 for the halves before
+   the router runs are the next step.
+#. Long nets in the spine's upper rows and the east channel. 22 pins on
+   nets of 530 to 1,680 um stay over the slew limit after t73's ECO, up
+   to 0.90 ns, where the rows for repeaters end below the band. A
+   scripted last round that moved them to met3 to met5 and routed them
+   again did not converge in detailed routing on t73 (run t74).
+#. met5's capacity below the tile row. ``fastroute.tcl`` asks for an
+   adjustment of 0.05 there, but the database keeps no region
+   adjustment, so global routing ran with met5 in full everywhere and
+   only the ECO applied it. The setting goes into the global-route stage
+   or is dropped with the next flow change.
+#. Margin of the utilization rule. t73's rows for logic are 50.06% full,
+   0.06 points inside the rule, so the next floorplan change sizes the
+   added rows from the rule and the measured cells.

@@ -91,6 +91,20 @@ t59                       top      global route   +0.790  --      0.079   1,860 
 t60                       top      global route   +0.644  --      0.081   4,835    --    not recorded
 t61                       top      ECO            +0.204  0.000   0.047   1,713    0     not recorded
 t62                       top      ECO            +0.308  0.000   0.040   1,897    0     not recorded
+t63                       top      global route   +0.002  --      -0.036  2,722    --    not recorded
+t64                       top      global route   +0.715  --      0.080   3,854    --    not recorded
+t65                       top      global route   -0.037  --      0.070   1,096    --    not recorded
+t66                       top      ECO            +0.307  0.000   0.060   932      0     not recorded
+t67                       top      global route   +0.309  --      0.061   197      --    not recorded
+t68                       top      ECO            +0.184  0.000   0.101   271      0     not recorded
+t69                       top      ECO            +0.322  0.000   0.070   1,234    0     not recorded
+t70                       top      global route   +0.715  --      0.080   3,789    --    not recorded
+t71                       top      ECO (stopped)  +0.236  --      0.059   898      --    not recorded
+t72                       top      ECO (stopped)  +0.308  --      0.039   1,672    --    not recorded
+t73                       top      ECO            +0.301  0.000   0.042   1,696    0     not recorded
+t74                       top      ECO (stopped)  --      --      --      --       1,093 not recorded
+s19 (t73's layout again)  top      GDS            +0.301  0.000   -0.111  1,696    0     331,440 all cells
+t75                       top      ECO            +0.229  0.000   0.031   --       0     not recorded
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -192,3 +206,16 @@ tile's views; none is kept. Where a run stopped at global routing its WNS
 and hold are those after the tree (t54, t55, t58 to t60); t56's is at
 global route, with its first detailed route's violations; t57's are
 before its ECO and its first rounds; t61's and t62's after their ECO.
+
+t63 to t74 are recorded in ``t63_t74_spine.rst``: the bus band and the
+channels moved, rows under tile 0, and t51's middle column of chain
+repeaters again. t73 is kept. Where a run failed global routing its WNS
+and hold are those after the tree (t64, t70); t63's, t65's and t67's are
+at global route; t71's and t72's are from the last round of their ECO
+before they were stopped, and the others' after their ECO. t74 is a
+last round on t73's routed database, stopped in detailed routing.
+
+s19 is ``make signoff`` on a fresh clone of commit 2ccb688, which built
+t73's layout again; its hold is sign-off's at ff. t75 is a hold round on
+s19's routed database, on the ECO's extraction with each corner on its
+own rules. Both are recorded in ``s19_signoff.rst``.

@@ -56,6 +56,39 @@ reads the locked limits where the project keeps them, so it was not
 applicable in the release's clone; in the project's checkout `signoff
 lock` gives `LOCK PASS`.
 
+## Main after the release
+
+Commits 7a9684f to 2ccb688 change the flow after the release, and `make
+signoff` judged commit 2ccb688 on a fresh clone from an empty build folder
+(run s19, [runs/t63_t74_spine.rst](runs/t63_t74_spine.rst)). They add a
+third column of repeater rows in the gap between tiles 1 and 2 with a
+`buf_16` halfway along each returning chain wire, a west bus channel of
+265 um instead of 340 um (the issue logic's rows grow by 48,000 um2, the
+rows for logic are 50.1% full at placement), a receiver and a driver at
+each of the tile's chain pins, a buffer at every SRAM data output, and the
+late budget window of `rst_n` in the tile's views. The floorplan change
+was read twice before it was judged ([doc/design_review.rst](doc/design_review.rst)).
+
+| Figure (s19, commit 2ccb688) | Release 1.0 (s18) | s19 |
+|---|---|---|
+| ixf_tile verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (setup +0.175, hold +0.016 ns) |
+| ixf_top verdict | SIGNOFF OPEN: electrical | SIGNOFF FAIL: slack, record; open: electrical |
+| top pins over the slew limit at ss | 203 (118 at the chain) | 30 (among them 9 on three eastern halves of the chain) |
+| top pins over the load limit | 1 | 0 |
+| top hold | +0.026 ns | -0.111 ns at ff on 18 AXI read-data endpoints |
+
+So main's head is not a release: its top fails hold on the AXI read data
+(`u_ctx_loader.ctx_rdata` to `u_axi_slave.s_axi_rdata`, clk to axi_clk),
+because the ECO judges hold on max-rule parasitics alone while axi_clk's
+root carries four delay cells. A hold round with each corner on its own
+extraction and a delay cell at each missing endpoint mended it on s19's
+database (hold +0.031 ns, no router violation, run t75) and is the next
+change to the ECO. `record` failed because the top's cell area moved by
+3%; the figures were not recorded again. The own checks after the top's
+sign-off did not run in s19, since `make signoff` stops there. The clean
+CI run of 2ccb688 passed 36 of 37 steps and failed the flow gate on the
+same hold miss (-0.025 ns), which now stands in signoff/pending.
+
 ## Status
 
 The RTL is frozen (commit f46af2a), with the outline of 2,450 by 2,040 um
