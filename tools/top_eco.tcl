@@ -58,10 +58,97 @@ report_state reaimed
 repair_routed_timing -rounds 8 -more_rounds -setup_margin $::env(IXF_ECO_SETUP_MARGIN) -hold_margin $::env(IXF_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] -route_args $route_args
 
-# router violations left, for the flow's gate
+report_state rounds
+
+# Hold round. The rounds judge hold on the max rules' parasitics at both
+# corners, which read the clock's wire-heavy tree slower at the fast corner
+# than sign-off's min-rule extraction does: s19 missed hold by 0.111 ns at
+# ff on the AXI read data, where axi_clk's root carries 1.37 ns of delay
+# cells. Here each corner gets its own extraction, and each endpoint that
+# is still under the hold margin gets a delay cell in front of it, placed
+# at the endpoint so that it drives a short wire; repair_timing -hold put
+# its buffers at the drivers of long nets, whose slew then reached 2.4 ns
+# (run t75). Endpoints with less than 1.5 ns of setup are left to the
+# report, since a delay cell costs about 0.6 ns at the slow corner.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc extract_corners {label} {
+  foreach {corner kind} {slow max fast min} {
+    extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$kind.calibre
+    write_spef $::env(REPORTS_DIR)/eco_${label}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORTS_DIR)/eco_${label}_$corner.spef
+  }
+  report_state $label
+}
+extract_corners corners
+
+set block [ord::get_db_block]
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    dict set pins [$net getName] [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+  }
+  return $pins
+}
+set hold_cell sky130_fd_sc_hd__dlygate4sd3_1
+set endpoints {}
+set skipped 0
+foreach path [find_timing_paths -path_delay min -slack_max $::env(IXF_ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [$path pin]
+  set setup [get_property $pin slack_max]
+  puts "hold round endpoint [get_full_name $pin] hold [format %.3f [$path slack]] setup [format %.3f $setup]"
+  if {$setup > 1.5} {
+    lappend endpoints [get_full_name $pin]
+  } else {
+    incr skipped
+  }
+}
+utl::info FLW 949 "[llength $endpoints] endpoints under the hold margin take a delay cell, $skipped have too little setup"
+set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+if {[llength $endpoints] > 0} {
+  set before [net_pins]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  foreach name $endpoints {
+    set inst [$block findInst [file dirname $name]]
+    lassign [[$inst findITerm [file tail $name]] getAvgXY] - x y
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_delay -net_name hold_delay
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  # Only nets whose pins changed are routed again.
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  utl::info FLW 947 "$changed nets routed again after the hold round"
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/eco_hold_drc.rpt
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $drc_report
+  extract_corners hold
+}
+
+# router violations left after the last detailed route, for the flow's gate
 set violations 0
-if {[file exists $::env(REPORTS_DIR)/eco_drc.rpt]} {
-  set report [open $::env(REPORTS_DIR)/eco_drc.rpt]
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
   while {[gets $report line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
       incr violations
@@ -75,4 +162,3 @@ close $metrics
 utl::info FLW 941 "$violations router violations left after the ECO"
 
 write_db $::env(IXF_ECO_OUTPUT)
-report_state after
