@@ -11,7 +11,11 @@ set_global_routing_layer_adjustment met5 0
 
 # Over the tile row met5 has about two tracks a 6.9 um gcell row, which an
 # adjustment rounds down to one, and the returning chain needs 133 of its
-# 143 tracks there. Below the tile row met5 keeps the adjustment of 0.05.
+# 143 tracks there. Below the tile row met5 takes an adjustment of 0.05,
+# but only in the ECO: the flow sources this file at the floorplan, and the
+# database keeps layer adjustments alone, so the flow's global routing
+# counts met5 in full everywhere (t72, t73, s19), and the ECO, which
+# sources this file again, routes its changed nets with the region's cut.
 source $::env(IXF_FLOW_DIR)/geometry.tcl
 set_global_routing_region_adjustment [list 0 0 $::fp(die_w) $::fp(tile_ly)] -layer met5 -adjustment 0.05
 

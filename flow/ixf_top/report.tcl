@@ -48,10 +48,22 @@ if {$placed} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
 } else {
+  # Each corner on its own extraction, as the ECO's hold round reads it: the
+  # kit's max rules and its published cut resistances at the slow corner,
+  # its min rules at the fast one. One extraction with the platform's
+  # nominal rules read -0.025 ns of hold on the AXI read data where
+  # sign-off read -0.111 ns at ff (s19).
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(IXF_TOP_STEP).spef
-  read_spef $::env(IXF_TOP_STEP).spef
+  foreach {cut ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+  foreach {corner kind} {slow max fast min} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$kind.calibre
+    write_spef $::env(IXF_TOP_STEP)_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(IXF_TOP_STEP)_$corner.spef
+  }
 }
 
 # Timing is updated first, so that its warnings come ahead of the figures.
