@@ -97,7 +97,7 @@ set skipped 0
 foreach path [find_timing_paths -path_delay min -slack_max $::env(IXF_ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
   set pin [$path pin]
   set setup [get_property $pin slack_max]
-  puts "hold round endpoint [get_full_name $pin] hold [format %.3f [$path slack]] setup [format %.3f $setup]"
+  puts "hold round endpoint [get_full_name $pin] hold [format %.3f [get_property $pin slack_min]] setup [format %.3f $setup]"
   if {$setup > 1.5} {
     lappend endpoints [get_full_name $pin]
   } else {
