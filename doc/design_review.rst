@@ -291,9 +291,9 @@ t73's layout.
        floorplan. t72, t73 and s19 routed globally with met5 in full
        everywhere, and only the ECO applied the region's cut.
      - moderate
-     - Open. The run record and the floorplan chapter say what ran; the
-       next flow change moves the setting into the global-route stage or
-       drops it.
+     - Kept as it ran: the comment in ``fastroute.tcl`` now says that
+       the region's cut acts only in the ECO (commit cf6d126), as do the
+       run record and the floorplan chapter.
      - ``5_1_grt.log`` of t73: met5's derated capacity 0.18% under its
        original
    * - 7

@@ -478,12 +478,13 @@ Open points
 The frozen outline routes with no router violation and passes DRC, LVS
 and setup at sign-off (t73, s19). These points stay open:
 
-#. Hold across clk to axi_clk. s19 misses hold at ff by 0.111 ns on 18
-   endpoints of the AXI read data, since the ECO judges hold on max-rule
-   parasitics alone while axi_clk's root carries four delay cells. A hold
-   round with each corner on its own extraction and a delay cell at each
-   missing endpoint mended it on s19's database (t75,
-   ``runs/s19_signoff.rst``) and goes into the ECO next.
+#. Hold across clk to axi_clk. s19 missed hold at ff by 0.111 ns on 18
+   endpoints of the AXI read data, since the ECO judged hold on max-rule
+   parasitics alone while axi_clk's root carries four delay cells. The
+   ECO now ends with a hold round, each corner on its own extraction and
+   a delay cell at each endpoint under the margin (commit 9e65a6a): on
+   s19's routed database it met hold at sign-off at +0.027 ns (t76,
+   ``runs/t76_t77_hold.rst``). Closed.
 
 #. Eastern halves of the returning chain. 42 of the 133 eastern halves
    miss their length hold and 6 leave met4 and met5, down into the band
@@ -498,10 +499,11 @@ and setup at sign-off (t73, s19). These points stay open:
    scripted last round that moved them to met3 to met5 and routed them
    again did not converge in detailed routing on t73 (run t74).
 #. met5's capacity below the tile row. ``fastroute.tcl`` asks for an
-   adjustment of 0.05 there, but the database keeps no region
-   adjustment, so global routing ran with met5 in full everywhere and
-   only the ECO applied it. The setting goes into the global-route stage
-   or is dropped with the next flow change.
+   adjustment of 0.05 there, but the flow sources the file at the
+   floorplan and the database keeps layer adjustments alone, so global
+   routing runs with met5 in full everywhere and only the ECO, which
+   sources the file again, applies it. The file's comment now says so
+   (commit cf6d126); the setting stays, as t73's layout was judged with it.
 #. Margin of the utilization rule. t73's rows for logic are 50.06% full,
    0.06 points inside the rule, so the next floorplan change sizes the
    added rows from the rule and the measured cells.

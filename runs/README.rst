@@ -105,6 +105,8 @@ t73                       top      ECO            +0.301  0.000   0.042   1,696 
 t74                       top      ECO (stopped)  --      --      --      --       1,093 not recorded
 s19 (t73's layout again)  top      GDS            +0.301  0.000   -0.111  1,696    0     331,440 all cells
 t75                       top      ECO            +0.229  0.000   0.031   --       0     not recorded
+t76                       top      ECO            +0.306  0.000   0.031   --       0     331,713 all cells
+t77                       top      ECO (failed)   --      --      --      --       2,767 not recorded
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -219,3 +221,9 @@ s19 is ``make signoff`` on a fresh clone of commit 2ccb688, which built
 t73's layout again; its hold is sign-off's at ff. t75 is a hold round on
 s19's routed database, on the ECO's extraction with each corner on its
 own rules. Both are recorded in ``s19_signoff.rst``.
+
+t76 and t77 are recorded in ``t76_t77_hold.rst``: t76 is the ECO with its
+hold round, on s19's routed database, and its figures are those of the
+flow's report with each corner on its own extraction; t77 added delay
+cells at the tiles' early inputs in the same round, and its detailed
+routing did not close.

@@ -19,16 +19,16 @@ ixf_top,bench_alu_latency_cycles,4
 ixf_top,bench_context_load_cycles,20
 ixf_top,bench_cycles,3004
 ixf_top,bench_issue_rate,1
-ixf_top,cell_area_um2,321642
+ixf_top,cell_area_um2,331713
 ixf_top,core_area_um2,3.93226e+06
 ixf_top,die_area_um2,4.998e+06
-ixf_top,excepted_endpoints,1974
+ixf_top,excepted_endpoints,1970
 ixf_top,exceptions,11
-ixf_top,hold_slack_ns,0.026486
+ixf_top,hold_slack_ns,0.027
 ixf_top,max_delays_ns,66.934
 ixf_top,period_ns,8.978
-ixf_top,power_mw,225.368
-ixf_top,setup_slack_ns,0.359386
+ixf_top,power_mw,228.379
+ixf_top,setup_slack_ns,0.304825
 ixf_top,synth_cells,16923
-ixf_top,timed_endpoints,23789
-ixf_top,wire_length_um,4.75219e+06
+ixf_top,timed_endpoints,23787
+ixf_top,wire_length_um,4.69032e+06
