@@ -127,9 +127,10 @@ stage_flat_inputs() {
   mkdir -p "$dir"/tile/layout "$dir"/tile/parasitics "$dir"/top/layout "$dir"/top/parasitics
   ln -s "$PWD"/build/ixf_tile/final.v "$dir"/tile/layout/final.v
   ln -s "$top"/5_route.v "$dir"/top/layout/final.v
-  for corner in ss_100C_1v60 ff_n40C_1v95; do
-    ln -s "$PWD"/build/ixf_tile/routed.spef "$dir"/tile/parasitics/$corner.spef
-    ln -s "$top"/5_route.spef "$dir"/top/parasitics/$corner.spef
+  # the routed top's report extracts each corner on its own rules
+  for pair in ss_100C_1v60:slow ff_n40C_1v95:fast; do
+    ln -s "$PWD"/build/ixf_tile/routed.spef "$dir"/tile/parasitics/${pair%%:*}.spef
+    ln -s "$top"/5_route_${pair##*:}.spef "$dir"/top/parasitics/${pair%%:*}.spef
   done
   ls -l "$dir"/*/layout/final.v "$dir"/*/parasitics/*.spef
 }
