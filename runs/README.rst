@@ -107,6 +107,7 @@ s19 (t73's layout again)  top      GDS            +0.301  0.000   -0.111  1,696 
 t75                       top      ECO            +0.229  0.000   0.031   --       0     not recorded
 t76                       top      ECO            +0.306  0.000   0.031   --       0     331,713 all cells
 t77                       top      ECO (failed)   --      --      --      --       2,767 not recorded
+s20 (t76's layout again)  top      GDS            +0.306  0.000   0.027   --       0     331,713 all cells
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -227,3 +228,7 @@ hold round, on s19's routed database, and its figures are those of the
 flow's report with each corner on its own extraction; t77 added delay
 cells at the tiles' early inputs in the same round, and its detailed
 routing did not close.
+
+s20 is ``make signoff`` on a fresh clone of commit 294cbd6, which built
+t76's layout again (the same final DEF); its hold is sign-off's. Its
+excerpts are in ``s20_signoff.rst``.

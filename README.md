@@ -16,7 +16,7 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (release run s18, layout of t48)](doc/images/ixf_top_routed.png)
+![Top level after routing (run s20, commit 294cbd6)](doc/images/ixf_top_routed.png)
 
 ## Release 1.0
 
@@ -58,43 +58,53 @@ lock` gives `LOCK PASS`.
 
 ## Main after the release
 
-Commits 7a9684f to 2ccb688 change the flow after the release, and `make
-signoff` judged commit 2ccb688 on a fresh clone from an empty build folder
-(run s19, [runs/t63_t74_spine.rst](runs/t63_t74_spine.rst)). They add a
+Commits 7a9684f to 294cbd6 change the flow after the release. They add a
 third column of repeater rows in the gap between tiles 1 and 2 with a
 `buf_16` halfway along each returning chain wire, a west bus channel of
-265 um instead of 340 um (the issue logic's rows grow by 48,000 um2, the
-rows for logic are 50.1% full at placement), a receiver and a driver at
-each of the tile's chain pins, a buffer at every SRAM data output, and the
-late budget window of `rst_n` in the tile's views. The floorplan change
-was read twice before it was judged ([doc/design_review.rst](doc/design_review.rst)).
+265 um instead of 340 um (the rows for logic are 50.1% full at
+placement), a receiver and a driver at each of the tile's chain pins, a
+buffer at every SRAM data output, the late budget window of `rst_n` in
+the tile's views, and a hold round at the end of the top's ECO with each
+corner on its own extraction. The floorplan change was read twice before
+it was judged ([doc/design_review.rst](doc/design_review.rst)); the runs
+are in [runs/t63_t74_spine.rst](runs/t63_t74_spine.rst),
+[runs/s19_signoff.rst](runs/s19_signoff.rst) and
+[runs/t76_t77_hold.rst](runs/t76_t77_hold.rst).
 
-| Figure (s19, commit 2ccb688) | Release 1.0 (s18) | s19 |
+`make signoff` judged commit 294cbd6 on a fresh clone from an empty build
+folder in 94 minutes (run s20, [runs/s20_signoff.rst](runs/s20_signoff.rst)):
+both levels to GDS, the whole sign-off of each and every own check.
+
+| Figure | Release 1.0 (s18, ac0849d) | s20 (294cbd6) |
 |---|---|---|
 | ixf_tile verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (setup +0.175, hold +0.016 ns) |
-| ixf_top verdict | SIGNOFF OPEN: electrical | SIGNOFF FAIL: slack, record; open: electrical |
-| top pins over the slew limit at ss | 203 (118 at the chain) | 30 (among them 9 on three eastern halves of the chain) |
+| ixf_top verdict | SIGNOFF OPEN: electrical | SIGNOFF OPEN: electrical, 29 passed |
+| top setup / hold at sign-off | +0.359 / +0.026 ns | +0.305 / +0.027 ns |
+| top pins over the slew limit at ss | 203 (118 at the chain, 19 at the tile's chain pins) | 27 (6 on two eastern chain halves, 21 on spine nets) |
 | top pins over the load limit | 1 | 0 |
-| top hold | +0.026 ns | -0.111 ns at ff on 18 AXI read-data endpoints |
+| flat timing, setup ss / hold ff | +0.311 / +0.026 ns | +0.300 / +0.027 ns |
+| tile budgets met | 53 of 64 | 48 of 64 |
+| sensor pins, setup / hold | +7.366 / +0.131 ns | +7.635 / +0.066 ns |
 
-So main's head is not a release: its top fails hold on the AXI read data
-(`u_ctx_loader.ctx_rdata` to `u_axi_slave.s_axi_rdata`, clk to axi_clk),
-because the ECO judges hold on max-rule parasitics alone while axi_clk's
-root carries four delay cells. A hold round with each corner on its own
-extraction and a delay cell at each missing endpoint mended it on s19's
-database (hold +0.031 ns, no router violation, run t75) and is the next
-change to the ECO. `record` failed because the top's cell area moved by
-3%; the figures were not recorded again. The own checks after the top's
-sign-off did not run in s19, since `make signoff` stops there. The clean
-CI run of 2ccb688 passed 36 of 37 steps and failed the flow gate on the
-same hold miss (-0.025 ns), which now stands in signoff/pending.
+s19 (commit 2ccb688) had failed hold at ff by 0.111 ns on the AXI read
+data, since the ECO judged hold on max-rule parasitics alone while
+axi_clk's root carries four delay cells; the ECO's hold round mends it
+(t76). Tile 0's reset now meets its budget (4.222 ns against 4.5 ns),
+but 16 budget figures miss against s18's 11: 13 early (9 on s18) and 3
+late (2), the largest at tile 3, whose clock pin the ECO's re-aim sets
+0.37 ns after tile 2's. Later commits change CI's staging of the flat
+timing's bad cases and the records, not the flow. The clean CI run is under Building and testing.
+
+Main's head is not a release: the top is still open on electrical, and 16
+tile budget figures are missed (both in [signoff/pending](signoff/pending)).
 
 ## Status
 
 The RTL is frozen (commit f46af2a), with the outline of 2,450 by 2,040 um
 computed in the floorplan chapter and now held as a goal in both levels'
-locked limits. Figures below come from the release run s18 on commit
-ac0849d unless a row says otherwise.
+locked limits. Figures below come from run s20, `make signoff` on a
+fresh clone of commit 294cbd6, unless a row says otherwise; the
+release's are under Release 1.0 and in [runs/s18_release.rst](runs/s18_release.rst).
 
 Closed:
 
@@ -107,26 +117,32 @@ Closed:
   index, and a k-induction proof on the tile for tile 2's row-0 valid);
 - constraints by mode, and the sign-off configurations of both levels;
 - the tile from synthesis to GDS, signed off;
-- the top from synthesis to GDS with its ECO: setup, hold, clocks, DRC,
-  antennas, LVS, drop, bench, coverage and mutants pass at sign-off;
+- the top from synthesis to GDS with its ECO: setup, hold (with the
+  ECO's hold round), clocks, DRC, antennas, LVS, drop, bench, coverage,
+  mutants and the record pass at sign-off;
 - flat timing across both levels at ss and ff, the static drop at the
   sensor's supply pins and summed over the levels, the sensor's interface
   timing at its pins, the scan shift and the scan capture simulations at
   both levels, and the keep-out and utilization rules on the final
   layouts;
-- the hand-off views and their read-back.
+- the hand-off views and their read-back (on the release, s18; `make handoff` was not run on s20).
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- slew over the limit at 203 pins at ss: 118 at the returning chain's
-  repeaters, whose 2.3 mm wires each load one `buf_16`; 19 at the tile's
-  chain pins, whose inputs carry up to 110 fF of the tile's own wire; 66
-  on long nets of the spine that run along the bus band on met1; and one
-  SRAM data output at 27.64 fF against 27.56 fF;
-- 11 of the 64 tile budget figures in the four places: nine early
-  arrivals, missed by up to 0.170 ns, and two late ones (tile 0's reset by
-  0.786 ns, tile 3's operand bus by 0.157 ns), which the tiles' own margins
-  absorb (flat setup and hold pass).
+- slew over the limit at 27 pins at ss: 6 on two eastern halves of the
+  returning chain, which leave their met5 track from global routing on
+  (0.77 to 0.79 ns), and 21 on repair buffers of the spine's long nets
+  (530 to 1,680 um) in its upper rows and the east channel, where the
+  rows for repeaters end below the bus band (worst 0.88 ns against
+  0.75 ns);
+- 16 of the 64 tile budget figures in the four places: 13 early
+  arrivals, missed by up to 0.278 ns (tile 3's configuration data), and
+  three late ones (tile 0's and tile 3's operand bus by 0.028 and
+  0.046 ns, tile 3's results by 0.052 ns), which the tiles' own margins
+  absorb (flat setup and hold pass). Tile 3's clock pin sits 0.37 ns
+  after tile 2's once the ECO re-aims it, which makes most of tile 3's
+  misses. Delay cells at the early inputs did not route (t54 in the
+  views, t77 in the ECO).
 
 Tried this pass and not kept (runs t50 to t53,
 [runs/t50_t53_closure.rst](runs/t50_t53_closure.rst)): a column of repeater
@@ -165,23 +181,23 @@ Figures below name their run in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.126 ns, signed off | s18 |
-| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s18 |
-| Setup: top | slack >= 0 | +0.359 ns | s18 |
-| Hold at every corner: top | slack >= 0 | +0.026 ns | s18 |
-| Flat timing across both levels, ss and ff | met | setup +0.311 ns, hold +0.026 ns | s18 |
-| Tile budgets in all four places | met | 53 of 64 figures met; late: tile 0's reset -0.786 ns, tile 3's operands -0.157 ns; early: worst -0.170 ns (config_data at tiles 1 and 2) | s18 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s18 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s18 |
-| Static drop per rail, summed over the levels | within 3% | 0.619% (top 0.611% at a tile, tile 0.008%) | s18 |
-| Static drop in the top (its share) | within 2% | 1.281% VDD, 1.244% VSS, fed at the die edge | s18 |
-| Static drop at the sensor's supply pins | within 2% | 0.695% VDD, 0.698% VSS | s18 |
-| Sensor interface timing at the macro pins | met | setup +7.366 ns (done, func ss), hold +0.131 ns (enable, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s18 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s18 |
-| Design rules (slew, load) | none over | 203 pins over slew, 1 over load | s18 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s18 |
-| Channels between tiles | at most 40 um | 39.56 um | s18 |
-| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,795 synthesized at five rows (tile 19,218, top 16,923) | s18 |
+| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.175 ns, signed off | s20 |
+| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s20 |
+| Setup: top | slack >= 0 | +0.305 ns | s20 |
+| Hold at every corner: top | slack >= 0 | +0.027 ns | s20 |
+| Flat timing across both levels, ss and ff | met | setup +0.300 ns, hold +0.027 ns | s20 |
+| Tile budgets in all four places | met | 48 of 64 figures met; late: tile 0's operands -0.028 ns, tile 3's operands -0.046 ns, tile 3's results -0.052 ns; early: worst -0.278 ns (config_data at tile 3) | s20 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s20 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s20 |
+| Static drop per rail, summed over the levels | within 3% | 0.633% VSS, 0.629% VDD (top 0.623% at tile 2, tile 0.010%) | s20 |
+| Static drop in the top (its share) | within 2% | 1.279% VDD, 1.242% VSS, fed at the die edge | s20 |
+| Static drop at the sensor's supply pins | within 2% | 0.688% VDD, 0.692% VSS | s20 |
+| Sensor interface timing at the macro pins | met | setup +7.635 ns (done, func ss), hold +0.066 ns (select, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s20 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s20 |
+| Design rules (slew, load) | none over | 27 pins over slew at ss (open), none over load | s20 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s20 |
+| Channels between tiles | at most 40 um | 39.56 um | s20 |
+| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,795 synthesized at five rows (tile 19,218, top 16,923) | s20 |
 
 ## Building and testing
 
@@ -215,7 +231,8 @@ and runs the own checks that read their results three at a time (flat
 timing, tile budgets, drop at the sensor, scan shift and scan capture at
 both levels, the sensor's interface timing, keep-out and utilization). It
 is not part of CI. On a fresh clone of the release commit ac0849d it ran
-through in 105 minutes (run s18). `make handoff` then writes the
+through in 105 minutes (run s18), and on commit 294cbd6 in 94 minutes
+(run s20). `make handoff` then writes the
 hand-off views (see Release 1.0).
 
 Other targets are listed by `make help`. The main ones:
