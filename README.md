@@ -219,11 +219,11 @@ slack that signoff/pending does not list. The steps run in lanes side by
 side at pinned thread counts, at most 15 threads at once: the source
 checks and simulations beside the tile's flow, the tile's own checks
 beside the top's flow, and the top's checks side by side once it is
-built. It ends with a line `ci: N passed, N failed` (36 steps). The last
+built. It ends with a line `ci: N passed, N failed` (37 steps). The last
 clean run of `.ci/run` (a fresh clone, an empty HOME) passed every step
-on commit 3491955, whose flow, constraints and RTL are the release's
-(`ci: 36 passed, 0 failed`, 53 minutes, beside the release's own sign-off
-runs).
+on commit 01725e6, whose flow, constraints and RTL are those of s20
+(`ci: 37 passed, 0 failed`, 46 minutes, its first 14 minutes beside the end of
+s20's own checks).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the tile beside the top's flow and then that of the top,
