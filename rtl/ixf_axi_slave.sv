@@ -6,6 +6,11 @@
 // to the fabric over a four-phase handshake (ctx_req held until ctx_ack) and
 // complete with SLVERR when the fabric is in reset. Registers at 0x2000 are
 // answered here, with the sensor behind ixf_sensor_if.
+//
+// fabric_in_reset rises between axi_clk edges, when either reset asserts,
+// and falls at an edge. It reaches the readies' decision in one flip-flop
+// only: of the two address-phase flip-flops, at most one can depend on it
+// at any edge, and every other use goes through fabric_reset_seen.
 module ixf_axi_slave
   import ixf_pkg::*;
 (
@@ -52,17 +57,21 @@ module ixf_axi_slave
   input  logic                     sensor_done
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    WRITE_ADDRESS,
-    READ_ADDRESS,
     CONTEXT_WAIT,
     WRITE_RESPONSE,
     READ_RESPONSE
   } state_t;
 
+  // The address phases are flip-flops of their own, which drive the
+  // readies: the slave is idle when neither is set and state is IDLE.
   state_t state;
+  logic   write_address_phase;
+  logic   read_address_phase;
+  logic   idle;
   logic   last_was_write;
+  logic   fabric_reset_seen;
 
   logic   monitor;
   logic [SENSOR_CODE_BITS-1:0] threshold;
@@ -78,23 +87,43 @@ module ixf_axi_slave
   // target decode
   logic write_is_context;
   logic read_is_context;
-  logic context_available;
-  logic write_possible;
-  logic read_possible;
+  logic write_waiting;
+  logic write_first;
+  logic read_first;
+  logic context_open;
+  logic context_closed;
   logic take_write;
   logic take_read;
 
   assign write_is_context = s_axi_awaddr[15:13] == 3'b000;
   assign read_is_context = s_axi_araddr[15:13] == 3'b000;
 
-  // The fabric must have dropped the previous acknowledge, and a fabric in
-  // reset takes no new context access.
-  assign context_available = !fabric_in_reset && !ctx_ack;
+  assign s_axi_awready = write_address_phase;
+  assign s_axi_wready = write_address_phase;
+  assign s_axi_arready = read_address_phase;
+  assign idle = state == IDLE && !write_address_phase && !read_address_phase;
 
-  assign write_possible = s_axi_awvalid && s_axi_wvalid && (!write_is_context || context_available);
-  assign read_possible = s_axi_arvalid && (!read_is_context || context_available);
-  assign take_write = write_possible && (!read_possible || !last_was_write);
-  assign take_read = read_possible && !take_write;
+  // The kind that goes first follows the valids alone.
+  assign write_waiting = s_axi_awvalid && s_axi_wvalid;
+  assign write_first = write_waiting && (!s_axi_arvalid || !last_was_write);
+  assign read_first = s_axi_arvalid && !write_first;
+
+  // A context access is taken only while the fabric runs and has dropped
+  // the previous acknowledge (context_open, which reads fabric_in_reset
+  // itself). The other kind passes a blocked context access only once the
+  // block shows in flip-flops (context_closed), so that the two decisions
+  // never both read fabric_in_reset.
+  assign context_open = !fabric_in_reset && !fabric_reset_seen && !ctx_ack;
+  assign context_closed = fabric_reset_seen || ctx_ack;
+
+  assign take_write = idle
+                      && ((write_first && (!write_is_context || context_open))
+                          || (read_first && read_is_context && context_closed
+                              && write_waiting && !write_is_context));
+  assign take_read = idle
+                     && ((read_first && (!read_is_context || context_open))
+                         || (write_first && write_is_context && context_closed
+                             && s_axi_arvalid && !read_is_context));
 
   // register read mux
   logic [31:0] register_rdata;
@@ -125,64 +154,59 @@ module ixf_axi_slave
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       state <= IDLE;
+      write_address_phase <= 1'b0;
+      read_address_phase <= 1'b0;
       last_was_write <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+      fabric_reset_seen <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= '0;
     end else begin
+      fabric_reset_seen <= fabric_in_reset;
+      write_address_phase <= take_write;
+      read_address_phase <= take_read;
+
+      if (write_address_phase) begin
+        last_was_write <= 1'b1;
+        if (write_is_context) begin
+          state <= CONTEXT_WAIT;
+        end else begin
+          s_axi_bvalid <= 1'b1;
+          s_axi_bresp <= write_register_ok ? RESP_OKAY : RESP_SLVERR;
+          state <= WRITE_RESPONSE;
+        end
+      end
+
+      if (read_address_phase) begin
+        last_was_write <= 1'b0;
+        if (read_is_context) begin
+          state <= CONTEXT_WAIT;
+        end else begin
+          s_axi_rvalid <= 1'b1;
+          s_axi_rresp <= register_read_ok ? RESP_OKAY : RESP_SLVERR;
+          s_axi_rdata <= register_rdata;
+          state <= READ_RESPONSE;
+        end
+      end
+
       unique case (state)
         IDLE: begin
-          if (take_write) begin
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
-            last_was_write <= 1'b1;
-            state <= WRITE_ADDRESS;
-          end else if (take_read) begin
-            s_axi_arready <= 1'b1;
-            last_was_write <= 1'b0;
-            state <= READ_ADDRESS;
-          end
         end
 
-        WRITE_ADDRESS: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready <= 1'b0;
-          if (write_is_context) begin
-            state <= CONTEXT_WAIT;
-          end else begin
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp <= write_register_ok ? RESP_OKAY : RESP_SLVERR;
-            state <= WRITE_RESPONSE;
-          end
-        end
-
-        READ_ADDRESS: begin
-          s_axi_arready <= 1'b0;
-          if (read_is_context) begin
-            state <= CONTEXT_WAIT;
-          end else begin
-            s_axi_rvalid <= 1'b1;
-            s_axi_rresp <= register_read_ok ? RESP_OKAY : RESP_SLVERR;
-            s_axi_rdata <= register_rdata;
-            state <= READ_RESPONSE;
-          end
-        end
-
+        // An acknowledge that arrives is taken, even when the fabric's
+        // reset follows it.
         CONTEXT_WAIT: begin
-          if (fabric_in_reset || ctx_ack) begin
+          if (ctx_ack || fabric_reset_seen) begin
             if (ctx_write) begin
               s_axi_bvalid <= 1'b1;
-              s_axi_bresp <= fabric_in_reset ? RESP_SLVERR : RESP_OKAY;
+              s_axi_bresp <= ctx_ack ? RESP_OKAY : RESP_SLVERR;
               state <= WRITE_RESPONSE;
             end else begin
               s_axi_rvalid <= 1'b1;
-              s_axi_rresp <= fabric_in_reset ? RESP_SLVERR : RESP_OKAY;
-              s_axi_rdata <= fabric_in_reset ? 32'd0 : ctx_rdata;
+              s_axi_rresp <= ctx_ack ? RESP_OKAY : RESP_SLVERR;
+              s_axi_rdata <= ctx_ack ? ctx_rdata : 32'd0;
               state <= READ_RESPONSE;
             end
           end
@@ -216,17 +240,17 @@ module ixf_axi_slave
       ctx_addr <= '0;
       ctx_wdata <= '0;
       ctx_wstrb <= '0;
-    end else if (state == WRITE_ADDRESS && write_is_context) begin
+    end else if (write_address_phase && write_is_context) begin
       ctx_req <= 1'b1;
       ctx_write <= 1'b1;
       ctx_addr <= s_axi_awaddr[12:2];
       ctx_wdata <= s_axi_wdata;
       ctx_wstrb <= s_axi_wstrb;
-    end else if (state == READ_ADDRESS && read_is_context) begin
+    end else if (read_address_phase && read_is_context) begin
       ctx_req <= 1'b1;
       ctx_write <= 1'b0;
       ctx_addr <= s_axi_araddr[12:2];
-    end else if (state == CONTEXT_WAIT && (fabric_in_reset || ctx_ack)) begin
+    end else if (state == CONTEXT_WAIT && (ctx_ack || fabric_reset_seen)) begin
       ctx_req <= 1'b0;
     end
   end
@@ -236,13 +260,13 @@ module ixf_axi_slave
     if (!axi_rst_n) begin
       monitor <= 1'b1;
       threshold <= THRESHOLD_RESET;
-    end else if (state == WRITE_ADDRESS) begin
+    end else if (write_address_phase) begin
       if (write_address == ADDR_CONTROL) monitor <= s_axi_wdata[0];
       if (write_address == ADDR_THRESHOLD) threshold <= s_axi_wdata[SENSOR_CODE_BITS-1:0];
     end
   end
 
-  assign request_write = state == WRITE_ADDRESS && write_address == ADDR_MEASURE && s_axi_wdata[0];
+  assign request_write = write_address_phase && write_address == ADDR_MEASURE && s_axi_wdata[0];
 
   ixf_sensor_if u_sensor_if (
     .clk               (axi_clk),

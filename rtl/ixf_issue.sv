@@ -183,11 +183,19 @@ module ixf_issue
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      head <= '0;
-      skid <= '0;
     end else begin
       head_valid <= (dispatch || !head_valid) ? (skid_valid || issue_handshake) : 1'b1;
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // The entries' fields reach the load and store checks, so they take the
+  // reset synchronously.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      skid <= '0;
+    end else begin
       if (dispatch || !head_valid) begin
         head <= head_next;
       end
@@ -296,7 +304,7 @@ module ixf_issue
   assign store_hit = reserved_kept[store_rs] || (dispatch && head.rd == store_rs);
   assign store_incoming_hit = reserved_kept[core_store_rs] || (dispatch && head.rd == core_store_rs);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_reserved <= 1'b0;
       store_reserved <= 1'b0;
@@ -310,10 +318,12 @@ module ixf_issue
   // is younger than an instruction taken with it, and a store is older.
   assign remaining = 2'(head_valid) + 2'(skid_valid) - 2'(dispatch);
 
-  // load entry
+  // Load and store entries. They decide the register file's load write
+  // and the store's read, so they take the reset synchronously and change
+  // only at clk edges.
   assign load_valid_next = load_handshake || (load_valid && !load_execute);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
       load_rd <= '0;
@@ -335,10 +345,9 @@ module ixf_issue
     end
   end
 
-  // store entry
   assign store_valid_next = store_handshake || (store_valid && !store_execute);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_valid <= 1'b0;
       store_rs <= '0;
@@ -392,17 +401,26 @@ module ixf_issue
   logic                 store_pending;
   logic [WORD_BITS-1:0] store_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_pending <= 1'b0;
-      core_store_data_valid <= 1'b0;
-      core_store_data <= '0;
     end else begin
       store_pending <= store_execute;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_store_data_valid <= 1'b0;
+    end else begin
       core_store_data_valid <= store_pending;
-      if (store_pending) begin
-        core_store_data <= store_read;
-      end
+    end
+  end
+
+  // The data are held until the next store's data, through rst_n too.
+  always_ff @(posedge clk) begin
+    if (store_pending) begin
+      core_store_data <= store_read;
     end
   end
 
@@ -428,7 +446,8 @@ module ixf_issue
     .write_rd       (fabric_write_addr)
   );
 
-  assign core_done_valid = fabric_write;
+  // The schedule resets synchronously, and the port goes low at once.
+  assign core_done_valid = fabric_write && rst_n;
   assign core_done_rd = fabric_write_addr;
 
   // result rows and nibble sources of the class three edges before its write

@@ -41,8 +41,10 @@ module ixf_schedule
   assign dispatch_latency = class_latency[dispatch_class];
   assign dispatch_slot = dispatch_latency - 1'b1;
 
-  // shift, and enter the new write
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Shift, and enter the new write. Slot 1 decides the register file's
+  // write, so the slots take the reset synchronously and change only at
+  // clk edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 1; k <= LAST_SLOT; k++) begin
         slot_valid[k] <= 1'b0;

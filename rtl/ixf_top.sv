@@ -53,7 +53,8 @@ module ixf_top
   // resets
   logic rst_sync_n;
   logic axi_rst_sync_n;
-  logic fabric_reset;
+  logic fabric_reset_n;
+  logic fabric_running;
   logic fabric_in_reset;
 
   ixf_reset_sync u_reset_sync (
@@ -70,14 +71,19 @@ module ixf_top
     .rst_sync_n (axi_rst_sync_n)
   );
 
-  assign fabric_reset = !rst_sync_n;
+  // The fabric's reset state on axi_clk: set at once by either reset, and
+  // released through two axi_clk stages once the fabric runs, together with
+  // the AXI reset's own synchronizer after an AXI reset alone.
+  assign fabric_reset_n = rst_sync_n && axi_rst_n;
 
-  ixf_sync u_fabric_reset_sync (
-    .clk   (axi_clk),
-    .rst_n (axi_rst_sync_n),
-    .in    (fabric_reset),
-    .out   (fabric_in_reset)
+  ixf_reset_sync u_fabric_reset_sync (
+    .clk        (axi_clk),
+    .rst_n      (fabric_reset_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (fabric_running)
   );
+
+  assign fabric_in_reset = !fabric_running;
 
   // issue and interlocks
   logic [TILES-1:0][3:0]         read_addr_a;
