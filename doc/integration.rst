@@ -166,13 +166,18 @@ Reset         While it is asserted                         After it is released
 ``rst_n``     The core readies, ``core_done_valid`` and    The core readies rise at the third ``clk``
               ``core_store_data_valid`` are low from the   edge, so the first handshake can be at the
               cycle in which it falls. Buffered and        fourth. No context is loaded, so the first
-              in-flight requests are dropped, and the      instruction causes a context load.
-              register file keeps its contents. A new AXI
-              access to the context memory waits with its
-              ready low, and an outstanding one answers
-              SLVERR and may or may not have been
-              performed. AXI accesses to the registers at
-              0x2000 and up go on.
+              in-flight requests are dropped. A register   instruction causes a context load. A
+              write due at the next edge still takes       context access waiting on AXI is taken
+              place, and the register file keeps its other once STATUS bit 10 has cleared.
+              contents. ``core_store_data`` keeps its
+              value. A new AXI access to the context
+              memory waits with its ready low. One whose
+              ready is already high, or one outstanding,
+              answers SLVERR unless the fabric has
+              acknowledged it, and a write answered
+              SLVERR may or may not have been performed.
+              AXI accesses to the registers at 0x2000 and
+              up go on.
 ``axi_rst_n`` The AXI readies and response valids are low, The AXI readies can rise from the third
               and an outstanding transaction is dropped    ``axi_clk`` edge, so the first handshake
               without a response. A write already passed   can be at the fourth. Measurements start

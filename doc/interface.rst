@@ -297,7 +297,9 @@ Class descriptor, relative to bit 942:
 Bits            Field          Description
 =============== ============== ==========================================
 5:0             latency        *L*, cycles from dispatch to write, 4 to 63
-17:6            result row     row of tile *u* in bits [6+3u +: 3]
+17:6            result row     row of tile *u* in bits [6+3u +: 3], any
+                               value for a tile that the source field
+                               does not name
 81:18           source         tile that supplies result nibble *g* (core's
                                frame) in bits [18+2g +: 2]
 =============== ============== ==========================================
@@ -387,11 +389,14 @@ valid and the target can take the write, and ``s_axi_arready`` once a read
 is valid and its target can take it. When a read and a write are both
 waiting, the one of the other kind than the last transaction goes first.
 The order of the first such pair after ``axi_rst_n`` is free.
-The readies rise in the cycle after the valids are seen, so a handshake
-takes at least two ``axi_clk`` cycles. A register access answers at the
-handshake edge, and a context access when the fabric has performed it (a
-few ``clk`` cycles later). Unaligned addresses are taken as aligned
-(address bits 1:0 are ignored).
+The readies rise in the cycle after an idle slave sees the valids, and
+the slave is idle from the edge of the previous response handshake, so a
+handshake takes at least two ``axi_clk`` cycles. A register access
+answers at the handshake edge, and a context access when the fabric has
+performed it (with the loader idle, a write is answered from the fourth
+``clk`` edge after the handshake and a read from the sixth, and a context
+load in progress adds up to 20 cycles). Unaligned addresses are taken as
+aligned (address bits 1:0 are ignored).
 
 Address map
 ~~~~~~~~~~~
@@ -407,19 +412,28 @@ Address         Name        Access Description
 0x2004          THRESHOLD   RW     [9:0] alarm threshold (reset 0x300)
 0x2008          MEASURE     RW     write: [0] start a measurement, [1] select
                                    (0 temperature, 1 process). Read: [0]
-                                   request pending, [1] its select
+                                   request pending, until its measurement
+                                   starts, [1] its select. A start written
+                                   while a request is pending replaces its
+                                   select.
 0x200C          TEMPERATURE R      [9:0] last temperature code, [16] valid
 0x2010          PROCESS     R      [9:0] last process code, [16] valid
 0x2014          STATUS      R      [0] sensor_alarm, [1] sensor busy (from
-                                   a measurement's start to its completion),
-                                   [7:4] loaded context, [8] context loaded,
-                                   [9] context load in progress, [10] fabric
-                                   in reset
+                                   a measurement's start to its completion,
+                                   0 from ``axi_rst_n`` until the slave
+                                   starts a measurement), [7:4] the context
+                                   loaded or being loaded (0 after
+                                   ``rst_n``), [8] context loaded and not
+                                   stale, [9] context load in progress,
+                                   [10] fabric in reset
 =============== =========== ====== ============================================
 
 STATUS bits 4 to 9 are sampled from the fabric's ``clk`` registers at each
-``axi_clk`` edge. Bit 10 comes through a two-stage synchronizer, so it
-shows a change of ``rst_n`` within four ``axi_clk`` cycles.
+``axi_clk`` edge. Bit 10 is set as soon as ``rst_n`` or ``axi_rst_n``
+falls, and clears at the second ``axi_clk`` edge after the fabric leaves
+reset (the fabric leaves reset at the second ``clk`` edge after ``rst_n``
+rises). After ``rst_n`` the ready of a context access can rise from the
+second ``axi_clk`` edge after bit 10 clears.
 
 Any other address, a write to a read-only register, or a context access
 that is refused (below) answers SLVERR, with read data 0. A write to
@@ -436,7 +450,9 @@ write into the loaded context marks it stale (see Context loads). A write
 into a context that is loading waits until the load ends. The instruction
 that caused the load dispatches first and runs on the old word, and the
 write then marks the newly loaded context stale, so the next instruction
-reloads it.
+reloads it. A write that the context memory takes at the edge at which a
+load of its context begins is seen by that load, and leaves the context
+not stale.
 
 Sensor
 ~~~~~~
@@ -464,17 +480,27 @@ Event          Outcome
 ``rst_n`` low  When ``rst_n`` falls in cycle *n*, the readies,
                ``core_done_valid`` and ``core_store_data_valid`` are low
                from cycle *n*. Buffered and in-flight instructions, loads
-               and stores are dropped: nothing accepted before writes the
-               register file at edge *n+1* or later, and no result or store
-               data appears for them. No context is loaded afterwards. The register file keeps its
-               contents. Context accesses from AXI are refused: a new one
-               waits with its ready low, and an outstanding one completes
-               with SLVERR. A write answered so may or may not have been
-               performed, so the word holds its old or its new value.
-               Reads of registers at 0x2000 and up go on.
+               and stores are dropped, with no done or store data valid
+               for them, and ``core_store_data`` keeps its value. A
+               register-file write due at edge *n+1* (an instruction's
+               result, or a load that executes in cycle *n*) still takes
+               place, and nothing accepted before writes the register file
+               at edge *n+2* or later. No context is loaded afterwards.
+               The register file keeps its other contents. A new context
+               access from AXI waits with its ready low until the fabric
+               has left reset. An access whose ready is already high when
+               ``rst_n`` falls, or one that is outstanding, completes with
+               SLVERR and read data 0, unless the fabric has acknowledged
+               it. An acknowledged access completes with OKAY, the write
+               performed and the read data right, but one acknowledged at
+               the edge that begins cycle *n* can complete with SLVERR. A
+               write answered SLVERR may or may not have been performed,
+               so the word holds its old or its new value. Accesses to the
+               registers at 0x2000 and up go on.
 ``rst_n`` high The core readies rise at the third ``clk`` edge after
                ``rst_n`` rises, so the first handshake can be at the
-               fourth. It is taken as usual.
+               fourth. It is taken as usual. A context access that waits
+               on AXI is taken once STATUS bit 10 has cleared.
 ``axi_rst_n``  All AXI readies and response valids go low. An outstanding
 low            transaction is dropped without a response. A write that was
                already passed to the fabric may have been performed.
@@ -483,8 +509,9 @@ low            transaction is dropped without a response. A write that was
                goes on.
 ``axi_rst_n``  The AXI readies can rise from the third ``axi_clk`` edge
 high           after ``axi_rst_n`` rises, so the first handshake can be
-               at the fourth. Measurements start after 256
-               cycles.
+               at the fourth. While ``rst_n`` is low a context access
+               waits until the fabric has left reset. Measurements start
+               after 256 cycles.
 ============== =============================================================
 
 Scan and test

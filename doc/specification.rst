@@ -214,19 +214,26 @@ read data; the AXI side drops the request; the fabric drops the
 acknowledge. Each side acts on a level change once, so the two-to-one
 ratio never counts a transfer twice.
 
-The fabric's reset state reaches the AXI side through a two-stage
-synchronizer (``ixf_sync``), because ``rst_n`` is asserted asynchronously.
+The AXI side learns the fabric's reset state from a reset synchronizer
+on ``axi_clk`` (``ixf_reset_sync``) whose stages are set at once by the
+fabric's synchronized reset or by ``axi_rst_n``. It reads "in reset" from
+the moment either reset asserts and "running" two ``axi_clk`` edges after
+the fabric leaves reset, or together with the AXI reset's own
+synchronizer after an AXI reset alone. Since the indication can rise
+between edges, only one flip-flop of the slave's ready decision reads it
+at any edge, and every other use takes it through one flip-flop.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain (``ixf_reset_sync``), which ``test_mode``
-bypasses. Control flip-flops that feed an SRAM or the other clock domain
-use the synchronized reset synchronously, so that these signals change
-only at clock edges, where they are timed. A reset arriving at any
-moment then cannot present a partly cleared request or address to the
-other domain or to an SRAM.
+bypasses. Control flip-flops that feed an SRAM, the other clock domain
+or the register file's write enables use the synchronized reset
+synchronously, so that these signals change only at clock edges, where
+they are timed. A reset arriving at any moment then cannot present a
+partly cleared request or address to the other domain, to an SRAM or to
+a register's clock gate.
 
 Scan and clock gating
 ---------------------
