@@ -10,7 +10,7 @@ SYNC_RESET_NETLIST ?= $(TOP_BUILD)/synth.v
 
 check-sync-reset: $(SYNC_RESET_NETLIST)
 	python3 checks/sync_reset.py $(SYNC_RESET_NETLIST) --top ixf_top --liberty $(SLOW_LIB) \
-	  --clock clk --clock axi_clk --srams 8 --rtl $(RTL_SOURCES)
+	  --clock clk --clock axi_clk --srams 8 --gated-instance u_regfile --gates 16 --rtl $(RTL_SOURCES)
 
 # The hand-written case holds exactly two violations among accepted cases.
 check-sync-reset-selftest:

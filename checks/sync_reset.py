@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flip-flops that feed an SRAM or the other clock domain must reset synchronously."""
+"""Flip-flops that feed an SRAM, the other clock domain or a register clock gate must reset synchronously."""
 
 import argparse
 import re
@@ -19,7 +19,7 @@ class CheckError(Exception):
 # Liberty
 
 def read_liberty(path):
-    """Return {cell: {"kind", "async", "inputs", "outputs", "clock_pins"}}."""
+    """Return {cell: {"kind", "async", "inputs", "outputs", "clock_pins", "enable_pins"}}."""
     cells = {}
     depth = 0
     cell = None
@@ -43,7 +43,7 @@ def read_liberty(path):
                 match = cell_start.match(line)
                 if match:
                     cell = {"kind": "logic", "async": False, "inputs": set(), "outputs": set(),
-                            "clock_pins": set()}
+                            "clock_pins": set(), "enable_pins": set()}
                     cells[match.group(1)] = cell
                     cell_depth = depth + 1
             elif depth == cell_depth:
@@ -74,6 +74,8 @@ def read_liberty(path):
                         cell["outputs"].add(pin)
                 elif match and match.group(1) == "clock" and match.group(2).strip() == "true":
                     cell["clock_pins"].add(pin)
+                elif match and match.group(1) == "clock_gate_enable_pin" and match.group(2).strip() == "true":
+                    cell["enable_pins"].add(pin)
             elif group is not None and depth == group_depth:
                 match = attribute.match(line)
                 if match and group.startswith("ff") and match.group(1) in ("clear", "preset"):
@@ -341,15 +343,24 @@ class Design:
 
         self.readers = defaultdict(list)
         self.outputs = {}
+        self.inputs = {}
+        self.drivers = defaultdict(list)
+        self.box_nets = {}
         self.cell_of = {}
+        self.pins_of = {}
         self.flops = []
         self.unknown_cells = set()
 
         for cell_name, instance, pins in module.instances:
             self.cell_of[instance] = cell_name
+            self.pins_of[instance] = pins
             cell = cells.get(cell_name)
             if cell is None:
                 self.unknown_cells.add(cell_name)
+                for terms in pins.values():
+                    for bit in self.bits(terms):
+                        if bit is not None:
+                            self.box_nets.setdefault(bit, instance)
                 if cell_name == sram_cell:
                     for pin in SRAM_INPUTS:
                         if not pins.get(pin):
@@ -359,11 +370,16 @@ class Design:
                 continue
 
             outputs = []
+            inputs = []
             for pin, terms in pins.items():
                 bits = self.bits(terms)
                 if pin in cell["outputs"]:
                     outputs.extend(bit for bit in bits if bit is not None)
+                    for bit in bits:
+                        if bit is not None:
+                            self.drivers[bit].append(instance)
                 elif pin in cell["inputs"]:
+                    inputs.extend(bit for bit in bits if bit is not None)
                     role = "clock" if pin in cell["clock_pins"] else "data"
                     if cell["kind"] == "flop" and pin in SCAN_PINS:
                         role = "scan"
@@ -371,10 +387,15 @@ class Design:
                         if bit is not None:
                             self.readers[bit].append((instance, pin, role))
             self.outputs[instance] = outputs
+            self.inputs[instance] = inputs
             if cell["kind"] == "flop":
                 self.flops.append(instance)
 
         self.cells = cells
+        self.top_inputs = set()
+        for name in module.inputs:
+            for bit in bit_names(module, ("net", name, None)):
+                self.top_inputs.add(self.aliases.find(bit))
 
     def bits(self, terms):
         return [None if bit is None else self.aliases.find(bit) for bit in expand(self.module, terms)]
@@ -452,6 +473,57 @@ class Design:
                 memory[net] = mask
         return memory
 
+    def enable_fanin(self, prefixes):
+        """Clock gates under the prefixes, and the enables each flip-flop reaches through logic."""
+        # Only enable pins are traced, so the test enable (scan_en) stays
+        # outside the rule like the flip-flops' scan pins.
+        gates = sorted(instance for instance in self.outputs
+                       if self.kind(instance) == "clock_gate" and under(instance, prefixes))
+        reached = defaultdict(set)
+        inputs_read = defaultdict(set)
+        problems = []
+        for gate in gates:
+            cell = self.cells[self.cell_of[gate]]
+            if not cell["enable_pins"]:
+                problems.append(f"{gate} ({self.cell_of[gate]}): no clock_gate_enable_pin in the Liberty")
+                continue
+            for pin in sorted(cell["enable_pins"]):
+                target = f"{gate}/{pin}"
+                stack = [bit for bit in self.bits(self.pins_of[gate].get(pin, [])) if bit is not None]
+                if not stack:
+                    problems.append(f"{target} is not connected")
+                    continue
+                seen = set(stack)
+                flops = 0
+                while stack:
+                    net = stack.pop()
+                    drivers = self.drivers.get(net, [])
+                    if not drivers:
+                        if net in self.top_inputs:
+                            inputs_read[net].add(target)
+                        elif net in self.box_nets:
+                            problems.append(f"{target} reads {net} of {self.box_nets[net]}, "
+                                            f"a cell without Liberty")
+                        else:
+                            problems.append(f"{target} reads {net}, which nothing drives")
+                        continue
+                    for driver in drivers:
+                        kind = self.kind(driver)
+                        if kind == "flop":
+                            reached[driver].add(target)
+                            flops += 1
+                        elif kind == "logic":
+                            for following in self.inputs[driver]:
+                                if following not in seen:
+                                    seen.add(following)
+                                    stack.append(following)
+                        else:
+                            problems.append(f"{target} reads {net} of {driver} ({self.cell_of[driver]}), "
+                                            f"which is no flip-flop or logic")
+                if flops == 0:
+                    problems.append(f"no flip-flop in the fan-in of {target}")
+        return gates, reached, inputs_read, problems
+
     def endpoints(self, instance, domain_of, own_clocks):
         """Names of what one flip-flop reaches through logic, for the report."""
         found = []
@@ -508,7 +580,11 @@ def synchronizer_paths(sources, top, modules):
     return paths
 
 
-def exempt(instance, prefixes):
+def natural_order(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def under(instance, prefixes):
     name = instance.replace("/", ".")
     return any(name.startswith(prefix + ".") for prefix in prefixes)
 
@@ -527,6 +603,9 @@ def main():
     parser.add_argument("--synchronizer", action="append", default=None,
                         help="module whose stages are exempt (default ixf_sync, ixf_reset_sync)")
     parser.add_argument("--exempt-instance", action="append", default=[])
+    parser.add_argument("--gated-instance", action="append", default=[],
+                        help="instance whose clock gate enables must come from synchronously reset flip-flops")
+    parser.add_argument("--gates", type=int, default=None, help="number of clock gates that must be found there")
     arguments = parser.parse_args()
 
     try:
@@ -544,8 +623,13 @@ def main():
             synchronizers = arguments.synchronizer or ["ixf_sync", "ixf_reset_sync"]
             prefixes += synchronizer_paths(arguments.rtl, arguments.top, synchronizers)
 
+        for instance in arguments.gated_instance:
+            if not any(under(name, [instance]) for name in design.cell_of):
+                raise CheckError(f"no instance {instance} in {arguments.netlist}")
+
         domain_of = design.trace_clocks(arguments.clocks)
         reach = design.reach(domain_of, arguments.clocks)
+        gates, gate_fanin, gate_inputs, gate_problems = design.enable_fanin(arguments.gated_instance)
     except (OSError, CheckError, ValueError) as error:
         print(f"sync_reset: ERROR {error}")
         return 1
@@ -566,8 +650,23 @@ def main():
             errors += 1
     print(f"sync_reset: synchronizer stages exempt under: {' '.join(prefixes) or 'none'}")
     for prefix in prefixes:
-        if not any(exempt(flop, [prefix]) for flop in design.flops):
+        if not any(under(flop, [prefix]) for flop in design.flops):
             print(f"sync_reset: note: no flip-flop under {prefix}")
+
+    if arguments.gated_instance:
+        print(f"sync_reset: {len(gates)} clock gates under {' '.join(arguments.gated_instance)}, "
+              f"{len(gate_fanin)} flip-flops in the fan-in of their enables")
+        if not gates:
+            print(f"ERROR no clock gate under {' '.join(arguments.gated_instance)}")
+            errors += 1
+        elif arguments.gates is not None and len(gates) != arguments.gates:
+            print(f"ERROR {len(gates)} clock gates found, {arguments.gates} expected")
+            errors += 1
+        for problem in gate_problems:
+            print(f"ERROR {problem}")
+            errors += 1
+        for net in sorted(gate_inputs):
+            print(f"sync_reset: note: input {net} reaches {len(gate_inputs[net])} clock gate enables")
 
     mask_of_clock = {clock: 1 << (index + 1) for index, clock in enumerate(arguments.clocks)}
     violations = 0
@@ -585,26 +684,33 @@ def main():
             mask |= reach.get(net) or 0
         own = mask_of_clock[next(iter(clocks))]
         crossing = mask & ~own & ~1
-        if not (mask & 1 or crossing):
+        enables = sorted(gate_fanin.get(flop, ()), key=natural_order)
+        if not (mask & 1 or crossing or enables):
             continue
         checked += 1
-        if not design.cells[design.cell_of[flop]]["async"] or exempt(flop, prefixes):
+        if not design.cells[design.cell_of[flop]]["async"]:
+            continue
+        # Synchronizer stages are exempt at the boundaries only. A stage that
+        # gated a write enable would still cut the enable between clk edges.
+        if under(flop, prefixes) and not enables:
             continue
 
         violations += 1
-        targets = design.endpoints(flop, domain_of, clocks)
+        targets = design.endpoints(flop, domain_of, clocks) + enables
         kinds = []
         if mask & 1:
             kinds.append("SRAM input")
         if crossing:
             kinds.append("other clock domain")
+        if enables:
+            kinds.append("clock gate enable")
         shown = ", ".join(targets[:4]) + (f" and {len(targets) - 4} more" if len(targets) > 4 else "")
         print(f"VIOLATION {flop} ({design.cell_of[flop]}, {next(iter(clocks))}) "
               f"reaches {' and '.join(kinds)}: {shown}")
 
     result = "PASS" if violations == 0 and errors == 0 else "FAIL"
     print(f"sync_reset: {result}: {violations} violations, {errors} errors, "
-          f"{checked} flip-flops reach an SRAM or the other domain")
+          f"{checked} flip-flops reach an SRAM, the other domain or a checked clock gate enable")
     return 0 if result == "PASS" else 1
 
 
