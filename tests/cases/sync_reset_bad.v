@@ -1,9 +1,10 @@
-// Two asynchronously reset flip-flops that feed an SRAM and the other domain
-module ixf_top(clk, axi_clk, rst_n, axi_rst_n, enable, data, status);
+// Asynchronously reset flip-flops that feed an SRAM, the other domain and a register clock gate
+module ixf_top(clk, axi_clk, rst_n, axi_rst_n, scan_en, enable, data, status);
   input clk;
   input axi_clk;
   input rst_n;
   input axi_rst_n;
+  input scan_en;
   input enable;
   input [1:0] data;
   output status;
@@ -23,6 +24,11 @@ module ixf_top(clk, axi_clk, rst_n, axi_rst_n, enable, data, status);
   wire tie_low;
   wire tie_high;
   wire [31:0] dout;
+  wire slot_valid_q;
+  wire slot_rd_q;
+  wire write_hit;
+  wire write_enable;
+  wire register_clk;
 
   // clocks
   sky130_fd_sc_hd__clkbuf_1 clock_buffer (.A(clk), .X(clk_buffered));
@@ -60,4 +66,12 @@ module ixf_top(clk, axi_clk, rst_n, axi_rst_n, enable, data, status);
   // asynchronous reset within one domain, accepted
   sky130_fd_sc_hd__dfrtp_1 \u_issue.state$_DFF_PN0_ (.CLK(clk), .D(state_next), .RESET_B(rst_n), .Q(state_q));
   sky130_fd_sc_hd__nand2_1 state_logic (.A(state_q), .B(data[1]), .Y(state_next));
+
+  // register clock gate enabled from an asynchronously and a synchronously reset slot, the first a violation
+  sky130_fd_sc_hd__dfrtp_1 \u_issue.u_schedule.slot_valid[1]$_DFF_PN0_ (.CLK(clk), .D(data[0]), .RESET_B(rst_n), .Q(slot_valid_q));
+  sky130_fd_sc_hd__dfxtp_1 \u_issue.u_schedule.slot_rd[1][0]$_DFF_P_ (.CLK(clk), .D(data[1]), .Q(slot_rd_q));
+  sky130_fd_sc_hd__nor2b_1 write_decode (.A(slot_rd_q), .B_N(slot_valid_q), .Y(write_hit));
+  assign write_enable = write_hit;
+  sky130_fd_sc_hd__sdlclkp_1 \u_regfile.gen_register[0].u_clock_gate.u_cell (.CLK(clk), .GATE(write_enable), .SCE(scan_en), .GCLK(register_clk));
+  sky130_fd_sc_hd__dfxtp_1 \u_regfile.gen_register[0].value[0]$_DFF_P_ (.CLK(register_clk), .D(data[1]), .Q());
 endmodule
