@@ -37,7 +37,7 @@ help:
 	@echo "  reset-sim       four-state reset simulation of the top"
 	@echo "  equiv           equivalence of each level's netlist with the RTL"
 	@echo "  check-floorplan floorplan and scan rules, and their spoiled case"
-	@echo "  check-sync-reset synchronous resets at SRAM and clock-domain boundaries"
+	@echo "  check-sync-reset synchronous resets at SRAM and clock-domain boundaries and register clock gates"
 	@echo "  scan-shift-tile, scan-shift-top  scan shift simulation through every chain"
 	@echo "  scan-capture-tile, scan-capture-top  one capture cycle in test mode, against the RTL"
 	@echo "  check-flat-timing, check-tile-budgets  timing across both levels, from the sign-off runs"

@@ -124,13 +124,15 @@ Second review
    * - 2
      - An asynchronous reset arriving just before a ``clk`` edge could
        clear request and address flip-flops at different times, so the
-       fabric could write another context's word.
+       fabric could write another context's word, or another register of
+       the register file.
      - serious
-     - Flip-flops that drive the SRAM pins or cross to the other clock
-       domain take the synchronized reset synchronously and change only at
-       clock edges.
-     - ``make check-sync-reset`` on the synthesized top (142 boundary
-       flip-flops, none with an asynchronous pin)
+     - Flip-flops that drive the SRAM pins, cross to the other clock
+       domain or decide the register file's write enables take the
+       synchronized reset synchronously and change only at clock edges.
+     - ``make check-sync-reset`` on the synthesized top (193 flip-flops,
+       51 of them behind the register file's clock gate enables, none with
+       an asynchronous pin)
    * - 3
      - A process measurement, or a measurement begun before ``axi_rst_n``,
        could clear a real alarm or raise a false one.
