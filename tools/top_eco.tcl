@@ -92,6 +92,13 @@ proc net_pins {} {
   return $pins
 }
 set hold_cell sky130_fd_sc_hd__dlygate4sd3_1
+set drive_cell sky130_fd_sc_hd__buf_4
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return ""
+}
 set endpoints {}
 set skipped 0
 foreach path [find_timing_paths -path_delay min -slack_max $::env(IXF_ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
@@ -118,8 +125,21 @@ if {[llength $endpoints] > 0} {
   global_route -start_incremental
   foreach name $endpoints {
     set inst [$block findInst [file dirname $name]]
-    lassign [[$inst findITerm [file tail $name]] getAvgXY] - x y
-    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+    set iterm [$inst findITerm [file tail $name]]
+    lassign [$iterm getAvgXY] - x y
+    set load [get_pins $name]
+    set driver [net_driver [$iterm getNet]]
+    # A tile pin lies above the bus band, where no rows are, so a delay
+    # cell placed there lands below the band and drives the band's wire
+    # (2.6 ns of slew in run t78). For a tile pin both cells go to the
+    # driver instead, the delay cell feeding a buffer that drives the wire.
+    if {[[$inst getMaster] isBlock] && $driver ne ""} {
+      lassign [$driver getAvgXY] - x y
+      set drive [insert_buffer -buffer_cell $drive_cell -load_pins $load \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_drive -net_name hold_drive]
+      set load [get_pins [get_full_name $drive]/A]
+    }
+    insert_buffer -buffer_cell $hold_cell -load_pins $load \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_delay -net_name hold_delay
   }
   detailed_placement
