@@ -189,6 +189,24 @@ if {[catch {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $paths
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $paths
 
+    # paths between the two clocks, for the chip's skew between the pins
+    if {$mode eq "func"} {
+        set crossing $reports/crossing.rpt
+        file delete $crossing
+        foreach {from to} {clk axi_clk axi_clk clk} {
+            foreach check $checks {
+                set side [dict get {setup max hold min} $check]
+                set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                    -group_path_count 1 -sort_by_slack]
+                if {![llength $ends]} { error "no $check path from $from to $to" }
+                puts [format "crossing %s to %s %s: worst slack %+.3f ns" $from $to $check \
+                    [ns [[lindex $ends 0] slack]]]
+                report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                    -format full_clock_expanded -digits 3 >> $crossing
+            }
+        }
+    }
+
     # tile boundary
     # Each input is taken at its loads inside the tile (late) and at its
     # driver outside (early), and each output at its driver inside (setup)

@@ -55,7 +55,7 @@ $(FLAT_BUILD)/flat.done: $(FLAT_BUILD)/flat.stamp
 .PHONY: check-flat-timing check-tile-budgets check-flat-timing-selftest check-tile-budgets-selftest
 
 check-flat-timing: $(FLAT_BUILD)/flat.done
-	@grep -h -E "^(PASS|OPEN|FAIL|parasitics|reference|flat timing)" \
+	@grep -h -E "^(PASS|OPEN|FAIL|parasitics|reference|crossing|flat timing)" \
 	  $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(call session_name,$(session)).log)
 	@echo "worst paths: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(call session_name,$(session))/paths.rpt)"
 	@! grep -L "^0$$" $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(call session_name,$(session)).status) | grep -q .
