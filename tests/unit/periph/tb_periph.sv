@@ -25,11 +25,14 @@ module tb_periph;
   logic axi_rst_pin_n = 1'b0;
   logic rst_n;
   logic axi_rst_n;
+  logic fabric_running;
   logic fabric_in_reset;
 
   ixf_reset_sync u_rst_sync (.clk(clk), .rst_n(rst_pin_n), .test_mode(1'b0), .rst_sync_n(rst_n));
   ixf_reset_sync u_axi_rst_sync (.clk(axi_clk), .rst_n(axi_rst_pin_n), .test_mode(1'b0), .rst_sync_n(axi_rst_n));
-  ixf_sync u_fabric_reset_sync (.clk(axi_clk), .rst_n(axi_rst_n), .in(!rst_n), .out(fabric_in_reset));
+  ixf_reset_sync u_fabric_reset_sync (.clk(axi_clk), .rst_n(rst_n && axi_rst_pin_n), .test_mode(1'b0), .rst_sync_n(fabric_running));
+
+  assign fabric_in_reset = !fabric_running;
 
   // units under test
   logic                              load_start = 1'b0;
