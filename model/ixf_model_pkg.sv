@@ -461,6 +461,10 @@ package ixf_model_pkg;
     write_event_t load_writes [$];
     store_event_t stores [$];
 
+    // every value that core_store_data takes and the cycle from which it
+    // holds it, with or without its valid
+    store_event_t store_data [$];
+
     // cycles in which a context load was decided
     int context_loads [$];
 
@@ -548,12 +552,18 @@ package ixf_model_pkg;
 
     // Reset
 
-    // rst_n falls in cycle edge_-1, so nothing of the fabric happens at edge_
-    // or later: run no further than cycle edge_-2 before this call.
+    // rst_n falls in cycle edge_-1: run no further than cycle edge_-2 before
+    // this call. The register-file writes due at edge_ still take place, and
+    // a store whose data were due in cycle edge_ still loads core_store_data,
+    // with its valid low. Nothing else of the fabric happens at edge_ or later.
     function void fabric_reset(int edge_);
       if (cycle_done > edge_ - 2)
         fail($sformatf("reset before edge %0d after cycle %0d was run", edge_, cycle_done));
       advance(edge_ - 2);
+      step(edge_ - 1, 1);
+      foreach (store_pending[i])
+        if (store_pending[i].cycle == edge_)
+          store_data.push_back(store_pending[i]);
 
       queue[0].valid = 0;
       queue[1].valid = 0;
@@ -699,9 +709,10 @@ package ixf_model_pkg;
       return loaded_context == int'(entry.opcode[7:4]) && !stale;
     endfunction
 
-    // One cycle
-
-    protected function void step(int n);
+    // One cycle. In the cycle in which rst_n falls, only the register-file
+    // writes at edge n+1 remain: nothing is decided, and no result or store
+    // data of that cycle is seen.
+    protected function void step(int n, bit falling = 0);
       issue_entry_t head;
       bit decide_load, dispatch, execute_load, execute_store;
       int latency, write_edge;
@@ -744,6 +755,12 @@ package ixf_model_pkg;
       if (execute_store && load_entry.valid && load_entry.age < store_entry.age && load_entry.rd == store_entry.rs)
         execute_store = 0;
 
+      if (falling) begin
+        decide_load = 0;
+        dispatch = 0;
+        execute_store = 0;
+      end
+
       // context load
       if (decide_load) begin
         loaded_context = head.opcode[7:4];
@@ -773,7 +790,8 @@ package ixf_model_pkg;
           if (execute_load && load_entry.rd == flight[i].rd)
             fail($sformatf("load and result both write r%0d at edge %0d", flight[i].rd, n + 1));
           registers[flight[i].rd] = flight[i].value;
-          fabric_writes.push_back('{edge_: n + 1, rd: flight[i].rd, value: flight[i].value});
+          if (!falling)
+            fabric_writes.push_back('{edge_: n + 1, rd: flight[i].rd, value: flight[i].value});
           flight.delete(i);
         end
 
@@ -786,7 +804,9 @@ package ixf_model_pkg;
       // store data seen in this cycle
       for (int i = 0; i < store_pending.size(); i++)
         if (store_pending[i].cycle == n) begin
-          stores.push_back(store_pending[i]);
+          if (!falling)
+            stores.push_back(store_pending[i]);
+          store_data.push_back(store_pending[i]);
           store_pending.delete(i);
           break;
         end

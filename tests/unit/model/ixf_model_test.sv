@@ -469,6 +469,35 @@ module ixf_model_test;
     expect_int("reset stores", model.stores.size(), 0);
     expect_value("reset register", model.get_register(8), 128'd8);
     expect_fabric_write("reset after", model, 82, 9, 128'd3);
+    expect_int("reset store data", model.store_data.size(), 1);
+    expect_value("reset store data value", model.store_data[0].value, 128'd2);
+
+    // rst_n in cycle 53: the result and the load due at edge 54 are written,
+    // the result due at edge 55 is not
+    model = warm_model(image);
+    model.issue(50, 8'h00, 1, 2, 3, 8);
+    model.issue(51, 8'h00, 4, 5, 6, 9);
+    model.load(53, 10, 128'h1_0000);
+    model.fabric_reset(54);
+    expect_drained("reset at a write edge", model, 1);
+    expect_value("reset at a write edge, result due", model.get_register(8), 128'd3);
+    expect_value("reset at a write edge, result later", model.get_register(9), 128'd9);
+    expect_value("reset at a write edge, load", model.get_register(10), 128'h1_0000);
+    expect_load_write("reset at a write edge, load", model, 54, 10);
+
+    // A store executed in cycle 50 has its data due in cycle 52. With rst_n
+    // in cycle 51 they still load core_store_data, without a valid; with
+    // rst_n in cycle 50 they never come.
+    for (int fall = 50; fall <= 51; fall++) begin
+      model = warm_model(image);
+      model.store(50, 4);
+      model.fabric_reset(fall + 1);
+      expect_drained($sformatf("store, rst_n in cycle %0d", fall), model, 1);
+      expect_int($sformatf("store, rst_n in cycle %0d, stores", fall), model.stores.size(), 0);
+      expect_int($sformatf("store, rst_n in cycle %0d, store data", fall), model.store_data.size(), fall - 50);
+    end
+    expect_int("store data cycle", model.store_data[0].cycle, 52);
+    expect_value("store data value", model.store_data[0].value, 128'd4);
   endtask
 
   // Random traffic that keeps to the readies: everything accepted must come
@@ -516,6 +545,7 @@ module ixf_model_test;
     expect_int("random fabric writes", model.fabric_writes.size(), instructions);
     expect_int("random load writes", model.load_writes.size(), loads);
     expect_int("random stores", model.stores.size(), stores);
+    expect_int("random store data", model.store_data.size(), stores);
     expect_int("random call errors", model.errors, 0);
     foreach (model.fabric_writes[i])
       edges.push_back(model.fabric_writes[i].edge_);
