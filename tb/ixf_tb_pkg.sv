@@ -528,8 +528,7 @@ package ixf_tb_pkg;
     int seen_done_index = 0;
     int seen_store_index = 0;
     bit compare_enable = 1;
-    bit [127:0] last_store_data;
-    bit store_data_known = 0;
+    int store_data_index = 0;
 
     // AXI outputs at the previous falling edge
     logic previous_awready;
@@ -549,6 +548,59 @@ package ixf_tb_pkg;
     logic point_rvalid = 1'b0;
     logic [31:0] point_rdata;
     logic [1:0] point_rresp;
+
+    // The fabric's reset state as the AXI side must see it, for each cycle
+    // just before the next clk edge: set at once by either reset, clear from
+    // the second axi_clk edge after rst_n's own synchronizer and axi_rst_n
+    // have both released. The AXI reset's synchronizer is kept beside it.
+    bit fabric_running_stages [2] = '{0, 0};
+    bit axi_running_stages [2] = '{0, 0};
+    bit fabric_released_before = 0;
+    bit axi_released_before = 0;
+    bit fabric_in_reset_at [int];
+    bit axi_held_at [int];
+
+    function void track_reset_state();
+      bit fabric_released;
+      if (bus.cycle % 2 == 1) begin
+        if (fabric_released_before) begin
+          fabric_running_stages[1] = fabric_running_stages[0];
+          fabric_running_stages[0] = 1;
+        end
+        if (axi_released_before) begin
+          axi_running_stages[1] = axi_running_stages[0];
+          axi_running_stages[0] = 1;
+        end
+      end
+      fabric_released = bus.rst_n && rst_n_high_from >= 0 && bus.cycle >= rst_n_high_from + 2 && bus.axi_rst_n;
+      if (!fabric_released) fabric_running_stages = '{0, 0};
+      if (!bus.axi_rst_n) axi_running_stages = '{0, 0};
+      fabric_released_before = fabric_released;
+      axi_released_before = bus.axi_rst_n;
+      fabric_in_reset_at[bus.cycle] = !fabric_running_stages[1];
+      axi_held_at[bus.cycle] = !axi_running_stages[1];
+    endfunction
+
+    function bit in_reset_before(int clk_edge);
+      return !fabric_in_reset_at.exists(clk_edge - 1) || fabric_in_reset_at[clk_edge - 1];
+    endfunction
+
+    // A context ready may rise at axi_clk edge e only if the fabric was out of
+    // reset just before e and, unless the AXI side was itself held then, just
+    // before the axi_clk edge ahead of it.
+    function bit context_ready_allowed(int clk_edge);
+      if (in_reset_before(clk_edge)) return 0;
+      if (in_reset_before(clk_edge - 2) && axi_held_at.exists(clk_edge - 3) && !axi_held_at[clk_edge - 3]) return 0;
+      return 1;
+    endfunction
+
+    // handshake edge of a context access that waits alone, shown at axi point shown_cycle
+    function int first_context_handshake(int shown_cycle);
+      for (int clk_edge = shown_cycle + 3; clk_edge < bus.cycle; clk_edge += 2) begin
+        if (context_ready_allowed(clk_edge)) return clk_edge + 2;
+      end
+      return -1;
+    endfunction
 
     // first falling edge at which a ready may be high after a reset release
     function int third_axi_edge(int release_cycle);
@@ -659,15 +711,9 @@ package ixf_tb_pkg;
           if (bus.core_done_valid || bus.core_store_data_valid) fail("core_done_valid or core_store_data_valid during rst_n");
         end
         if (bus.core_done_valid) seen_done.push_back('{bus.cycle, int'(bus.core_done_rd), '0});
-        if (bus.core_store_data_valid) begin
-          seen_stores.push_back('{bus.cycle, 0, bus.core_store_data});
-          last_store_data = bus.core_store_data;
-          store_data_known = 1;
-        end else if (store_data_known && bus.rst_n && bus.core_store_data != last_store_data) begin
-          fail("core_store_data changed without core_store_data_valid");
-        end
-        if (!bus.rst_n) store_data_known = 0;
+        if (bus.core_store_data_valid) seen_stores.push_back('{bus.cycle, 0, bus.core_store_data});
       end
+      track_reset_state();
 
       if (trace) begin
         $display("%0d rst %b%b issue %b%b %h %0d %0d %0d %0d load %b%b %0d store %b%b %0d done %b %0d sdv %b aw %b%b %h w %b%b b %b%b%0d ar %b%b %h r %b%b%0d %h",
@@ -690,6 +736,13 @@ package ixf_tb_pkg;
         if (release_now) model.fabric_release(bus.cycle + 1);
         if (compare_enable) compare_through(bus.cycle - 1);
         if (model.errors != 0) fail("the model saw a request that the rules do not allow");
+
+        // core_store_data holds the value last loaded into it, also through rst_n
+        while (store_data_index < model.store_data.size() && model.store_data[store_data_index].cycle <= bus.cycle) store_data_index++;
+        if (compare_enable && store_data_index > 0 && bus.core_store_data !== model.store_data[store_data_index - 1].value) begin
+          fail($sformatf("core_store_data is %h, model says %h since cycle %0d", bus.core_store_data,
+                         model.store_data[store_data_index - 1].value, model.store_data[store_data_index - 1].cycle));
+        end
       end
 
       // core ports
@@ -782,6 +835,10 @@ package ixf_tb_pkg;
       if (axi_rst_n_high_from >= 0 && bus.cycle < third_axi_edge(axi_rst_n_high_from) && (bus.s_axi_awready || bus.s_axi_wready || bus.s_axi_arready)) begin
         fail("an AXI ready rose before the third axi_clk edge after axi_rst_n rose");
       end
+      if (axi_point && bus.axi_rst_n && !axi_reset_now && !context_ready_allowed(bus.cycle - 1)) begin
+        if (bus.s_axi_awready && bus.s_axi_awaddr < ADDR_CONTROL) fail($sformatf("s_axi_awready rose for a context write to 0x%04h with the fabric in reset", bus.s_axi_awaddr));
+        if (bus.s_axi_arready && bus.s_axi_araddr < ADDR_CONTROL) fail($sformatf("s_axi_arready rose for a context read of 0x%04h with the fabric in reset", bus.s_axi_araddr));
+      end
 
       // outputs change only at axi_clk edges
       if (axi_point && bus.axi_rst_n && !axi_reset_now && bus.cycle - axi_rst_n_low_from > 2) begin
@@ -827,6 +884,16 @@ package ixf_tb_pkg;
       previous_rdata = bus.s_axi_rdata;
       previous_rresp = bus.s_axi_rresp;
       previous_alarm = bus.sensor_alarm;
+    endtask
+
+    // STATUS bit 10 is taken at the read's handshake edge, directly or from a
+    // register one axi_clk edge older, so it is judged where those two agree.
+    task check_status_reset_bit(int handshake_edge, bit seen);
+      bit newer;
+      bit older;
+      newer = in_reset_before(handshake_edge);
+      older = in_reset_before(handshake_edge - 2);
+      if (newer == older && seen != newer) fail($sformatf("STATUS bit 10 is %0d at a read handshaken at edge %0d, with the fabric %s", seen, handshake_edge, newer ? "in reset" : "running"));
     endtask
 
     // AXI master: valids are set at a point and each handshake is counted at the
@@ -947,6 +1014,7 @@ package ixf_tb_pkg;
           read_current.response = bus.s_axi_rresp;
           read_current.read_data = bus.s_axi_rdata;
           read_current.response_edge = bus.cycle + 1;
+          if (checking && read_current.address[15:2] == ADDR_STATUS[15:2] && bus.s_axi_rresp == RESP_OKAY) check_status_reset_bit(read_current.address_edge, bus.s_axi_rdata[10]);
         end
       end
       previous_b_fire = b_fire;
@@ -1774,6 +1842,209 @@ package ixf_tb_pkg;
       expect_read(ADDR_MEASURE, 32'h0);
     endtask
 
+    // One part of the resets run alone, with +part=NAME
+    string resets_part = "";
+
+    function bit run_part(string name);
+      return resets_part == "" || resets_part == name;
+    endfunction
+
+    // rst_n falls in the cycle before a result's write edge. That result and
+    // a load executing in the same cycle are still written, a result due one
+    // edge later is not, and a store executed one cycle earlier loads
+    // core_store_data with its valid low.
+    task resets_last_writes();
+      int b;
+      int fall;
+      bit [127:0] loaded;
+      bit [127:0] result;
+      bit [127:0] untouched;
+      bit [127:0] stored;
+      bit [127:0] value;
+      core_request first;
+      core_request second;
+      core_request load;
+      core_request store;
+      stored = random_word();
+      void'(push_load(11, stored));
+      drain();
+      touch_context(0);
+      loaded = random_word();
+      result = images[0].compute(2, 2'd1, model.get_register(8), model.get_register(9), model.get_register(10));
+      untouched = model.get_register(7);
+
+      // I1 dispatches in cycle b and writes at b+4, I2 at b+5
+      b = bus.cycle + 3;
+      fall = b + 3;
+      first = push_issue(0, 1, 2, 8, 9, 10, 5, b - 1);
+      second = push_issue(0, 2, 3, 8, 9, 10, 7, b);
+      store = push_store(11, b + 1);
+      load = push_load(6, loaded, b + 2);
+      wait_until_cycle(fall);
+      rst_n_request = 1'b0;
+      if (first.handshake_edge != b || second.handshake_edge != b + 1 || store.handshake_edge != b + 2 || load.handshake_edge != b + 3) begin
+        fail("the requests ahead of rst_n were not handshaken one edge apart");
+      end
+      wait_until_cycle(fall + 2);
+      @(negedge bus.clk);
+      #1;
+      if (bus.core_store_data !== stored) fail($sformatf("core_store_data is %h after rst_n, expected %h from the store executed in the cycle before", bus.core_store_data, stored));
+      wait_cycles(6);
+      rst_n_request = 1'b1;
+      wait_cycles(4);
+      read_register(5, value);
+      if (value != result) fail($sformatf("r5 holds %h after rst_n, expected the result due at the next edge %h", value, result));
+      read_register(7, value);
+      if (value != untouched) fail($sformatf("r7 holds %h after rst_n, expected its old value %h", value, untouched));
+      read_register(6, value);
+      if (value != loaded) fail($sformatf("r6 holds %h after rst_n, expected the load executed in the cycle of the fall %h", value, loaded));
+      drain();
+    endtask
+
+    // core_store_data keeps a store's value through rst_n, falling one to
+    // three cycles after its valid cycle, until the next store's data
+    task resets_store_data();
+      bit [127:0] held;
+      bit [127:0] next;
+      int valid_cycle;
+      int start;
+      core_request store;
+      for (int delay = 1; delay <= 3; delay++) begin
+        drain();
+        held = random_word();
+        next = ~held;
+        void'(push_load(3, held));
+        void'(push_load(4, next));
+        drain();
+        store = push_store(3, bus.cycle + 2);
+        while (store.handshake_edge < 0) @(posedge bus.clk);
+        valid_cycle = store.handshake_edge + 2;
+        for (int c = valid_cycle; c < valid_cycle + delay + 12; c++) begin
+          wait_until_cycle(c);
+          if (c == valid_cycle + delay) rst_n_request = 1'b0;
+          if (c == valid_cycle + delay + 6) rst_n_request = 1'b1;
+          @(negedge bus.clk);
+          #1;
+          if (c == valid_cycle && !bus.core_store_data_valid) fail("core_store_data_valid not high two cycles after the store's handshake");
+          if (bus.core_store_data !== held) begin
+            fail($sformatf("core_store_data is %h in cycle %0d, rst_n fell in cycle %0d, expected the last store's %h", bus.core_store_data, c,
+                           valid_cycle + delay, held));
+          end
+        end
+        void'(push_store(4));
+        start = bus.cycle;
+        do begin
+          @(negedge bus.clk);
+          #1;
+          if (bus.cycle - start > 20) fail("the store after rst_n returned nothing");
+          if (!bus.core_store_data_valid && bus.core_store_data !== held) fail($sformatf("core_store_data is %h before the next store's data, expected %h", bus.core_store_data, held));
+        end while (!bus.core_store_data_valid);
+        if (bus.core_store_data !== next) fail($sformatf("store after rst_n gave %h, expected %h", bus.core_store_data, next));
+      end
+    endtask
+
+    // rst_n falls while the slave is idle and a context write is shown 1 to
+    // 12 clk cycles later. It must wait with its readies low, and be performed
+    // and answered OKAY once the fabric is out of reset.
+    task resets_write_after_fall();
+      bit [31:0] original;
+      bit [31:0] value;
+      int shown;
+      int fall;
+      int expected_edge;
+      axi_transfer transfer;
+      original = images[0].sram_word(0, 2);
+      for (int offset = 1; offset <= 12; offset++) begin
+        drain();
+        shown = bus.cycle + 20;
+        shown += shown % 2;
+        fall = shown - offset;
+        value = 32'hFA11_0000 + offset;
+        wait_until_cycle(fall);
+        rst_n_request = 1'b0;
+        wait_until_cycle(shown);
+        transfer = push_write(16'h0040, value);
+        transfer.address_delay = 0;
+        transfer.data_delay = 0;
+        transfer.response_delay = 0;
+        wait_until_cycle(fall + 40);
+        if (transfer.address_edge >= 0) fail($sformatf("context write shown %0d cycles after rst_n fell was handshaken at edge %0d in reset", offset, transfer.address_edge));
+        rst_n_request = 1'b1;
+        wait_transfer(transfer);
+        expected_edge = first_context_handshake(shown);
+        if (transfer.address_edge != expected_edge) begin
+          fail($sformatf("context write shown %0d cycles after rst_n fell was handshaken at edge %0d, expected %0d", offset, transfer.address_edge, expected_edge));
+        end
+        if (transfer.response != RESP_OKAY) fail($sformatf("context write shown %0d cycles after rst_n fell answered %0d", offset, transfer.response));
+        expect_read(16'h0040, value);
+      end
+      axi_write(16'h0040, original, RESP_OKAY);
+    endtask
+
+    // Both resets low, and axi_rst_n rises first. A context access shown at
+    // the release or one axi_clk cycle later, and one of the other kind 40
+    // cycles after it, wait until rst_n rises and then complete OKAY.
+    task resets_axi_first();
+      bit [31:0] known;
+      bit [31:0] value;
+      int release_cycle;
+      int shown;
+      int expected_edge;
+      string first_when;
+      axi_transfer write;
+      axi_transfer read;
+      axi_transfer first;
+      axi_transfer later;
+      known = 32'h0A51_0044;
+      axi_write(16'h0044, known, RESP_OKAY);
+      for (int order = 0; order < 4; order++) begin
+        drain();
+        rst_n_request = 1'b0;
+        axi_rst_n_request = 1'b0;
+        wait_cycles(8);
+        release_cycle = bus.cycle + (bus.cycle % 2);
+        shown = release_cycle + 2 * (order / 2);
+        wait_until_cycle(release_cycle);
+        axi_rst_n_request = 1'b1;
+        value = 32'h0A51_0000 + order;
+        write = new();
+        write.write = 1;
+        write.address = 16'h0040;
+        write.data = value;
+        read = new();
+        read.write = 0;
+        read.address = 16'h0044;
+        first = order % 2 == 0 ? write : read;
+        later = order % 2 == 0 ? read : write;
+        wait_until_cycle(shown);
+        if (first.write) write_queue.push_back(first);
+        else read_queue.push_back(first);
+        wait_until_cycle(shown + 40);
+        if (later.write) write_queue.push_back(later);
+        else read_queue.push_back(later);
+        wait_until_cycle(release_cycle + 100);
+        if (first.address_edge >= 0 || later.address_edge >= 0) fail("a context access was taken after axi_rst_n with rst_n still low");
+        rst_n_request = 1'b1;
+        wait_transfer(first);
+        wait_transfer(later);
+        expected_edge = first_context_handshake(shown + 40);
+        if (first.address_edge != expected_edge && later.address_edge != expected_edge) begin
+          fail($sformatf("the first context access after rst_n was handshaken at edge %0d, expected %0d",
+                         first.address_edge < later.address_edge ? first.address_edge : later.address_edge, expected_edge));
+        end
+        if (order / 2 == 0) first_when = "as axi_rst_n rose";
+        else first_when = "one axi_clk cycle after axi_rst_n rose";
+        if (write.response != RESP_OKAY) fail($sformatf("context write shown %s answered %0d", write == first ? first_when : "40 cycles later", write.response));
+        if (read.response != RESP_OKAY || read.read_data != known) begin
+          fail($sformatf("context read shown %s gave %h (response %0d), expected %h", read == first ? first_when : "40 cycles later",
+                         read.read_data, read.response, known));
+        end
+        expect_read(16'h0040, value);
+      end
+      axi_write(16'h0040, images[0].sram_word(0, 2), RESP_OKAY);
+      axi_write(16'h0044, images[0].sram_word(1, 2), RESP_OKAY);
+    endtask
+
     // each reset alone, in traffic, and an access right after it
     task run_resets();
       bit [31:0] data;
@@ -1783,12 +2054,13 @@ package ixf_tb_pkg;
       axi_transfer waiting;
       axi_transfer in_flight [6];
       int release_cycle;
+      void'($value$plusargs("part=%s", resets_part));
       write_context(0, random_image(1));
       write_context(1, random_image(0));
       load_registers();
 
       // rst_n in the middle of core traffic
-      for (int round = 0; round < 3; round++) begin
+      for (int round = 0; round < 3 && run_part("traffic"); round++) begin
         for (int i = 0; i < 60; i++) begin
           void'(push_issue(round == 1 ? 1 : 0, $urandom_range(0, 3), $urandom_range(0, 3),
                            $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), bus.cycle + i));
@@ -1800,11 +2072,7 @@ package ixf_tb_pkg;
         wait_cycles(2 + round);
         if (bus.core_issue_ready || bus.core_load_ready || bus.core_store_ready) fail("a core ready is high during rst_n");
 
-        // The fabric's reset state crosses a synchronizer, so STATUS may show it a few reads late.
-        for (int attempt = 0; attempt < 4; attempt++) begin
-          axi_read(ADDR_STATUS, data);
-          if (data[10]) break;
-        end
+        axi_read(ADDR_STATUS, data);
         if (!data[10]) fail("STATUS did not show the fabric in reset");
         rst_n_request = 1'b1;
         @(negedge bus.clk);
@@ -1819,7 +2087,7 @@ package ixf_tb_pkg;
       end
 
       // rst_n one, two and three cycles after a context write handshake
-      for (int delay = 1; delay <= 3; delay++) begin
+      for (int delay = 1; delay <= 3 && run_part("handshake"); delay++) begin
         old_word = 32'h0BAD_0000 + delay;
         new_word = 32'h600D_0000 + delay;
         axi_write(context_address(11, delay, delay), old_word, RESP_OKAY);
@@ -1843,7 +2111,7 @@ package ixf_tb_pkg;
       end
 
       // rst_n one, two and three cycles after a context read handshake
-      for (int delay = 1; delay <= 3; delay++) begin
+      for (int delay = 1; delay <= 3 && run_part("handshake"); delay++) begin
         axi_read(context_address(11, delay, delay), old_word);
         transfer = push_read(context_address(11, delay, delay));
         while (transfer.address_edge < 0) @(posedge bus.clk);
@@ -1858,19 +2126,28 @@ package ixf_tb_pkg;
       end
 
       // accesses in the first cycle after rst_n ends
-      rst_n_request = 1'b0;
-      wait_cycles(4);
-      release_cycle = bus.cycle;
-      void'(push_issue(0, 0, 0, 1, 2, 3, 4, release_cycle + 3));
-      void'(push_load(5, random_word(), release_cycle + 3));
-      void'(push_store(6, release_cycle + 3));
-      rst_n_request = 1'b1;
-      wait_cycles(8);
-      if (issue_queue.size() != 0 || load_queue.size() != 0 || store_queue.size() != 0) fail("a request in the first ready cycle after rst_n was not taken");
-      drain();
+      if (run_part("first_access")) begin
+        rst_n_request = 1'b0;
+        wait_cycles(4);
+        release_cycle = bus.cycle;
+        void'(push_issue(0, 0, 0, 1, 2, 3, 4, release_cycle + 3));
+        void'(push_load(5, random_word(), release_cycle + 3));
+        void'(push_store(6, release_cycle + 3));
+        rst_n_request = 1'b1;
+        wait_cycles(8);
+        if (issue_queue.size() != 0 || load_queue.size() != 0 || store_queue.size() != 0) fail("a request in the first ready cycle after rst_n was not taken");
+        drain();
+      end
+
+      // rst_n at the last edges of work, store data across rst_n, and context
+      // accesses that must wait for the fabric
+      if (run_part("last_writes")) resets_last_writes();
+      if (run_part("store_data")) resets_store_data();
+      if (run_part("write_after_fall")) resets_write_after_fall();
+      if (run_part("axi_first")) resets_axi_first();
 
       // axi_rst_n in the middle of core and AXI traffic
-      for (int round = 0; round < 2; round++) begin
+      for (int round = 0; round < 2 && run_part("axi_traffic"); round++) begin
         for (int i = 0; i < 80; i++) begin
           void'(push_issue(0, $urandom_range(0, 3), $urandom_range(0, 3),
                            $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), $urandom_range(0, 15), bus.cycle + i));
