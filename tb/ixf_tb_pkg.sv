@@ -1981,6 +1981,30 @@ package ixf_tb_pkg;
       axi_write(16'h0040, original, RESP_OKAY);
     endtask
 
+    // Both resets low, and axi_rst_n rises first: a STATUS read at the
+    // release shows the fabric in reset
+    task resets_status_after_axi_reset();
+      int release_cycle;
+      axi_transfer read;
+      drain();
+      rst_n_request = 1'b0;
+      axi_rst_n_request = 1'b0;
+      wait_cycles(8);
+      release_cycle = bus.cycle + (bus.cycle % 2);
+      wait_until_cycle(release_cycle);
+      axi_rst_n_request = 1'b1;
+      read = new();
+      read.write = 0;
+      read.address = ADDR_STATUS;
+      read_queue.push_back(read);
+      wait_transfer(read);
+      if (read.response != RESP_OKAY || !read.read_data[10]) fail($sformatf("STATUS read as axi_rst_n rose gave %h, without the fabric in reset", read.read_data));
+      wait_cycles(20);
+      rst_n_request = 1'b1;
+      wait_cycles(20);
+      expect_read(ADDR_STATUS, 32'h0, 32'h0000_0400);
+    endtask
+
     // Both resets low, and axi_rst_n rises first. A context access shown at
     // the release or one axi_clk cycle later, and one of the other kind 40
     // cycles after it, wait until rst_n rises and then complete OKAY.
@@ -1997,6 +2021,7 @@ package ixf_tb_pkg;
       axi_transfer later;
       known = 32'h0A51_0044;
       axi_write(16'h0044, known, RESP_OKAY);
+
       for (int order = 0; order < 4; order++) begin
         drain();
         rst_n_request = 1'b0;
@@ -2144,6 +2169,7 @@ package ixf_tb_pkg;
       if (run_part("last_writes")) resets_last_writes();
       if (run_part("store_data")) resets_store_data();
       if (run_part("write_after_fall")) resets_write_after_fall();
+      if (run_part("status")) resets_status_after_axi_reset();
       if (run_part("axi_first")) resets_axi_first();
 
       // axi_rst_n in the middle of core and AXI traffic
