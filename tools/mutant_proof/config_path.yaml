@@ -1,8 +1,8 @@
 input_paths:
   - ['input/golden.v', 'input/golden.v.boxes']
   - ['input/candidate.v', 'input/golden.v.boxes']
-verilog_design1_top: 'config_path'
-verilog_design2_top: 'config_path'
+verilog_design1_top: '@TOP@'
+verilog_design2_top: '@TOP@'
 liberty_files: ['@CELL_LIB@']
 mode: reset
 reset: {rst_n: 0}
