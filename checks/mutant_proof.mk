@@ -1,4 +1,4 @@
-# Proofs that the two mutants which survive the top's bench change no port
+# Proofs that the three mutants which survive the top's bench change no port
 
 MUTANT_PROOF_BUILD ?= $(BUILD)/mutant_proof
 MUTANT_PROOF_THREADS ?= $(THREADS)
@@ -22,5 +22,5 @@ mutant-proof-tile:
 	@$(call mutant_proof_step,row0_valid_stuck0_bad,checks/mutant_proof/prove_tile.sh $(MUTANT_PROOF_BUILD)/row0_valid_stuck0_bad tests/cases/mutant_proof/row0_valid_stuck0_bad.patch)
 	@$(call mutant_proof_step,operand_b_swapped_bad,checks/mutant_proof/prove_tile.sh $(MUTANT_PROOF_BUILD)/operand_b_swapped_bad tests/cases/mutant_proof/operand_b_swapped_bad.patch)
 
-check-mutant-proof: mutant-proof-reset mutant-proof-tile
+check-mutant-proof: mutant-proof-reset mutant-proof-retire mutant-proof-tile
 	@bash checks/mutant_proof/summary.sh $(MUTANT_PROOF_BUILD)

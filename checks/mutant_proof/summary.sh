@@ -36,6 +36,29 @@ else
   failed=1
 fi
 
+if step_ok slot_valid_reset_bad 0; then
+  echo "bad case  slot_valid reset to 1: caught, not equivalent"
+else
+  echo "bad case  slot_valid reset to 1: NOT CAUGHT ($(step_text slot_valid_reset_bad))"
+  failed=1
+fi
+
+if step_ok slot_class_dispatch_bad 0; then
+  echo "bad case  class bit 1 dropped as a dispatch enters its slot: caught, not equivalent"
+else
+  echo "bad case  class bit 1 dropped as a dispatch enters its slot: NOT CAUGHT ($(step_text slot_class_dispatch_bad))"
+  failed=1
+fi
+
+# The proof of mutant 3 rests on the context rule, so the mutant must show
+# at the writeback where a latency of 3 reaches the schedule.
+if step_ok slot_class_reset_head_any_latency 0; then
+  echo "bad case  mutant 3 with a class of latency 3: caught, not equivalent"
+else
+  echo "bad case  mutant 3 with a class of latency 3: NOT CAUGHT ($(step_text slot_class_reset_head_any_latency))"
+  failed=1
+fi
+
 passed=0
 
 # mutant 1: every reset value of config_word, and the reset lost
@@ -62,5 +85,17 @@ else
   echo "mutant 2  u_tile2 row-0 valid when not chained: FAIL:$missing"
 fi
 
-echo "mutant-proof: $passed of 2 mutants proved, bad cases $([ $failed -eq 0 ] && echo caught || echo NOT caught)"
-[ $passed -eq 2 ] && [ $failed -eq 0 ]
+# mutant 3: the reset value of slot_class open, the mutant itself, every bit at 1
+missing=""
+for name in slot_class_reset_any slot_class_reset_head slot_class_reset_ones; do
+  step_ok "$name" 0 || missing="$missing $name ($(step_text "$name"))"
+done
+if [ -z "$missing" ]; then
+  echo "mutant 3  u_issue.u_schedule slot_class reset value: PASS, equivalent from reset with the value open, as the mutant sets it and with every bit at 1, under the context rule"
+  passed=$((passed + 1))
+else
+  echo "mutant 3  u_issue.u_schedule slot_class reset value: FAIL:$missing"
+fi
+
+echo "mutant-proof: $passed of 3 mutants proved, bad cases $([ $failed -eq 0 ] && echo caught || echo NOT caught)"
+[ $passed -eq 3 ] && [ $failed -eq 0 ]
