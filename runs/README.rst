@@ -108,6 +108,8 @@ t75                       top      ECO            +0.229  0.000   0.031   --    
 t76                       top      ECO            +0.306  0.000   0.031   --       0     331,713 all cells
 t77                       top      ECO (failed)   --      --      --      --       2,767 not recorded
 s20 (t76's layout again)  top      GDS            +0.306  0.000   0.027   --       0     331,713 all cells
+t78                       top      ECO            +0.310  0.000   0.031   1,257    0     323,510 all cells
+t79                       top      ECO            +0.307  0.000   0.031   --       0     not recorded
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -232,3 +234,8 @@ routing did not close.
 s20 is ``make signoff`` on a fresh clone of commit 294cbd6, which built
 t76's layout again (the same final DEF); its hold is sign-off's. Its
 excerpts are in ``s20_signoff.rst``.
+
+t78 and t79 are recorded in ``t78_t79_reset_mend.rst``: t78 is the whole
+flow on the RTL with the reset mends (commit 8cb6b7b), t79 its ECO again
+with the hold round's cells at the drivers of tile pins. Their figures
+are those of the flow's report after the ECO.
