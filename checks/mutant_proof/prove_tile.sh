@@ -19,28 +19,38 @@ depth=${PROVE_TILE_DEPTH:-6}
 case "$work" in
   ""|/) echo "usage: $0 WORK_DIR ..."; exit 2 ;;
 esac
+work=$(realpath -m "$work")
 
 rm -rf "$work"
 mkdir -p "$work/copy"
 
-# candidate: a copy of the tile with the patch, under its own name
+# candidate: a copy of the tile and its row with the patch, under names of
+# their own, so that a patch of the row reaches the candidate's rows alone
 cp -r rtl "$work/copy/"
 if [ -n "$patch_file" ]; then
   touched=$(grep -E '^\+\+\+ ' "$patch_file" | awk '{print $2}' | sort -u)
-  if [ "$touched" != "b/rtl/ixf_tile.sv" ]; then
-    echo "prove_tile: $patch_file may change rtl/ixf_tile.sv only"
-    exit 2
-  fi
+  for name in $touched; do
+    case "$name" in
+      b/rtl/ixf_tile.sv|b/rtl/ixf_row.sv) ;;
+      *) echo "prove_tile: $patch_file may change rtl/ixf_tile.sv and rtl/ixf_row.sv only"; exit 2 ;;
+    esac
+  done
   patch -s -p1 -d "$work/copy" < "$patch_file" || { echo "prove_tile: $patch_file does not apply"; exit 2; }
 fi
-sed 's/^module ixf_tile$/module ixf_tile_candidate/' "$work/copy/rtl/ixf_tile.sv" > "$work/candidate.sv"
+sed -E -e 's/^module ixf_tile$/module ixf_tile_candidate/' -e 's/^( *)ixf_row( |$)/\1ixf_row_candidate\2/' \
+  "$work/copy/rtl/ixf_tile.sv" > "$work/candidate.sv"
+sed 's/^module ixf_row$/module ixf_row_candidate/' "$work/copy/rtl/ixf_row.sv" > "$work/candidate_row.sv"
 grep -q '^module ixf_tile_candidate$' "$work/candidate.sv" || { echo "prove_tile: no module ixf_tile in the copy"; exit 2; }
+grep -q '^module ixf_row_candidate$' "$work/candidate_row.sv" || { echo "prove_tile: no module ixf_row in the copy"; exit 2; }
+[ "$(grep -c -E '^ *ixf_row_candidate( |$)' "$work/candidate.sv")" = 1 ] \
+  || { echo "prove_tile: the copy of the tile must hold one instance of the row"; exit 2; }
+grep -q -E '(^|[^_])ixf_row( |$)' "$work/candidate.sv" && { echo "prove_tile: the copy of the tile still names ixf_row"; exit 2; }
 
 # The golden tile and every module below both tiles come from rtl/.
 cat > "$work/read.ys" <<EOF
 read_slang $root/rtl/ixf_pkg.sv $root/rtl/ixf_tile.sv $root/rtl/ixf_tile_config.sv $root/rtl/ixf_row.sv \
   $root/rtl/ixf_booth_mul.sv $root/rtl/ixf_carry_save_adder.sv $root/rtl/ixf_prefix_carry.sv \
-  $root/rtl/ixf_slice_chain.sv $root/rtl/ixf_clock_gate.sv $work/candidate.sv \
+  $root/rtl/ixf_slice_chain.sv $root/rtl/ixf_clock_gate.sv $work/candidate.sv $work/candidate_row.sv \
   $here/clock_gate_box.sv $here/tile_pair.sv --top tile_pair
 read_verilog -formal $here/tile_pair_proof.v
 hierarchy -top tile_pair_proof
