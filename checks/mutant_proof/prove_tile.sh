@@ -46,7 +46,8 @@ grep -q '^module ixf_row_candidate$' "$work/candidate_row.sv" || { echo "prove_t
   || { echo "prove_tile: the copy of the tile must hold one instance of the row"; exit 2; }
 grep -q -E '(^|[^_])ixf_row( |$)' "$work/candidate.sv" && { echo "prove_tile: the copy of the tile still names ixf_row"; exit 2; }
 
-# The golden tile and every module below both tiles come from rtl/.
+# The golden tile and every module below both tiles, but for the candidate's
+# row, come from rtl/.
 cat > "$work/read.ys" <<EOF
 read_slang $root/rtl/ixf_pkg.sv $root/rtl/ixf_tile.sv $root/rtl/ixf_tile_config.sv $root/rtl/ixf_row.sv \
   $root/rtl/ixf_booth_mul.sv $root/rtl/ixf_carry_save_adder.sv $root/rtl/ixf_prefix_carry.sv \

@@ -50,6 +50,20 @@ else
   failed=1
 fi
 
+if step_ok row1_valid_reset_late_bad 1; then
+  echo "bad case  row-1 valid released three edges after the reset: caught, relation broken"
+else
+  echo "bad case  row-1 valid released three edges after the reset: NOT CAUGHT ($(step_text row1_valid_reset_late_bad))"
+  failed=1
+fi
+
+if step_ok row3_valid_stuck0_bad 1; then
+  echo "bad case  row-3 valid stuck at 0: caught, relation broken"
+else
+  echo "bad case  row-3 valid stuck at 0: NOT CAUGHT ($(step_text row3_valid_stuck0_bad))"
+  failed=1
+fi
+
 # The proof of mutant 3 rests on the context rule, so the mutant must show
 # at the writeback where a latency of 3 reaches the schedule.
 if step_ok slot_class_reset_head_any_latency 0; then
@@ -97,5 +111,21 @@ else
   echo "mutant 3  u_issue.u_schedule slot_class reset value: FAIL:$missing"
 fi
 
-echo "mutant-proof: $passed of 3 mutants proved, bad cases $([ $failed -eq 0 ] && echo caught || echo NOT caught)"
-[ $passed -eq 3 ] && [ $failed -eq 0 ]
+# the tile's survivors, each with the unchanged tile on a related chain input
+# number step text
+tile_mutant() {
+  if step_ok "$2" 0 && step_ok tile_unchanged 0; then
+    echo "tile $1  $3: PASS, relation proved by k-induction"
+    passed=$((passed + 1))
+  else
+    echo "tile $1  $3: FAIL: $2 ($(step_text "$2")), tile_unchanged ($(step_text tile_unchanged))"
+  fi
+}
+
+tile_mutant 90 issue_valid_stuck1 "issue_valid_q stuck at 1"
+tile_mutant 91 row1_valid_never_reset "g_row[1].u_row.valid_out never reset"
+tile_mutant 92 row0_valid_never_reset "g_row[0].u_row.valid_out never reset"
+tile_mutant 109 row3_valid_stuck1 "g_row[3].u_row.valid_out stuck at 1"
+
+echo "mutant-proof: $passed of 7 mutants proved, bad cases $([ $failed -eq 0 ] && echo caught || echo NOT caught)"
+[ $passed -eq 7 ] && [ $failed -eq 0 ]
