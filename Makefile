@@ -41,7 +41,7 @@ help:
 	@echo "  scan-shift-tile, scan-shift-top  scan shift simulation through every chain"
 	@echo "  scan-capture-tile, scan-capture-top  one capture cycle in test mode, against the RTL"
 	@echo "  check-flat-timing, check-tile-budgets  timing across both levels, from the sign-off runs"
-	@echo "  check-mutant-proof  proofs that the two surviving mutants change no port"
+	@echo "  check-mutant-proof  proofs that the surviving mutants change nothing the ports show"
 	@echo "  check-sensor-timing  setup and hold at the sensor's pins, each mode and corner"
 	@echo "  check-ir-drop   drop at the sensor's pins and over both levels, from the sign-off runs"
 	@echo "  check-keepout-final, check-utilization-final  rules on the final layouts"
