@@ -484,20 +484,24 @@ and setup at sign-off (t73, s19). These points stay open:
    ECO now ends with a hold round, each corner on its own extraction and
    a delay cell at each endpoint under the margin (commit 9e65a6a): on
    s19's routed database it met hold at sign-off at +0.027 ns (t76,
-   ``runs/t76_t77_hold.rst``). Closed.
+   ``runs/t76_t77_hold.rst``). A cell for a tile pin now sits at the
+   net's driver with a buffer that drives the bus band's wire, since no
+   rows lie under the band (t79, ``runs/t78_t79_reset_mend.rst``, hold
+   +0.023 ns at sign-off). Closed.
 
-#. Eastern halves of the returning chain. 42 of the 133 eastern halves
-   miss their length hold and 6 leave met4 and met5, down into the band
-   under tile 2 and the east channel, while every western half keeps
-   both. Their detours begin in global routing (28 eastern guides below
-   the tile row, none western), and after t73's ECO three of them leave
-   9 pins at 0.77 to 0.79 ns. Routes laid on met5 for the halves before
-   the router runs are the next step.
-#. Long nets in the spine's upper rows and the east channel. 22 pins on
-   nets of 530 to 1,680 um stay over the slew limit after t73's ECO, up
-   to 0.90 ns, where the rows for repeaters end below the band. A
-   scripted last round that moved them to met3 to met5 and routed them
-   again did not converge in detailed routing on t73 (run t74).
+#. Eastern halves of the returning chain. On t73, 42 of the 133 eastern
+   halves missed their length hold and 6 left met4 and met5, down into
+   the band under tile 2 and the east channel, while every western half
+   kept both. Their detours begin in global routing (28 eastern guides
+   below the tile row, none western), and after t79's ECO four of them
+   leave 11 pins at 0.75 to 0.79 ns. Routes laid on met5 for the halves
+   before the router runs are the next step.
+#. Long nets in the spine's upper rows and the east channel. 25 pins on
+   these nets stay over the slew limit after t79's ECO, up to 1.045 ns
+   (22 up to 0.90 ns on t73), where the rows for repeaters end below the
+   band. A scripted last round that moved them to met3 to met5 and
+   routed them again did not converge in detailed routing on t73 (run
+   t74).
 #. met5's capacity below the tile row. ``fastroute.tcl`` asks for an
    adjustment of 0.05 there, but the flow sources the file at the
    floorplan and the database keeps layer adjustments alone, so global
