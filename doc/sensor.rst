@@ -21,9 +21,8 @@ width and 40% of the height. It moves the lower left corner east to the
 next site (0.46 um) and up or down to the nearest row edge (2.72 um), so
 that rows and rails stop cleanly at the keep-out. The rule check accepts 1 um across and half a row up or down.
 
-Measured on the final layout of the release run s18 (commit ac0849d,
-t48's layout built again), from the sensor's COMPONENTS line and the size
-in its LEF:
+Measured on the final layout of run s21 (commit 780e68e, t79's layout
+built again), from the sensor's COMPONENTS line and the size in its LEF:
 
 =================================== =====================================
 Figure                              Value
@@ -40,7 +39,7 @@ centre                              (1,592.72, 814.76) um
 =================================== =====================================
 
 Around the ring, rows of the top's logic fill a 30 um band directly south
-of it, with the nearest flip-flop 1.76 um below the ring. East of it lies
+of it, with the nearest flip-flop 4.48 um below the ring. East of it lies
 the 60 um data channel of ``u_ctx_sram6``, whose buffers start 0.76 um from
 the ring, and the SRAM itself starts 60.10 um away. The spine's logic
 begins 72 um north of the ring. West of the ring the slot is free of
@@ -68,7 +67,7 @@ the keep-out on met4, and one of them also on met5.
 ``make check-keepout-final`` holds the final layout to three rules:
 
 ======================================= ================================== ======
-Rule                                    Meaning                            s18
+Rule                                    Meaning                            s21
 ======================================= ================================== ======
 ``sensor_ring_cells``                   no cell overlaps the sensor or     pass
                                         the ring
@@ -145,8 +144,10 @@ the top and nothing is shared with the tile.
 ==================== ======== ======== ======= ===================================
 Run                  VDD      VSS      Limit   Layout
 ==================== ======== ======== ======= ===================================
+s21                  0.666%   0.671%   2%      t79's layout built again, the
+                                               RTL with the reset mends
 s18                  0.695%   0.698%   2%      t48's layout built again, the
-                                               release and the layout handed on
+                                               release
 s17                  0.695%   0.698%   2%      t48
 s12                  0.693%   0.696%   2%      t43
 s10                  0.693%   0.697%   2%      t41
@@ -161,8 +162,8 @@ The figures are estimates, for these reasons:
   the power of their own run.
 * Each net is fed at both ends of every met5 strap at the die's edges
   (148 points) and nowhere else. The chip's grid up to those points is
-  taken as ideal, so its drop adds. With 0.698% in the block, the chip's
-  grid may drop 1.30% before the sensor's pins reach 2%.
+  taken as ideal, so its drop adds. With 0.671% in the block (s21), the
+  chip's grid may drop 1.33% before the sensor's pins reach 2%.
 * Each supply pin of a macro is one node joined to all its shapes. The
   drop along the sensor's own met4 straps, from the via at 26.8 um to
   their far ends, is left to the analog team's model of the sensor.
@@ -194,26 +195,26 @@ from code, done     no change before 1.0 ns, 0.9 ns with the  against 0.05 ns of
 The sensor timing check (``make check-sensor-timing``) extracts the final
 layout at each corner with the kit's rules and times every path to and
 from the sensor's pins in both modes, with the tile's and the SRAM's
-views and 5% on-chip variation. Slack in ns, release run s18:
+views and 5% on-chip variation. Slack in ns, run s21:
 
 ========= ===== ======= ======= ======= ======== ======== ========
 Pins      Check func ss func tt func ff shift ss shift tt shift ff
 ========= ===== ======= ======= ======= ======== ======== ========
-code[9:0] setup +8.575  +9.622  +10.071 +29.959  +31.006  +31.455
-code[9:0] hold  +1.790  +1.351  +1.149  +1.790   +1.351   +1.149
-done      setup +7.366  +9.037  +9.658  +28.750  +30.421  +31.042
-done      hold  +1.984  +1.454  +1.219  +1.984   +1.454   +1.219
-enable    setup +13.208 +14.237 +14.655 +34.592  +35.621  +36.039
-enable    hold  +1.232  +0.440  +0.131  +1.232   +0.440   +0.131
-select    setup +12.751 +14.001 +14.513 +34.135  +35.385  +35.897
-select    hold  +1.612  +0.640  +0.256  +1.612   +0.640   +0.256
-start     setup +12.986 +14.145 +14.623 +34.370  +35.529  +36.007
-start     hold  +1.280  +0.451  +0.132  +1.280   +0.451   +0.132
+code[9:0] setup +8.847  +9.738  +10.145 +30.231  +31.122  +31.529
+code[9:0] hold  +1.716  +1.308  +1.109  +1.716   +1.308   +1.109
+done      setup +7.383  +9.045  +9.668  +28.767  +30.429  +31.052
+done      hold  +1.882  +1.437  +1.213  +1.882   +1.437   +1.213
+enable    setup +13.265 +14.270 +14.677 +34.649  +35.654  +36.061
+enable    hold  +1.230  +0.438  +0.125  +1.230   +0.438   +0.125
+select    setup +13.124 +14.197 +14.629 +34.508  +35.581  +36.013
+select    hold  +1.302  +0.470  +0.148  +1.302   +0.470   +0.148
+start     setup +13.291 +14.286 +14.689 +34.675  +35.670  +36.073
+start     hold  +1.210  +0.425  +0.116  +1.210   +0.425   +0.116
 ========= ===== ======= ======= ======= ======== ======== ========
 
-The worst setup slack is +7.366 ns at ``done`` (func, ss), into the
-temperature code register, and the worst hold slack +0.131 ns at
-``enable`` (func, ff). The check's report lists each pin with the far end
+The worst setup slack is +7.383 ns at ``done`` (func, ss), into the
+process code register, and the worst hold slack +0.116 ns at ``start``
+(func, ff). The check's report lists each pin with the far end
 of its worst path.
 
 In shift both clocks run at 40 ns and the sensor's paths carry the same
@@ -225,14 +226,14 @@ What the figures rest on
 ===================================== =================================================
 Figure                                Rests on
 ===================================== =================================================
-placement                             the final DEF of s18, the sensor's LEF size, and a
+placement                             the final DEF of s21, the sensor's LEF size, and a
                                       die of 2,450 by 2,040 um
-keep-out                              the rule check on the final DEF of s18, and on its
+keep-out                              the rule check on the final DEF of s21, and on its
                                       placed DEF for the routing obstructions
-static drop at the pins               s18 at tt, 1.80 V; the workload's power; 5 mW per
+static drop at the pins               s21 at tt, 1.80 V; the workload's power; 5 mW per
                                       SRAM and 1.2 mA for the sensor (estimates); feeds
                                       at the strap ends; one node per supply pin
-interface timing                      s18's sensor timing check, extracted at each corner; the
+interface timing                      s21's sensor timing check, extracted at each corner; the
                                       sensor's single set of figures and the SRAM's
                                       typical view, each derated by 10% (estimates)
 ===================================== =================================================
