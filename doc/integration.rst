@@ -10,14 +10,14 @@ whole width, and two clocks from the chip PLL. The sensor's placement,
 supply and interface timing are covered for the analog team in
 `Sensor placement and supply <sensor.rst>`_.
 
-The block is not signed off. Its release run s18 (commit ac0849d, which
-builds run t48's layout again) signs off the tile, and the top's sign-off
-is open on slew at 203 pins and load at one pin while every other check
-passes. Figures on this page come from s18 unless a row names another
-run. Figures that rest
+The block is not signed off. Run s21 (``make signoff`` on commit 780e68e,
+the RTL with the reset mends and run t79's layout) signs off the tile,
+and the top's sign-off is open on slew at 37 pins while every other
+check passes. Figures on this page come from s21 unless a row names
+another run. Figures that rest
 on the SRAM's typical-only view, on the sensor's single set of figures or
 on the 5 mW per SRAM of the power analysis are marked as estimates.
-Positions on the layout were read from s18's final layout.
+Positions on the layout were read from s21's final layout.
 
 Outline and orientation
 -----------------------
@@ -74,15 +74,16 @@ West edge, from south to north:
 ===================== ==========================================================
 y (um)                Ports
 ===================== ==========================================================
-1,091.06 - 1,093.78   ``core_done_rd``, ``core_done_valid``
-1,094.46 - 1,111.46   ``core_issue_opcode``, ``core_issue_rd``,
-                      ``core_issue_ready``, ``core_issue_rs1`` to ``rs3``,
-                      ``core_issue_valid``
-1,112.14 - 1,192.38   113 bits of ``core_load_data``, then ``core_load_rd``,
-                      ``core_load_ready`` and ``core_load_valid``
-1,193.06 - 1,222.98   the other 15 bits of ``core_load_data`` among 30 bits of
-                      ``core_store_data``
-1,223.66 - 1,294.38   98 bits of ``core_store_data``, then
+1,091.06 - 1,110.78   ``core_done_valid``, ``core_issue_opcode``,
+                      ``core_issue_rd``, ``core_issue_ready``, ``core_issue_rs1``
+                      to ``rs3`` and ``core_issue_valid``, with three bits of
+                      ``core_done_rd`` among them
+1,111.46 - 1,200.54   119 bits of ``core_load_data`` with the fourth bit of
+                      ``core_done_rd`` at 1,114.18, then ``core_load_rd``,
+                      ``core_load_ready``, six more data bits and
+                      ``core_load_valid``
+1,201.22 - 1,294.38   ``core_store_data`` with the last three bits of
+                      ``core_load_data`` among its first bits, then
                       ``core_store_data_valid``, ``core_store_ready``,
                       ``core_store_rs`` and ``core_store_valid``
 1,295.06              ``rst_n``
@@ -94,13 +95,18 @@ South edge, from west to east:
 ===================== ==========================================================
 x (um)                Ports
 ===================== ==========================================================
-2,109.33 - 2,133.71   most of ``s_axi_wdata``, ``s_axi_wstrb`` and
-                      ``s_axi_rdata``, with ``axi_rst_n`` at 2,129.11 and
-                      ``axi_clk`` at 2,133.25
-2,134.17 - 2,394.53   the other data bits, spread out, and ``sensor_alarm``
-                      at 2,348.99
-2,401.89 - 2,439.61   valids, readies, ``s_axi_bresp``, ``s_axi_awaddr`` and
-                      ``s_axi_araddr``
+2,109.33              ``axi_clk``
+2,109.79              ``axi_rst_n``
+2,110.25 - 2,126.35   ``s_axi_araddr`` (14 bits), ``s_axi_arready``,
+                      ``s_axi_arvalid``, ``s_axi_awaddr`` (14 bits),
+                      ``s_axi_awready``, ``s_axi_awvalid``, ``s_axi_bready``,
+                      ``s_axi_bresp`` and ``s_axi_bvalid``
+2,126.81 - 2,142.91   ``s_axi_rdata``, ``s_axi_rready``, ``s_axi_rresp`` and
+                      ``s_axi_rvalid``
+2,143.37 - 2,160.39   ``s_axi_wdata``, ``s_axi_wready``, ``s_axi_wstrb`` and
+                      ``s_axi_wvalid``
+2,160.85              ``sensor_alarm``
+2,437.31 - 2,439.61   two bits each of ``s_axi_araddr`` and ``s_axi_awaddr``
 ===================== ==========================================================
 
 East edge, from south to north:
@@ -109,16 +115,17 @@ East edge, from south to north:
 y (um)                Ports
 ===================== ==========================================================
 950.98 - 955.74       ``scan_in[24]`` to ``[31]``, the top's own chains
-1,049.58              ``scan_en``
-1,212.78              ``test_mode``
+1,030.54              ``test_mode``
+1,078.82              ``scan_en``
 1,392.98 - 1,408.62   ``scan_out`` of the tiles' chains 0 to 23
 1,409.30 - 1,424.94   ``scan_in`` of the tiles' chains 0 to 23
 1,425.62 - 1,430.38   ``scan_out[24]`` to ``[31]``
 ===================== ==========================================================
 
 Every core output, every AXI output and ``sensor_alarm`` comes from a
-flip-flop, and no path runs from an input pin to an output pin within one
-cycle. The ports' behaviour is specified in the interface page
+flip-flop, but for ``core_done_valid``, the schedule's flip-flop gated by
+the fabric's synchronized reset so that it falls at once with ``rst_n``.
+No path runs from an input pin to an output pin within one cycle. The ports' behaviour is specified in the interface page
 (``interface.rst``).
 
 Clocks
@@ -137,11 +144,17 @@ constraints define both clocks from time 0 at their pins, the sign-off
 declares them related, and the handshakes between the domains pass no
 synchronizer, so every path between them is an ordinary timed path. The
 chip must deliver both with their rising edges together at the block's
-pins. The block
-assumes no skew between the two pins, and any skew that the chip leaves
-counts one for one against the paths that cross. Inside the block the
-``axi_clk`` registers sit 0.10 ns (ss), 0.12 ns (tt) and 0.13 ns (ff)
-after the mean arrival of the ``clk`` registers (s17, repeated by s18 on the same layout).
+pins. The block assumes no skew between the two pins, and any skew that
+the chip leaves counts one for one against the paths that cross. These
+paths have a worst setup slack at ss of +2.965 ns from ``clk`` to
+``axi_clk`` and +0.724 ns from ``axi_clk`` to ``clk``, and a worst hold
+slack at ff of +0.097 ns and +0.800 ns (flat timing of both levels). So
+``axi_clk`` may reach its pin up to 0.097 ns after ``clk``, where the
+hold of the paths into ``axi_clk`` binds, and up to 0.800 ns before it,
+where the hold of the paths into ``clk`` binds. Inside the block the mean
+clock arrival at the ``axi_clk`` port registers lies 0.13 ns before that
+at the ``clk`` port registers at ss, level with it at tt and 0.06 ns
+after it at ff.
 
 Setup uncertainty is 3% of each period (0.27 ns on ``clk``, 0.54 ns on
 ``axi_clk``, 1.2 ns in shift) and hold uncertainty 0.05 ns. In shift the
@@ -252,21 +265,21 @@ met5 as well. The chip's own drop up to the strap ends adds to the
 figures below.
 
 Static drop at the typical corner (1.80 V) on the power of the
-testbench's sustained workload, fed at the strap ends (s18). These are estimates, because the power counts 5 mW for
+testbench's sustained workload, fed at the strap ends. These are estimates, because the power counts 5 mW for
 each SRAM.
 
 =================================== ======= ======= =====
 Figure                              VDD     VSS     Limit
 =================================== ======= ======= =====
-Top's worst node (``u_ctx_sram4``)  1.281%  1.244%  2.0%
-Top at the tile pins plus the tile  0.608%  0.619%  3%
+Top's worst node (``u_ctx_sram4``)  1.268%  1.230%  2.0%
+Top at the tile pins plus the tile  0.626%  0.630%  3%
 (worst tile)
-Sensor supply pins                  0.695%  0.698%  2%
+Sensor supply pins                  0.666%  0.671%  2%
 =================================== ======= ======= =====
 
-The sensor's supply pins leave 1.30% of the 2% limit to the chip's grid
-up to the strap ends. The block drew 225 mW on the same workload in s18,
-also an estimate.
+The sensor's supply pins leave 1.33% of the 2% limit to the chip's grid
+up to the strap ends. The block drew 225 mW on the same workload, also an
+estimate.
 
 Routing blockages and the sensor keep-out
 -----------------------------------------
@@ -281,7 +294,7 @@ Inside the block the sensor and a ring of 20 um around it form the
 keep-out, the box from (1,512.72, 749.76) to (1,672.72, 879.76) um. It
 carries a hard placement blockage and a routing obstruction on met1, met2
 and met3, and no foreign signal wire crosses it on those layers. The
-check on the final layout of s18 found no cell in the ring and no foreign
+check on the final layout found no cell in the ring and no foreign
 wire over it. The sensor chapter gives the details.
 
 Views delivered
@@ -333,22 +346,22 @@ What was run
 ========================================= ============================================ ==========
 Check                                     Result                                       Run
 ========================================= ============================================ ==========
-Sign-off of the tile                      SIGNOFF PASS, setup +0.126 ns, hold          s18
+Sign-off of the tile                      SIGNOFF PASS, setup +0.175 ns, hold          s21
                                           +0.016 ns
-Sign-off of the top                       open on electrical (slew at 203 pins, load   s18
-                                          at one), setup +0.359 ns, hold +0.026 ns at
-                                          every corner, DRC, LVS and antennas clean
-Flat timing across both levels            setup +0.311 ns (ss), hold +0.026 ns (ff)    s18
-Tile budgets in the four places           53 of 64 met, the tiles' margins absorb the  s18
+Sign-off of the top                       open on electrical (slew at 37 pins), setup  s21
+                                          +0.321 ns, hold +0.023 ns at every corner,
+                                          DRC, LVS and antennas clean
+Flat timing across both levels            setup +0.300 ns (ss), hold +0.023 ns (ff)    s21
+Tile budgets in the four places           53 of 64 met, the tiles' margins absorb the  s21
                                           rest
-Static drop                               as above                                     s18
-Sensor interface timing at its pins       setup +7.366 ns, hold +0.131 ns (worst over  s18
+Static drop                               as above                                     s21
+Sensor interface timing at its pins       setup +7.383 ns, hold +0.116 ns (worst over  s21
                                           both modes and three corners)
-Sensor keep-out on the final layout       clean                                        s18
-Scan shift through all 32 chains          pass                                         s18
-Scan capture, one edge in test mode       equal to the RTL at both levels, without     s18
+Sensor keep-out on the final layout       clean                                        s21
+Scan shift through all 32 chains          pass                                         s21
+Scan capture, one edge in test mode       equal to the RTL at both levels, without     s21
                                           delays and with routed delays at ss and ff
-Hand-off views read back                  every view read; models within 0.011 ns of   s18
+Hand-off views read back                  every view read; models within 0.012 ns of   s21
                                           flat timing at every port and corner
 ========================================= ============================================ ==========
 

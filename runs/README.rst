@@ -110,6 +110,7 @@ t77                       top      ECO (failed)   --      --      --      --    
 s20 (t76's layout again)  top      GDS            +0.306  0.000   0.027   --       0     331,713 all cells
 t78                       top      ECO            +0.310  0.000   0.031   1,257    0     323,510 all cells
 t79                       top      ECO            +0.307  0.000   0.031   --       0     not recorded
+s21 (t79's layout again)  top      GDS            +0.307  0.000   0.023   --       0     323,974 all cells
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -239,3 +240,7 @@ t78 and t79 are recorded in ``t78_t79_reset_mend.rst``: t78 is the whole
 flow on the RTL with the reset mends (commit 8cb6b7b), t79 its ECO again
 with the hold round's cells at the drivers of tile pins. Their figures
 are those of the flow's report after the ECO.
+
+s21 is ``make signoff`` on a fresh clone of commit 780e68e, which built
+t79's layout again (the same final DEF); its hold is sign-off's. Its
+excerpts are in ``s21_signoff.rst``.

@@ -16,7 +16,7 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (run s20, commit 294cbd6)](doc/images/ixf_top_routed.png)
+![Top level after routing (run s21, commit 780e68e)](doc/images/ixf_top_routed.png)
 
 ## Release 1.0
 
@@ -43,9 +43,10 @@ views and the static drop at its pins. The notes for chip integration are
 in [doc/integration.rst](doc/integration.rst) and those for the analog
 team in [doc/sensor.rst](doc/sensor.rst).
 
-Later commits add the proofs of the two surviving mutants, records,
-documents, and two attempts that were committed and taken back (t51 and
-t53); none of them changes a constraint or RTL file. Two change flow
+The commits between the release and 7a9684f add the proofs of
+the two mutants that then survived, records, documents, and two attempts
+that were committed and taken back (t51 and t53); none of them changes a
+constraint or RTL file. Two change flow
 rules and no result: from commit 1a0854f the top's synthesis reads a
 frozen copy of the tile's slow view (views/ixf_tile_synthesis_ss_100C_1v60.lib,
 the view of s06's routed tile) instead of the tile's current one, and
@@ -71,78 +72,124 @@ are in [runs/t63_t74_spine.rst](runs/t63_t74_spine.rst),
 [runs/s19_signoff.rst](runs/s19_signoff.rst) and
 [runs/t76_t77_hold.rst](runs/t76_t77_hold.rst).
 
-`make signoff` judged commit 294cbd6 on a fresh clone from an empty build
-folder in 94 minutes (run s20, [runs/s20_signoff.rst](runs/s20_signoff.rst)):
+Commit 8cb6b7b changes the top's RTL after the freeze for three reset
+defects, and the tile's RTL not at all:
+
+- the AXI side read the fabric's reset through a synchronizer that
+  lagged `rst_n` by two `axi_clk` edges and read "running" for two edges
+  after an AXI reset, so a context access could be taken while the fabric
+  was in reset and answered SLVERR. The indication is now set at once by
+  either reset and released through two `axi_clk` stages, and the
+  slave's ready decision reads it in one flip-flop only;
+- `rst_n` cleared `core_store_data`, which now holds until the next
+  store's data;
+- the register file's write enables were decoded from flip-flops that
+  `rst_n` cleared asynchronously, so a reset near a `clk` edge could
+  write a dropped result into another register. Those flip-flops now
+  take the reset synchronously, and a write due at the edge after
+  `rst_n` falls still takes place.
+
+The testbench's reset run checks each case and fails on the old RTL, the
+synchronous-reset check covers the register file's clock gate enables
+(51 flip-flops, all asynchronous before the mend), and a third proof
+covers the mutant that the schedule's new reset lets survive. The top was
+laid out again by a new run of the whole flow (t78), and its ECO's hold
+round now places its cells at the driver of a tile pin, since a cell at
+the pin lands below the bus band and drives the band's wire (t79,
+[runs/t78_t79_reset_mend.rst](runs/t78_t79_reset_mend.rst)). The ECO is a
+stage of the flow and ran on the new layout, so no ECO script or metal
+patch is left over.
+
+`make signoff` judged commit 780e68e on a fresh clone from an empty build
+folder in 58 minutes (run s21, [runs/s21_signoff.rst](runs/s21_signoff.rst)):
 both levels to GDS, the whole sign-off of each and every own check.
 
-| Figure | Release 1.0 (s18, ac0849d) | s20 (294cbd6) |
+| Figure | Release 1.0 (s18, ac0849d) | s21 (780e68e) |
 |---|---|---|
 | ixf_tile verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (setup +0.175, hold +0.016 ns) |
 | ixf_top verdict | SIGNOFF OPEN: electrical | SIGNOFF OPEN: electrical, 29 passed |
-| top setup / hold at sign-off | +0.359 / +0.026 ns | +0.305 / +0.027 ns |
-| top pins over the slew limit at ss | 203 (118 at the chain, 19 at the tile's chain pins) | 27 (6 on two eastern chain halves, 21 on spine nets) |
+| top setup / hold at sign-off | +0.359 / +0.026 ns | +0.321 / +0.023 ns |
+| top pins over the slew limit at ss | 203 (118 at the chain, 19 at the tile's chain pins) | 37 (11 on four eastern chain halves, 25 on spine nets, one tile pin behind a hold buffer) |
 | top pins over the load limit | 1 | 0 |
-| flat timing, setup ss / hold ff | +0.311 / +0.026 ns | +0.300 / +0.027 ns |
-| tile budgets met | 53 of 64 | 48 of 64 |
-| sensor pins, setup / hold | +7.366 / +0.131 ns | +7.635 / +0.066 ns |
+| flat timing, setup ss / hold ff | +0.311 / +0.026 ns | +0.300 / +0.023 ns |
+| tile budgets met | 53 of 64 | 53 of 64 |
+| sensor pins, setup / hold | +7.366 / +0.131 ns | +7.383 / +0.116 ns |
 
-s19 (commit 2ccb688) had failed hold at ff by 0.111 ns on the AXI read
-data, since the ECO judged hold on max-rule parasitics alone while
-axi_clk's root carries four delay cells; the ECO's hold round mends it
-(t76). Tile 0's reset now meets its budget (4.222 ns against 4.5 ns),
-but 16 budget figures miss against s18's 11: 13 early (9 on s18) and 3
-late (2), the largest at tile 3, whose clock pin the ECO's re-aim sets
-0.37 ns after tile 2's. Later commits change CI's staging of the flat
-timing's bad cases and the records, not the flow. The clean CI run is under Building and testing.
+Between the release and s21, s19 (commit 2ccb688) failed hold at ff by
+0.111 ns on the AXI read data, which the ECO's hold round mends (t76),
+and s20 (commit 294cbd6, the RTL before the reset mends) signed the tile
+off with the top open on 27 slew pins and 16 missed budget figures
+([runs/s20_signoff.rst](runs/s20_signoff.rst)).
 
-Main's head is not a release: the top is still open on electrical, and 16
-tile budget figures are missed (both in [signoff/pending](signoff/pending)).
+Main's head is not a release: the top is still open on electrical, and
+11 tile budget figures are missed (both in [signoff/pending](signoff/pending)).
 
 ## Status
 
-The RTL is frozen (commit f46af2a), with the outline of 2,450 by 2,040 um
-computed in the floorplan chapter and now held as a goal in both levels'
-locked limits. Figures below come from run s20, `make signoff` on a
-fresh clone of commit 294cbd6, unless a row says otherwise; the
-release's are under Release 1.0 and in [runs/s18_release.rst](runs/s18_release.rst).
+The RTL was frozen at commit f46af2a, with the outline of 2,450 by
+2,040 um computed in the floorplan chapter and now held as a goal in both
+levels' locked limits. Commit 8cb6b7b changed the top's RTL after the
+freeze for the three reset defects above. Figures below come from run
+s21, `make signoff` on a fresh clone of commit 780e68e, unless a row says
+otherwise; the release's are under Release 1.0 and in
+[runs/s18_release.rst](runs/s18_release.rst).
 
 Closed:
 
 - specification, interface and the tables of the design reviews;
-- reference model, RTL (frozen) and self-checking testbench (ten runs; at
-  the top 99.8% of lines and 99.1% of branches, mutants to the bars); the
-  two mutants that survive the bench are proved to change no port while
-  the loaded context keeps the interface's rules (`make
-  check-mutant-proof`: an equivalence from reset for the loader's word
-  index, and a k-induction proof on the tile for tile 2's row-0 valid);
+- reference model, RTL and self-checking testbench (ten runs; at the top
+  100% of lines and 99.6% of branches, mutants to the bars: all 30 and
+  18 of 20 in control logic at the top, 30 and 16 of 20 at the tile). The
+  mutants that survive, at the top the schedule's class reset and tile
+  2's row-0 valid (and the loader's word index, which s21's draw set
+  aside by rule) and at the tile its issue valid and three rows' valids,
+  are proved to change nothing that the fabric's ports show while the
+  loaded context keeps the interface's rules (`make check-mutant-proof`:
+  equivalences from reset for the loader and for the schedule, and
+  k-induction proofs on the tile, each with bad cases that it must
+  catch);
 - constraints by mode, and the sign-off configurations of both levels;
 - the tile from synthesis to GDS, signed off;
 - the top from synthesis to GDS with its ECO: setup, hold (with the
   ECO's hold round), clocks, DRC, antennas, LVS, drop, bench, coverage,
   mutants and the record pass at sign-off;
-- flat timing across both levels at ss and ff, the static drop at the
-  sensor's supply pins and summed over the levels, the sensor's interface
-  timing at its pins, the scan shift and the scan capture simulations at
-  both levels, and the keep-out and utilization rules on the final
-  layouts;
-- the hand-off views and their read-back (on the release, s18; `make handoff` was not run on s20).
+- flat timing across both levels at ss and ff, with the worst slack of
+  the paths between `clk` and `axi_clk`, the static drop at the sensor's
+  supply pins and summed over the levels, the sensor's interface timing
+  at its pins, the scan shift and the scan capture simulations at both
+  levels, the synchronous-reset check, and the keep-out and utilization
+  rules on the final layouts;
+- the hand-off views and their read-back (`make handoff` on s21's build: every view read back, the timing models within 0.012 ns of flat timing at every port and corner).
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- slew over the limit at 27 pins at ss: 6 on two eastern halves of the
-  returning chain, which leave their met5 track from global routing on
-  (0.77 to 0.79 ns), and 21 on repair buffers of the spine's long nets
-  (530 to 1,680 um) in its upper rows and the east channel, where the
-  rows for repeaters end below the bus band (worst 0.88 ns against
-  0.75 ns);
-- 16 of the 64 tile budget figures in the four places: 13 early
-  arrivals, missed by up to 0.278 ns (tile 3's configuration data), and
-  three late ones (tile 0's and tile 3's operand bus by 0.028 and
-  0.046 ns, tile 3's results by 0.052 ns), which the tiles' own margins
-  absorb (flat setup and hold pass). Tile 3's clock pin sits 0.37 ns
-  after tile 2's once the ECO re-aims it, which makes most of tile 3's
-  misses. Delay cells at the early inputs did not route (t54 in the
-  views, t77 in the ECO).
+- slew over the limit at 37 pins at ss: 11 on four eastern
+  halves of the returning chain, which leave their met5 track from global
+  routing on (0.75 to 0.79 ns), 25 on the spine's long nets in its upper
+  rows and the east channel, where the rows for repeaters end below the
+  bus band (worst 1.045 ns against 0.75 ns), and tile 2's
+  `issue_variant[1]` at 0.756 ns against the tile pin's 0.725 ns, driven
+  across the bus band by the ECO's hold buffer;
+- 11 of the 64 tile budget figures in the four places: nine early
+  arrivals, missed by up to 0.296 ns (tile 3's configuration data), and
+  two late ones (tile 3's operand bus by 0.101 ns and its results by
+  0.004 ns), which the tiles' own margins absorb (flat setup and hold
+  pass). The ECO's hold round gives delay only to pins under the tile
+  view's hold margin, not to the budget's 0.2 ns, and delay cells at every
+  early input did not route (t54 in the views, t77 in the ECO).
+
+Not covered, and known:
+
+- the tile proofs show the relation to the frozen tile that the top
+  reads, not equal tile pins: two of the tile's mutants change its
+  `chain_out` valid and its `result` in idle cycles, which the top never
+  captures, and that last step is argued, not proved at the top;
+- the testbench does not check the timing of the fallback to a register
+  access while a context access is blocked, the SLVERR of a context
+  access whose ready is already high when `rst_n` falls, or the OKAY of
+  one whose acknowledge comes at the edge at which the reset is seen;
+- the synchronous-reset check reads the synthesized netlist, and covers
+  the register file's clock gate enables, not its data inputs.
 
 Tried this pass and not kept (runs t50 to t53,
 [runs/t50_t53_closure.rst](runs/t50_t53_closure.rst)): a column of repeater
@@ -181,23 +228,23 @@ Figures below name their run in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.175 ns, signed off | s20 |
-| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s20 |
-| Setup: top | slack >= 0 | +0.305 ns | s20 |
-| Hold at every corner: top | slack >= 0 | +0.027 ns | s20 |
-| Flat timing across both levels, ss and ff | met | setup +0.300 ns, hold +0.027 ns | s20 |
-| Tile budgets in all four places | met | 48 of 64 figures met; late: tile 0's operands -0.028 ns, tile 3's operands -0.046 ns, tile 3's results -0.052 ns; early: worst -0.278 ns (config_data at tile 3) | s20 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s20 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s20 |
-| Static drop per rail, summed over the levels | within 3% | 0.633% VSS, 0.629% VDD (top 0.623% at tile 2, tile 0.010%) | s20 |
-| Static drop in the top (its share) | within 2% | 1.279% VDD, 1.242% VSS, fed at the die edge | s20 |
-| Static drop at the sensor's supply pins | within 2% | 0.688% VDD, 0.692% VSS | s20 |
-| Sensor interface timing at the macro pins | met | setup +7.635 ns (done, func ss), hold +0.066 ns (select, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s20 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s20 |
-| Design rules (slew, load) | none over | 27 pins over slew at ss (open), none over load | s20 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s20 |
-| Channels between tiles | at most 40 um | 39.56 um | s20 |
-| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,795 synthesized at five rows (tile 19,218, top 16,923) | s20 |
+| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.175 ns, signed off | s21 |
+| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s21 |
+| Setup: top | slack >= 0 | +0.321 ns | s21 |
+| Hold at every corner: top | slack >= 0 | +0.023 ns | s21 |
+| Flat timing across both levels, ss and ff | met | setup +0.300 ns, hold +0.023 ns; between the clocks setup +0.724 ns, hold +0.097 ns | s21 |
+| Tile budgets in all four places | met | 53 of 64 figures met; late: tile 3's operands -0.101 ns, tile 3's results -0.004 ns; early: worst -0.296 ns (config_data at tile 3) | s21 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s21 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s21 |
+| Static drop per rail, summed over the levels | within 3% | 0.630% VSS, 0.626% VDD (VSS: top 0.619% at tile 2, tile 0.010%) | s21 |
+| Static drop in the top (its share) | within 2% | 1.268% VDD, 1.230% VSS, fed at the die edge | s21 |
+| Static drop at the sensor's supply pins | within 2% | 0.666% VDD, 0.671% VSS | s21 |
+| Sensor interface timing at the macro pins | met | setup +7.383 ns (done, func ss), hold +0.116 ns (start, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s21 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s21 |
+| Design rules (slew, load) | none over | 37 pins over slew at ss (open), none over load | s21 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s21 |
+| Channels between tiles | at most 40 um | 39.56 um | s21 |
+| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,394 synthesized at five rows (tile 19,218, top 16,522) | s21 |
 
 ## Building and testing
 
@@ -207,7 +254,7 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off command's source checks (lock, design, bench,
 coverage, mutants) at both levels, the project's own simulations and the
-proofs of the two surviving mutants, both levels at full size through
+proofs of the surviving mutants, both levels at full size through
 detailed routing to GDS (the top with its ECO), `signoff run --early` on
 each placed level and the sign-off's placement, grid, routing, constraint
 and macro groups on each final layout, the floorplan and scan rule check,
@@ -220,10 +267,7 @@ side at pinned thread counts, at most 15 threads at once: the source
 checks and simulations beside the tile's flow, the tile's own checks
 beside the top's flow, and the top's checks side by side once it is
 built. It ends with a line `ci: N passed, N failed` (37 steps). The last
-clean run of `.ci/run` (a fresh clone, an empty HOME) passed every step
-on commit 01725e6, whose flow, constraints and RTL are those of s20
-(`ci: 37 passed, 0 failed`, 46 minutes, its first 14 minutes beside the end of
-s20's own checks).
+clean run of `.ci/run` (a fresh clone, an empty HOME) CI_LINE
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the tile beside the top's flow and then that of the top,
@@ -231,9 +275,9 @@ and runs the own checks that read their results three at a time (flat
 timing, tile budgets, drop at the sensor, scan shift and scan capture at
 both levels, the sensor's interface timing, keep-out and utilization). It
 is not part of CI. On a fresh clone of the release commit ac0849d it ran
-through in 105 minutes (run s18), and on commit 294cbd6 in 94 minutes
-(run s20). `make handoff` then writes the
-hand-off views (see Release 1.0).
+through in 105 minutes (run s18), on commit 294cbd6 in 94 minutes
+(run s20) and on commit 780e68e in 58 minutes (run s21). `make handoff`
+then writes the hand-off views (see Release 1.0) in about a minute.
 
 Other targets are listed by `make help`. The main ones:
 
