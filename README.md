@@ -267,7 +267,9 @@ side at pinned thread counts, at most 15 threads at once: the source
 checks and simulations beside the tile's flow, the tile's own checks
 beside the top's flow, and the top's checks side by side once it is
 built. It ends with a line `ci: N passed, N failed` (37 steps). The last
-clean run of `.ci/run` (a fresh clone, an empty HOME) CI_LINE
+clean run of `.ci/run` (a fresh clone, an empty HOME) passed every step
+on commit 01725e6, before the reset mends (`ci: 37 passed, 0 failed`, 46
+minutes); no clean run of a later commit has finished yet.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the tile beside the top's flow and then that of the top,
