@@ -3,9 +3,34 @@
 set passed 0
 set failed 0
 
+# A rule that misses can stand open on the pending list as
+# floorplan_NAME, with its reason. A listed rule that passes fails, so
+# that its row goes.
+set pending [dict create]
+if {[info exists ::env(IXF_PENDING)]} {
+  if {![file exists $::env(IXF_PENDING)]} {
+    puts "FAIL setup: no pending list at $::env(IXF_PENDING)"
+    exit 1
+  }
+  set list_file [open $::env(IXF_PENDING)]
+  foreach line [split [read $list_file] "\n"] {
+    if {[regexp {^(floorplan_\S+)\s+(.*)$} $line - key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $list_file
+}
+
 proc rule {name ok detail} {
-  if {$ok} {
+  set key floorplan_$name
+  if {$ok && [dict exists $::pending $key]} {
+    puts "FAIL $name: $detail now passes, so its pending row must go"
+    incr ::failed
+  } elseif {$ok} {
     puts "PASS $name: $detail"
+    incr ::passed
+  } elseif {[dict exists $::pending $key]} {
+    puts "OPEN $name: $detail ([dict get $::pending $key])"
     incr ::passed
   } else {
     puts "FAIL $name: $detail"

@@ -158,7 +158,7 @@ top-check:
 	IXF_LEVEL=tile IXF_LEFS="$(wordlist 1,2,$(IXF_TOP_LEFS))" IXF_DEF=$(TILE_BUILD)/placed.def \
 	  openroad -no_init -exit -threads $(IXF_TOP_THREADS) $(IXF_ROOT)/checks/floorplan_rules.tcl
 	IXF_LEFS="$(IXF_TOP_LEFS)" IXF_DEF=$(IXF_TOP_RESULTS)/$(IXF_TOP_STEP).def \
-	  IXF_CONFIG=$(IXF_TOP_CONFIG) \
+	  IXF_CONFIG=$(IXF_TOP_CONFIG) IXF_PENDING=$(IXF_ROOT)/signoff/pending \
 	  openroad -no_init -exit -threads $(IXF_TOP_THREADS) $(IXF_ROOT)/checks/floorplan_rules.tcl
 
 # The check must fail on a spoiled copy of the same layout, on each rule
@@ -173,6 +173,12 @@ top-check-case:
 	    sensor_ring_wires chain_repeaters; do \
 	  grep -q "^FAIL $$rule:" $(IXF_TOP_REPORTS)/check_spoiled.txt || { echo "not caught: $$rule"; exit 1; }; \
 	done
+	! IXF_LEFS="$(IXF_TOP_LEFS)" IXF_DEF=$(IXF_TOP_RESULTS)/$(IXF_TOP_STEP).def \
+	  IXF_CONFIG=$(IXF_TOP_CONFIG) IXF_PENDING=$(IXF_ROOT)/tests/cases/floorplan_pending_stale \
+	  openroad -no_init -exit -threads $(IXF_TOP_THREADS) $(IXF_ROOT)/checks/floorplan_rules.tcl \
+	  > $(IXF_TOP_REPORTS)/check_stale_row.txt 2>&1
+	grep -q "^FAIL pins_placed: .* now passes, so its pending row must go" $(IXF_TOP_REPORTS)/check_stale_row.txt \
+	  || { echo "not caught: a pending row of a rule that passes"; exit 1; }
 
 top-images:
 	IXF_LEFS="$(IXF_TOP_LEFS)" IXF_DEF=$(IXF_TOP_RESULTS)/$(IXF_TOP_STEP).def \
