@@ -508,6 +508,9 @@ and setup at sign-off (t73, s19). These points stay open:
    routing runs with met5 in full everywhere and only the ECO, which
    sources the file again, applies it. The file's comment now says so
    (commit cf6d126); the setting stays, as t73's layout was judged with it.
-#. Margin of the utilization rule. t73's rows for logic are 50.06% full,
-   0.06 points inside the rule, so the next floorplan change sizes the
-   added rows from the rule and the measured cells.
+#. Utilization rule. t73's rows for logic were 50.06% full, 0.06 points
+   inside the rule. The RTL with the reset mends synthesizes 388 fewer
+   cells, and t78's rows are 49.5% full (236,126 of 477,381 um2), outside
+   it, so the rule stands open on the pending list. The next floorplan
+   change takes at least 5,130 um2 of rows for logic away, sized from the
+   rule and the measured cells.

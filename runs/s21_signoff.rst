@@ -70,5 +70,16 @@ tile budgets 53 of 64 (48), flat +0.300 / +0.023 ns (+0.300 / +0.027),
 sensor +7.383 / +0.116 ns (+7.635 / +0.066), drop at the sensor 0.666 /
 0.671% (0.688 / 0.692%), power 225.2 mW (228.4 mW).
 
-Not run on this build: ``make ci`` (its clean run is in the README) and
-``signoff run --release``.
+Not run on this build: ``make ci`` and ``signoff run --release``. The
+floorplan and scan rule check is not part of ``make signoff``. Its run in
+CI's clean run of commit 330124f, on the same placed top, failed one
+rule::
+
+  FAIL top_utilization: 22343 cells, 236126 um2, fill 49.5% of 477381 um2 of rows for logic (55 +- 5)
+  21 passed, 1 failed
+
+t73's floorplan had left the fill at 50.06%, and the mended RTL's 388
+fewer cells take it under the rule. The rule now stands open on the
+pending list (the check reads it as the other own checks do), and a
+floorplan change that takes at least 5,130 um2 of rows away is the next
+step.

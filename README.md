@@ -121,8 +121,9 @@ and s20 (commit 294cbd6, the RTL before the reset mends) signed the tile
 off with the top open on 27 slew pins and 16 missed budget figures
 ([runs/s20_signoff.rst](runs/s20_signoff.rst)).
 
-Main's head is not a release: the top is still open on electrical, and
-11 tile budget figures are missed (both in [signoff/pending](signoff/pending)).
+Main's head is not a release: the top is still open on electrical, 11
+tile budget figures are missed, and the placed top's utilization is under
+its rule (all in [signoff/pending](signoff/pending)).
 
 ## Status
 
@@ -177,6 +178,13 @@ Open (each stands in [signoff/pending](signoff/pending)):
   pass). The ECO's hold round gives delay only to pins under the tile
   view's hold margin, not to the budget's 0.2 ns, and delay cells at every
   early input did not route (t54 in the views, t77 in the ECO).
+
+- the placed top's utilization: its rows for logic are 49.5% full
+  against 55 +- 5% (t78, built again by s21), since the mended RTL
+  synthesizes 388 fewer cells and t73's floorplan had left 0.06 points of
+  margin. The floorplan and scan rule check reports it as open from the
+  pending list. A floorplan change that takes at least 5,130 um2 of rows
+  for logic away is the next step, with a new layout and sign-off.
 
 Not covered, and known:
 
