@@ -276,8 +276,10 @@ checks and simulations beside the tile's flow, the tile's own checks
 beside the top's flow, and the top's checks side by side once it is
 built. It ends with a line `ci: N passed, N failed` (37 steps). The last
 clean run of `.ci/run` (a fresh clone, an empty HOME) passed every step
-on commit 01725e6, before the reset mends (`ci: 37 passed, 0 failed`, 46
-minutes); no clean run of a later commit has finished yet.
+on commit 6d44a6d, whose flow, constraints and RTL are those of s21
+(`ci: 37 passed, 0 failed`, 28 minutes). Its run on commit 330124f had
+failed the floorplan rule on the placed top's utilization, which now
+stands open on the pending list (see Status).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the tile beside the top's flow and then that of the top,
