@@ -388,6 +388,9 @@ and ``s_axi_wready`` together, for one cycle, once both write channels are
 valid and the target can take the write, and ``s_axi_arready`` once a read
 is valid and its target can take it. When a read and a write are both
 waiting, the one of the other kind than the last transaction goes first.
+When it is the turn of a context access that ``rst_n`` blocks, the other
+one's ready rises no earlier than the second ``axi_clk`` edge after
+``rst_n`` falls.
 The order of the first such pair after ``axi_rst_n`` is free.
 The readies rise in the cycle after an idle slave sees the valids, and
 the slave is idle from the edge of the previous response handshake, so a
