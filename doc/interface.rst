@@ -59,7 +59,9 @@ core_done_valid       out   1     a fabric result is written in this cycle
 core_done_rd          out   4     register written
 ===================== ===== ===== ==============================================
 
-All core outputs come from flip-flops. Every ready depends only on the
+Every core output comes from a flip-flop, except ``core_done_valid``,
+which is the retirement schedule's flip-flop gated by the fabric's
+synchronized reset so that it falls at once with ``rst_n``. Every ready depends only on the
 fabric's state, never on the valid or the fields presented in the same
 cycle.
 
@@ -482,27 +484,35 @@ Event          Outcome
 ============== =============================================================
 ``rst_n`` low  When ``rst_n`` falls in cycle *n*, the readies,
                ``core_done_valid`` and ``core_store_data_valid`` are low
-               from cycle *n*. Buffered and in-flight instructions, loads
-               and stores are dropped, with no done or store data valid
-               for them, and ``core_store_data`` keeps its value. A
-               register-file write due at edge *n+1* (an instruction's
-               result, or a load that executes in cycle *n*) still takes
-               place, and nothing accepted before writes the register file
-               at edge *n+2* or later. No context is loaded afterwards.
-               The register file keeps its other contents. A new context
-               access from AXI waits with its ready low until the fabric
-               has left reset. An access whose ready is already high when
-               ``rst_n`` falls, or one that is outstanding, completes with
-               SLVERR and read data 0, unless the fabric has acknowledged
-               it. An acknowledged access completes with OKAY, the write
-               performed and the read data right, but one acknowledged at
-               the edge that begins cycle *n* can complete with SLVERR. A
-               write answered SLVERR may or may not have been performed,
-               so the word holds its old or its new value. Accesses to the
-               registers at 0x2000 and up go on.
-``rst_n`` high The core readies rise at the third ``clk`` edge after
+               from cycle *n*. The rest of the fabric takes the reset at
+               edge *n+3*, or at edge *n+4* when ``rst_n`` falls so close
+               to edge *n+1* that the fabric first sees it at edge *n+2*.
+               Until then it goes on with what it had accepted. A
+               register-file write due at edge *n+1*, *n+2* or *n+3* (an
+               instruction's result, or a load that executes in the cycle
+               before) takes place, whole and to the register that its
+               request names, and so can one due at edge *n+4*. Nothing
+               accepted before writes the register file at edge *n+5* or
+               later. These writes show no ``core_done_valid``.
+               ``core_store_data`` can take the data of an accepted store
+               at edges *n+1* to *n+4*, without its valid, and then keeps
+               its value. Buffered and in-flight instructions, loads and
+               stores that have not written by then are dropped. No
+               context is loaded afterwards. The register file keeps its
+               other contents. A new context access from AXI waits with
+               its ready low until the fabric has left reset. An access
+               whose ready is already high when ``rst_n`` falls, or one
+               that is outstanding, completes with SLVERR and read data 0,
+               unless the fabric has acknowledged it. An acknowledged
+               access completes with OKAY, the write performed and the
+               read data right, but one acknowledged at edge *n+2* or
+               later can complete with SLVERR. A write answered SLVERR may
+               or may not have been performed, so the word holds its old
+               or its new value. Accesses to the registers at 0x2000 and
+               up go on.
+``rst_n`` high The core readies rise at the fifth ``clk`` edge after
                ``rst_n`` rises, so the first handshake can be at the
-               fourth. It is taken as usual. A context access that waits
+               sixth. It is taken as usual. A context access that waits
                on AXI is taken once STATUS bit 10 has cleared.
 ``axi_rst_n``  All AXI readies and response valids go low. An outstanding
 low            transaction is dropped without a response. A write that was
@@ -510,9 +520,9 @@ low            transaction is dropped without a response. A write that was
                CONTROL, THRESHOLD, MEASURE and both codes take their reset
                values, and ``sensor_alarm`` goes low. The core interface
                goes on.
-``axi_rst_n``  The AXI readies can rise from the third ``axi_clk`` edge
+``axi_rst_n``  The AXI readies can rise from the fifth ``axi_clk`` edge
 high           after ``axi_rst_n`` rises, so the first handshake can be
-               at the fourth. While ``rst_n`` is low a context access
+               at the sixth. While ``rst_n`` is low a context access
                waits until the fabric has left reset. Measurements start
                after 256 cycles.
 ============== =============================================================

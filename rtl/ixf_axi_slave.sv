@@ -16,6 +16,7 @@ module ixf_axi_slave
 (
   input  logic                     axi_clk,
   input  logic                     axi_rst_n,
+  input  logic                     axi_rst_clocked_n,
   input  logic                     scan_en,
 
   input  logic                     s_axi_awvalid,
@@ -150,45 +151,24 @@ module ixf_axi_slave
   assign write_address = {s_axi_awaddr[15:2], 2'b00};
   assign write_register_ok = write_address == ADDR_CONTROL || write_address == ADDR_THRESHOLD || write_address == ADDR_MEASURE;
 
-  // transaction sequence
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
+  // Transaction sequence. The state reaches the request to the fabric, so
+  // it takes the clocked reset and changes only at axi_clk edges.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_clocked_n) begin
       state <= IDLE;
-      write_address_phase <= 1'b0;
-      read_address_phase <= 1'b0;
       last_was_write <= 1'b0;
       fabric_reset_seen <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= RESP_OKAY;
-      s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= RESP_OKAY;
-      s_axi_rdata <= '0;
     end else begin
       fabric_reset_seen <= fabric_in_reset;
-      write_address_phase <= take_write;
-      read_address_phase <= take_read;
 
       if (write_address_phase) begin
         last_was_write <= 1'b1;
-        if (write_is_context) begin
-          state <= CONTEXT_WAIT;
-        end else begin
-          s_axi_bvalid <= 1'b1;
-          s_axi_bresp <= write_register_ok ? RESP_OKAY : RESP_SLVERR;
-          state <= WRITE_RESPONSE;
-        end
+        state <= write_is_context ? CONTEXT_WAIT : WRITE_RESPONSE;
       end
 
       if (read_address_phase) begin
         last_was_write <= 1'b0;
-        if (read_is_context) begin
-          state <= CONTEXT_WAIT;
-        end else begin
-          s_axi_rvalid <= 1'b1;
-          s_axi_rresp <= register_read_ok ? RESP_OKAY : RESP_SLVERR;
-          s_axi_rdata <= register_rdata;
-          state <= READ_RESPONSE;
-        end
+        state <= read_is_context ? CONTEXT_WAIT : READ_RESPONSE;
       end
 
       unique case (state)
@@ -199,31 +179,16 @@ module ixf_axi_slave
         // reset follows it.
         CONTEXT_WAIT: begin
           if (ctx_ack || fabric_reset_seen) begin
-            if (ctx_write) begin
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp <= ctx_ack ? RESP_OKAY : RESP_SLVERR;
-              state <= WRITE_RESPONSE;
-            end else begin
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp <= ctx_ack ? RESP_OKAY : RESP_SLVERR;
-              s_axi_rdata <= ctx_ack ? ctx_rdata : 32'd0;
-              state <= READ_RESPONSE;
-            end
+            state <= ctx_write ? WRITE_RESPONSE : READ_RESPONSE;
           end
         end
 
         WRITE_RESPONSE: begin
-          if (s_axi_bready) begin
-            s_axi_bvalid <= 1'b0;
-            state <= IDLE;
-          end
+          if (s_axi_bready) state <= IDLE;
         end
 
         READ_RESPONSE: begin
-          if (s_axi_rready) begin
-            s_axi_rvalid <= 1'b0;
-            state <= IDLE;
-          end
+          if (s_axi_rready) state <= IDLE;
         end
 
         default: state <= IDLE;
@@ -231,10 +196,51 @@ module ixf_axi_slave
     end
   end
 
-  // Request to the fabric. These flops are sampled by clk, so they take the
-  // reset synchronously and change only at axi_clk edges.
-  always_ff @(posedge axi_clk) begin
+  // The readies and responses go low at once when axi_rst_n falls.
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
+      write_address_phase <= 1'b0;
+      read_address_phase <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= '0;
+    end else begin
+      write_address_phase <= take_write;
+      read_address_phase <= take_read;
+
+      if (write_address_phase && !write_is_context) begin
+        s_axi_bvalid <= 1'b1;
+        s_axi_bresp <= write_register_ok ? RESP_OKAY : RESP_SLVERR;
+      end
+
+      if (read_address_phase && !read_is_context) begin
+        s_axi_rvalid <= 1'b1;
+        s_axi_rresp <= register_read_ok ? RESP_OKAY : RESP_SLVERR;
+        s_axi_rdata <= register_rdata;
+      end
+
+      if (state == CONTEXT_WAIT && (ctx_ack || fabric_reset_seen)) begin
+        if (ctx_write) begin
+          s_axi_bvalid <= 1'b1;
+          s_axi_bresp <= ctx_ack ? RESP_OKAY : RESP_SLVERR;
+        end else begin
+          s_axi_rvalid <= 1'b1;
+          s_axi_rresp <= ctx_ack ? RESP_OKAY : RESP_SLVERR;
+          s_axi_rdata <= ctx_ack ? ctx_rdata : 32'd0;
+        end
+      end
+
+      if (state == WRITE_RESPONSE && s_axi_bready) s_axi_bvalid <= 1'b0;
+      if (state == READ_RESPONSE && s_axi_rready) s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  // Request to the fabric. These flops are sampled by clk, so they take the
+  // clocked reset and change only at axi_clk edges.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_clocked_n) begin
       ctx_req <= 1'b0;
       ctx_write <= 1'b0;
       ctx_addr <= '0;
@@ -271,6 +277,7 @@ module ixf_axi_slave
   ixf_sensor_if u_sensor_if (
     .clk               (axi_clk),
     .rst_n             (axi_rst_n),
+    .rst_clocked_n     (axi_rst_clocked_n),
     .monitor           (monitor),
     .threshold         (threshold),
     .request_write     (request_write),

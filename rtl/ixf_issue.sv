@@ -3,12 +3,15 @@
 // loads and stores in one entry each. Every entry keeps its age against the
 // others, and each request waits only for older requests that touch one of
 // its registers and for results still in flight. Only the head dispatches,
-// and all checks and readies work from flip-flops.
+// and all checks and readies work from flip-flops. The readies and the store
+// data valid take the reset at once, every other flip-flop takes the clocked
+// reset synchronously.
 module ixf_issue
   import ixf_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    rst_clocked_n,
 
   // core
   input  logic                    core_issue_valid,
@@ -179,8 +182,8 @@ module ixf_issue
   // empty, so that its enable does not wait for the dispatch decision.
   assign skid_valid_next = skid_valid ? !dispatch : (head_valid && !dispatch && issue_handshake);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -189,10 +192,8 @@ module ixf_issue
     end
   end
 
-  // The entries' fields reach the load and store checks, so they take the
-  // reset synchronously.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       head <= '0;
       skid <= '0;
     end else begin
@@ -209,8 +210,8 @@ module ixf_issue
   // each copy drives only its lane's read muxes. A single copy fanned out
   // to every read mux took 2.7 ns of the cycle (run s04). Each copy always
   // equals the head's field.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       read_addr_a <= '0;
       read_addr_b <= '0;
       read_addr_c <= '0;
@@ -243,8 +244,8 @@ module ixf_issue
   assign skid_hit = |(reserved_kept & registers_of(skid));
   assign incoming_hit = |(reserved_kept & registers_of(incoming));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       head_reserved <= 1'b0;
     end else if (takes_incoming) begin
       head_reserved <= incoming_hit || (dispatch && touches(incoming, head.rd));
@@ -283,8 +284,8 @@ module ixf_issue
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       head_ordered <= 1'b0;
     end else begin
       head_ordered <= (load_oldest_next && head_load_next) || (store_oldest_next && head_store_next);
@@ -305,7 +306,7 @@ module ixf_issue
   assign store_incoming_hit = reserved_kept[core_store_rs] || (dispatch && head.rd == core_store_rs);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       load_reserved <= 1'b0;
       store_reserved <= 1'b0;
     end else begin
@@ -318,13 +319,11 @@ module ixf_issue
   // is younger than an instruction taken with it, and a store is older.
   assign remaining = 2'(head_valid) + 2'(skid_valid) - 2'(dispatch);
 
-  // Load and store entries. They decide the register file's load write
-  // and the store's read, so they take the reset synchronously and change
-  // only at clk edges.
+  // load and store entries
   assign load_valid_next = load_handshake || (load_valid && !load_execute);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       load_valid <= 1'b0;
       load_rd <= '0;
       load_older_instructions <= '0;
@@ -348,7 +347,7 @@ module ixf_issue
   assign store_valid_next = store_handshake || (store_valid && !store_execute);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       store_valid <= 1'b0;
       store_rs <= '0;
       store_older_instructions <= '0;
@@ -369,7 +368,7 @@ module ixf_issue
     end
   end
 
-  // readies
+  // The readies go low at once when rst_n falls.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_issue_ready <= 1'b0;
@@ -383,8 +382,8 @@ module ixf_issue
   end
 
   // reservations
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       reserved <= '0;
     end else begin
       for (int r = 0; r < REGS; r++) begin
@@ -402,7 +401,7 @@ module ixf_issue
   logic [WORD_BITS-1:0] store_read;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       store_pending <= 1'b0;
     end else begin
       store_pending <= store_execute;
@@ -417,7 +416,7 @@ module ixf_issue
     end
   end
 
-  // The data are held until the next store's data, through rst_n too.
+  // The data are held until the next store's data and take no reset.
   always_ff @(posedge clk) begin
     if (store_pending) begin
       core_store_data <= store_read;
@@ -433,7 +432,7 @@ module ixf_issue
   // retirement
   ixf_schedule u_schedule (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_clocked_n),
     .dispatch       (dispatch),
     .dispatch_rd    (head.rd),
     .dispatch_class (head.class_number),
@@ -446,7 +445,7 @@ module ixf_issue
     .write_rd       (fabric_write_addr)
   );
 
-  // The schedule resets synchronously, and the port goes low at once.
+  // The schedule takes the clocked reset, and the port goes low at once.
   assign core_done_valid = fabric_write && rst_n;
   assign core_done_rd = fabric_write_addr;
 

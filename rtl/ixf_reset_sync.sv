@@ -1,9 +1,20 @@
-// Reset synchronizer: asynchronous assertion, release after two edges
-module ixf_reset_sync (
+// Reset synchronizer: asynchronous assertion, release at a clock edge
+//
+// The chain first/second is cleared by the raw reset. With CLOCKED set, two
+// plain flops sample the chain, so that rst_clocked_n asserts and releases
+// at clock edges only and synchronous resets taken from it are timed like
+// any other path. The asynchronous output then goes through two more
+// stages, cleared by the chain, so that both outputs release at the same
+// edge while rst_sync_n still asserts at once.
+module ixf_reset_sync #(
+  parameter bit CLOCKED = 1'b1
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_clocked_n,
+  output logic rst_partition_n
 );
 
   logic first;
@@ -19,7 +30,36 @@ module ixf_reset_sync (
     end
   end
 
-  // test mode hands the reset to the tester
-  assign rst_sync_n = test_mode ? rst_n : second;
+  if (CLOCKED) begin : gen_clocked
+    logic first_clocked;
+    logic second_clocked;
+    logic third;
+    logic fourth;
+
+    // first_clocked samples an asynchronously falling signal
+    always_ff @(posedge clk) begin
+      first_clocked <= second;
+      second_clocked <= first_clocked;
+    end
+
+    always_ff @(posedge clk or negedge second) begin
+      if (!second) begin
+        third <= 1'b0;
+        fourth <= 1'b0;
+      end else begin
+        third <= 1'b1;
+        fourth <= third;
+      end
+    end
+
+    // test mode hands the reset to the tester
+    assign rst_sync_n = test_mode ? rst_n : fourth;
+    assign rst_clocked_n = second_clocked;
+    assign rst_partition_n = test_mode ? rst_n : second_clocked;
+  end else begin : gen_plain
+    assign rst_sync_n = test_mode ? rst_n : second;
+    assign rst_clocked_n = 1'b1;
+    assign rst_partition_n = 1'b1;
+  end
 
 endmodule

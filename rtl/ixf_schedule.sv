@@ -42,8 +42,8 @@ module ixf_schedule
   assign dispatch_slot = dispatch_latency - 1'b1;
 
   // Shift, and enter the new write. Slot 1 decides the register file's
-  // write, so the slots take the reset synchronously and change only at
-  // clk edges.
+  // write, so the slots take the clocked reset synchronously and change
+  // only at clk edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 1; k <= LAST_SLOT; k++) begin
@@ -75,7 +75,7 @@ module ixf_schedule
   // Busy bit per class for the next cycle. The slot mux reads flops only,
   // and the dispatch of this cycle joins at the last gate, to keep the
   // dispatch decision off the long path.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       class_busy <= '0;
     end else begin

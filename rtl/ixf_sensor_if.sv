@@ -11,6 +11,7 @@ module ixf_sensor_if
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_clocked_n,
 
   input  logic                        monitor,
   input  logic [SENSOR_CODE_BITS-1:0] threshold,
@@ -68,10 +69,10 @@ module ixf_sensor_if
     end
   end
 
-  // The flops at the sensor pins take the reset synchronously, so an
-  // asynchronous reset never changes them inside the sensor's setup window.
+  // The flops at the sensor pins take the clocked reset, so a reset never
+  // changes them inside the sensor's setup window.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       sensor_enable <= 1'b1;
       sensor_select <= 1'b0;
       sensor_start <= 1'b0;

@@ -52,23 +52,30 @@ module ixf_top
 
   // resets
   logic rst_sync_n;
+  logic rst_clocked_n;
+  logic tile_rst_n;
   logic axi_rst_sync_n;
+  logic axi_rst_clocked_n;
   logic fabric_reset_n;
   logic fabric_running;
   logic fabric_in_reset;
 
   ixf_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .rst_sync_n      (rst_sync_n),
+    .rst_clocked_n   (rst_clocked_n),
+    .rst_partition_n (tile_rst_n)
   );
 
   ixf_reset_sync u_axi_reset_sync (
-    .clk        (axi_clk),
-    .rst_n      (axi_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (axi_rst_sync_n)
+    .clk             (axi_clk),
+    .rst_n           (axi_rst_n),
+    .test_mode       (test_mode),
+    .rst_sync_n      (axi_rst_sync_n),
+    .rst_clocked_n   (axi_rst_clocked_n),
+    .rst_partition_n ()
   );
 
   // The fabric's reset state on axi_clk: set at once by either reset, and
@@ -76,11 +83,15 @@ module ixf_top
   // the AXI reset's own synchronizer after an AXI reset alone.
   assign fabric_reset_n = rst_sync_n && axi_rst_n;
 
-  ixf_reset_sync u_fabric_reset_sync (
-    .clk        (axi_clk),
-    .rst_n      (fabric_reset_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (fabric_running)
+  ixf_reset_sync #(
+    .CLOCKED (1'b0)
+  ) u_fabric_reset_sync (
+    .clk             (axi_clk),
+    .rst_n           (fabric_reset_n),
+    .test_mode       (test_mode),
+    .rst_sync_n      (fabric_running),
+    .rst_clocked_n   (),
+    .rst_partition_n ()
   );
 
   assign fabric_in_reset = !fabric_running;
@@ -116,6 +127,7 @@ module ixf_top
   ixf_issue u_issue (
     .clk                   (clk),
     .rst_n                 (rst_sync_n),
+    .rst_clocked_n         (rst_clocked_n),
     .core_issue_valid      (core_issue_valid),
     .core_issue_ready      (core_issue_ready),
     .core_issue_opcode     (core_issue_opcode),
@@ -212,7 +224,7 @@ module ixf_top
   // tiles, west to east
   ixf_tile u_tile0 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (tile_rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[0 +: TILE_SCAN_CHAINS]),
@@ -233,7 +245,7 @@ module ixf_top
 
   ixf_tile u_tile1 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (tile_rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -254,7 +266,7 @@ module ixf_top
 
   ixf_tile u_tile2 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (tile_rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[2*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -275,7 +287,7 @@ module ixf_top
 
   ixf_tile u_tile3 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (tile_rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[3*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -324,7 +336,7 @@ module ixf_top
 
   ixf_ctx_loader u_ctx_loader (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_clocked_n),
     .scan_en        (scan_en),
     .load_start     (load_start),
     .load_context   (load_context),
@@ -440,6 +452,7 @@ module ixf_top
   ixf_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_sync_n),
+    .axi_rst_clocked_n (axi_rst_clocked_n),
     .scan_en         (scan_en),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
