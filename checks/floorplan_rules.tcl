@@ -617,7 +617,7 @@ if {$placed_cells > 0} {
       lappend problems "chain $chain has $length flops"
     } elseif {[llength $clocks] != 1} {
       lappend problems "chain $chain mixes clocks $clocks"
-    } elseif {[string match *sync.first* $last]} {
+    } elseif {[string match *sync.*first* $last]} {
       lappend problems "chain $chain ends on $last"
     }
     incr chained $length

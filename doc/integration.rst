@@ -122,11 +122,9 @@ y (um)                Ports
 1,425.62 - 1,430.38   ``scan_out[24]`` to ``[31]``
 ===================== ==========================================================
 
-Every core output, every AXI output and ``sensor_alarm`` comes from a
-flip-flop, but for ``core_done_valid``, the schedule's flip-flop gated by
-the fabric's synchronized reset so that it falls at once with ``rst_n``.
-No path runs from an input pin to an output pin within one cycle. The ports' behaviour is specified in the interface page
-(``interface.rst``).
+No path runs from an input pin to an output pin within one cycle. The
+ports' behaviour, and which outputs come straight from flip-flops, is
+specified in the interface page (``interface.rst``).
 
 Clocks
 ------
@@ -164,7 +162,7 @@ Resets and test inputs
 ----------------------
 
 ``rst_n`` belongs to ``clk`` and ``axi_rst_n`` to ``axi_clk``. Both are
-active low, asserted asynchronously, and released through a two-stage
+active low, asserted asynchronously, and released through a
 synchronizer in their own domain, so the chip can release either at any
 time. The path from each pin to its flip-flops is bounded by one period
 of its clock (8.978 ns and 17.956 ns, 40 ns in shift), and neither pin
@@ -176,24 +174,27 @@ Each reset can be asserted alone:
 ============= ============================================ ==========================================
 Reset         While it is asserted                         After it is released
 ============= ============================================ ==========================================
-``rst_n``     The core readies, ``core_done_valid`` and    The core readies rise at the third ``clk``
+``rst_n``     The core readies, ``core_done_valid`` and    The core readies rise at the fifth ``clk``
               ``core_store_data_valid`` are low from the   edge, so the first handshake can be at the
-              cycle in which it falls. Buffered and        fourth. No context is loaded, so the first
-              in-flight requests are dropped. A register   instruction causes a context load. A
-              write due at the next edge still takes       context access waiting on AXI is taken
-              place, and the register file keeps its other once STATUS bit 10 has cleared.
-              contents. ``core_store_data`` keeps its
-              value. A new AXI access to the context
-              memory waits with its ready low. One whose
-              ready is already high, or one outstanding,
-              answers SLVERR unless the fabric has
-              acknowledged it, and a write answered
-              SLVERR may or may not have been performed.
-              AXI accesses to the registers at 0x2000 and
-              up go on.
-``axi_rst_n`` The AXI readies and response valids are low, The AXI readies can rise from the third
+              cycle in which it falls (cycle *n*). The     sixth. No context is loaded, so the first
+              rest of the fabric takes the reset at edge   instruction causes a context load. A
+              *n+3*, or *n+4* for a fall close to edge     context access waiting on AXI is taken
+              *n+1*. Register writes due up to then take   once STATUS bit 10 has cleared.
+              place whole, without ``core_done_valid``,
+              and ``core_store_data`` can take an
+              accepted store's data. Other buffered and
+              in-flight requests are dropped, and the
+              register file keeps its other contents. A
+              new AXI access to the context memory waits
+              with its ready low. One whose ready is
+              already high, or one outstanding, answers
+              SLVERR unless the fabric has acknowledged
+              it, and a write answered SLVERR may or may
+              not have been performed. AXI accesses to
+              the registers at 0x2000 and up go on.
+``axi_rst_n`` The AXI readies and response valids are low, The AXI readies can rise from the fifth
               and an outstanding transaction is dropped    ``axi_clk`` edge, so the first handshake
-              without a response. A write already passed   can be at the fourth. Measurements start
+              without a response. A write already passed   can be at the sixth. Measurements start
               to the fabric may have been performed. The   after 256 ``axi_clk`` cycles. Monitoring
               sensor registers take their reset values and resets on with a threshold of 0x300, so
               ``sensor_alarm`` is low. The core interface  a hot die raises the alarm again by

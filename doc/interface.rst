@@ -61,9 +61,9 @@ core_done_rd          out   4     register written
 
 Every core output comes from a flip-flop, except ``core_done_valid``,
 which is the retirement schedule's flip-flop gated by the fabric's
-synchronized reset so that it falls at once with ``rst_n``. Every ready depends only on the
-fabric's state, never on the valid or the fields presented in the same
-cycle.
+synchronized reset so that it falls at once with ``rst_n``. Every ready
+depends only on the fabric's state, never on the valid or the fields
+presented in the same cycle.
 
 AXI4-Lite slave (south edge, ``axi_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

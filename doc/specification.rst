@@ -226,14 +226,25 @@ at any edge, and every other use takes it through one flip-flop.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain (``ixf_reset_sync``), which ``test_mode``
-bypasses. Control flip-flops that feed an SRAM, the other clock domain
-or the register file's write enables use the synchronized reset
-synchronously, so that these signals change only at clock edges, where
-they are timed. A reset arriving at any moment then cannot present a
-partly cleared request or address to the other domain, to an SRAM or to
-a register's clock gate.
+Each reset is asserted asynchronously and released through a synchronizer
+in its own domain (``ixf_reset_sync``), which ``test_mode`` bypasses. Its
+first two stages take the raw reset. It gives two resets, and both are
+released at the fourth edge after the pin rises. The asynchronous one
+(``rst_sync_n``) asserts at once. It clears the flip-flops behind the
+ports' readies and valids, so that no port accepts a transfer once the
+reset has asserted, and gates ``core_done_valid``. On the AXI side it also
+clears the control registers and the sensor's state, which feed neither an
+SRAM nor the other domain. The clocked one (``rst_clocked_n``) comes from
+two plain flip-flops that sample the synchronizer, so it asserts two or
+three edges after the pin falls and changes only at clock edges. Every
+other flip-flop takes it: synchronously where it feeds an SRAM, the other
+clock domain or the register file's write enables, and at the tiles' reset
+pins. The requests, addresses and enables that these flip-flops form then
+change only at clock edges, where they are timed, and a reset arriving at
+any moment clears all of them at one edge. Until that edge the fabric goes
+on, so the writes due in the two or three cycles after the fall take place
+whole, with results that the tiles computed before they were reset. The
+interface's reset table gives the edges.
 
 Scan and clock gating
 ---------------------

@@ -69,8 +69,9 @@ module ixf_sensor_if
     end
   end
 
-  // The flops at the sensor pins take the clocked reset, so a reset never
-  // changes them inside the sensor's setup window.
+  // The flops at the sensor pins take the clocked reset, so the reset
+  // reaches their inputs only at axi_clk edges, where the sensor's setup
+  // and hold are timed.
   always_ff @(posedge clk) begin
     if (!rst_clocked_n) begin
       sensor_enable <= 1'b1;

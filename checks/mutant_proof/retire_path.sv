@@ -82,6 +82,7 @@ module retire_path
   ixf_issue u_issue (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .rst_clocked_n         (rst_n),
     .core_issue_valid      (core_issue_valid),
     .core_issue_ready      (core_issue_ready),
     .core_issue_opcode     (core_issue_opcode),

@@ -16,8 +16,10 @@ proc scan_flops_on {clock_name} {
   return $flops
 }
 
-# A chain must not end on a synchronizer's first stage.
-set first_stages {*sync.first*}
+# A chain must not end on a synchronizer's first stage, nor on the first
+# flop of a reset synchronizer's clocked copy, which samples the cleared
+# stage.
+set first_stages {*sync.*first*}
 
 set fabric_flops [scan_flops_on clk]
 set axi_flops [scan_flops_on axi_clk]
