@@ -8,23 +8,29 @@ SYNC_RESET_NETLIST ?= $(TOP_BUILD)/synth.v
 
 .PHONY: check-sync-reset check-sync-reset-selftest
 
+# No cell without Liberty is listed as clocked, because no checked flip-flop
+# reads a tile, SRAM or sensor output. The tiles clear their flops at once.
 check-sync-reset: $(SYNC_RESET_NETLIST)
 	python3 checks/sync_reset.py $(SYNC_RESET_NETLIST) --top ixf_top --liberty $(SLOW_LIB) \
-	  --clock clk --clock axi_clk --srams 8 --gated-instance u_regfile --gates 16 --rtl $(RTL_SOURCES)
+	  --clock clk --clock axi_clk --srams 8 --gated-instance u_regfile --gates 16 \
+	  --async-reset rst_n --async-reset axi_rst_n --rtl $(RTL_SOURCES)
 
-# The hand-written case holds exactly three violations among accepted cases,
-# and a gated instance without clock gates is an error.
+# The hand-written case holds exactly three cleared flip-flops among accepted
+# cases, and a gated instance without clock gates is an error.
 SYNC_RESET_CASE = python3 checks/sync_reset.py tests/cases/sync_reset_bad.v --top ixf_top --liberty $(SLOW_LIB) \
-  --clock clk --clock axi_clk --srams 1 --exempt-instance u_reset_sync --exempt-instance u_fabric_reset_sync
+  --clock clk --clock axi_clk --srams 1 --exempt-instance u_reset_sync --exempt-instance u_fabric_reset_sync \
+  --async-reset rst_n --async-reset axi_rst_n
 
 check-sync-reset-selftest:
 	@mkdir -p $(CHECK_BUILD)
 	@$(SYNC_RESET_CASE) --gated-instance u_regfile --gates 1 \
 	  > $(CHECK_BUILD)/sync_reset_selftest.log; status=$$?; cat $(CHECK_BUILD)/sync_reset_selftest.log; \
 	  if [ $$status -eq 1 ] && grep -q "FAIL: 3 violations, 0 errors" $(CHECK_BUILD)/sync_reset_selftest.log \
-	    && grep -q "^VIOLATION u_ctx_loader.sram_addr" $(CHECK_BUILD)/sync_reset_selftest.log \
-	    && grep -q "^VIOLATION u_axi_slave.ctx_req" $(CHECK_BUILD)/sync_reset_selftest.log \
-	    && grep -q "^VIOLATION u_issue.u_schedule.slot_valid.* reaches clock gate enable: u_regfile.gen_register.0..u_clock_gate.u_cell/GATE$$" \
+	    && grep -q "^VIOLATION u_ctx_loader.sram_addr.*; asynchronous clear or preset; asynchronous reset from rst_n$$" \
+	      $(CHECK_BUILD)/sync_reset_selftest.log \
+	    && grep -q "^VIOLATION u_axi_slave.ctx_req.*; asynchronous clear or preset; asynchronous reset from axi_rst_n$$" \
+	      $(CHECK_BUILD)/sync_reset_selftest.log \
+	    && grep -q "^VIOLATION u_issue.u_schedule.slot_valid.* reaches clock gate enable: u_regfile.gen_register.0..u_clock_gate.u_cell/GATE; " \
 	      $(CHECK_BUILD)/sync_reset_selftest.log; then \
 	    echo "sync_reset selftest: PASS (the bad case fails as expected)"; \
 	  else \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flip-flops that feed an SRAM, the other clock domain or a register clock gate must reset synchronously."""
+"""Flip-flops that feed an SRAM, the other clock domain or a register clock gate must reset synchronously, from a reset that changes only at clock edges."""
 
 import argparse
 import re
@@ -335,11 +335,15 @@ class Design:
     def __init__(self, module, cells, sram_cell):
         self.module = module
         self.aliases = Aliases()
+        tied = []
         for left, right in module.assigns:
             left_bits, right_bits = expand(module, left), expand(module, right)
             for left_bit, right_bit in zip(reversed(left_bits), reversed(right_bits)):
                 if left_bit is not None and right_bit is not None:
                     self.aliases.join(right_bit, left_bit)
+                elif left_bit is not None:
+                    tied.append(left_bit)
+        self.constant_nets = {self.aliases.find(bit) for bit in tied}
 
         self.readers = defaultdict(list)
         self.outputs = {}
@@ -393,9 +397,15 @@ class Design:
 
         self.cells = cells
         self.top_inputs = set()
+        self.port_of = {}
         for name in module.inputs:
             for bit in bit_names(module, ("net", name, None)):
                 self.top_inputs.add(self.aliases.find(bit))
+                self.port_of[self.aliases.find(bit)] = name
+        self.top_outputs = set()
+        for name in module.outputs:
+            for bit in bit_names(module, ("net", name, None)):
+                self.top_outputs.add(self.aliases.find(bit))
 
     def bits(self, terms):
         return [None if bit is None else self.aliases.find(bit) for bit in expand(self.module, terms)]
@@ -524,6 +534,42 @@ class Design:
                     problems.append(f"no flip-flop in the fan-in of {target}")
         return gates, reached, inputs_read, problems
 
+    def sources(self, flop):
+        """Ends of the logic cones behind one flip-flop's data and reset pins."""
+        cell = self.cells[self.cell_of[flop]]
+        stack = []
+        for pin, terms in self.pins_of[flop].items():
+            if pin in cell["inputs"] and pin not in cell["clock_pins"] and pin not in SCAN_PINS:
+                stack.extend(bit for bit in self.bits(terms) if bit is not None)
+        seen = set(stack)
+        found = set()
+        while stack:
+            net = stack.pop()
+            drivers = self.drivers.get(net, [])
+            if not drivers:
+                if net in self.top_inputs:
+                    found.add(("input", net))
+                elif net in self.box_nets:
+                    found.add(("box", self.box_nets[net]))
+                elif net not in self.constant_nets:
+                    found.add(("undriven", net))
+                continue
+            for driver in drivers:
+                kind = self.kind(driver)
+                if kind == "flop":
+                    found.add(("flop", driver))
+                elif kind == "logic":
+                    for following in self.inputs[driver]:
+                        if following not in seen:
+                            seen.add(following)
+                            stack.append(following)
+                else:
+                    found.add(("other", driver))
+        return found
+
+    def drives_port(self, instance):
+        return any(net in self.top_outputs for net in self.outputs[instance])
+
     def endpoints(self, instance, domain_of, own_clocks):
         """Names of what one flip-flop reaches through logic, for the report."""
         found = []
@@ -606,6 +652,10 @@ def main():
     parser.add_argument("--gated-instance", action="append", default=[],
                         help="instance whose clock gate enables must come from synchronously reset flip-flops")
     parser.add_argument("--gates", type=int, default=None, help="number of clock gates that must be found there")
+    parser.add_argument("--async-reset", action="append", default=[], dest="async_resets",
+                        help="input asserted asynchronously, which no checked flip-flop may read")
+    parser.add_argument("--clocked-cell", action="append", default=[], dest="clocked_cells",
+                        help="cell without Liberty whose outputs change only at its clock edges")
     arguments = parser.parse_args()
 
     try:
@@ -626,6 +676,12 @@ def main():
         for instance in arguments.gated_instance:
             if not any(under(name, [instance]) for name in design.cell_of):
                 raise CheckError(f"no instance {instance} in {arguments.netlist}")
+        async_nets = set()
+        for port in arguments.async_resets:
+            if port not in design.module.inputs:
+                raise CheckError(f"reset {port} is not an input of {arguments.top}")
+            for bit in bit_names(design.module, ("net", port, None)):
+                async_nets.add(design.aliases.find(bit))
 
         domain_of = design.trace_clocks(arguments.clocks)
         reach = design.reach(domain_of, arguments.clocks)
@@ -638,7 +694,13 @@ def main():
     print(f"sync_reset: {arguments.netlist}: {len(design.flops)} flip-flops, {sram_cells} SRAMs, "
           f"clocks {' '.join(arguments.clocks)}")
     print(f"sync_reset: cells without Liberty: {' '.join(sorted(design.unknown_cells)) or 'none'}")
+    print(f"sync_reset: asynchronous resets: {' '.join(arguments.async_resets) or 'none'}, "
+          f"outputs taken as clocked: {' '.join(arguments.clocked_cells) or 'none'}")
     errors = 0
+    for cell in arguments.clocked_cells:
+        if cell not in design.unknown_cells:
+            print(f"ERROR {cell} is listed as clocked but is no cell without Liberty in {arguments.top}")
+            errors += 1
     if arguments.srams is not None and sram_cells != arguments.srams:
         print(f"ERROR {sram_cells} SRAMs found, {arguments.srams} expected")
         errors += 1
@@ -666,11 +728,28 @@ def main():
             print(f"ERROR {problem}")
             errors += 1
         for net in sorted(gate_inputs):
+            if net in async_nets:
+                continue
             print(f"sync_reset: note: input {net} reaches {len(gate_inputs[net])} clock gate enables")
 
     mask_of_clock = {clock: 1 << (index + 1) for index, clock in enumerate(arguments.clocks)}
     violations = 0
     checked = 0
+    traced = 0
+    late_resets = 0
+    port_flops = defaultdict(set)
+    clocked_readers = defaultdict(set)
+    unexplained = defaultdict(set)
+
+    # A reset port that enables a register clock gate through logic alone
+    # cuts the write clock between edges, like a cleared flip-flop would.
+    for net in sorted(gate_inputs):
+        if net in async_nets:
+            violations += 1
+            targets = sorted(gate_inputs[net], key=natural_order)
+            shown = ", ".join(targets[:4]) + (f" and {len(targets) - 4} more" if len(targets) > 4 else "")
+            print(f"VIOLATION input {design.port_of.get(net, net)} reaches clock gate enable: {shown}")
+
     for flop in sorted(design.flops):
         clocks = domain_of.get(flop, set())
         if len(clocks) != 1:
@@ -688,11 +767,42 @@ def main():
         if not (mask & 1 or crossing or enables):
             continue
         checked += 1
-        if not design.cells[design.cell_of[flop]]["async"]:
-            continue
+        causes = []
         # Synchronizer stages are exempt at the boundaries only. A stage that
         # gated a write enable would still cut the enable between clk edges.
-        if under(flop, prefixes) and not enables:
+        if design.cells[design.cell_of[flop]]["async"] and not (under(flop, prefixes) and not enables):
+            causes.append("asynchronous clear or preset")
+
+        # The reset that a flip-flop takes at its D input must itself change
+        # at clock edges only. Port flip-flops are cleared at once by design,
+        # so they are listed as notes, but a cleared synchronizer stage is not.
+        if not under(flop, prefixes):
+            traced += 1
+            resets = []
+            for kind, source in design.sources(flop):
+                if kind == "input":
+                    if source in async_nets:
+                        resets.append((0, design.port_of.get(source, source)))
+                elif kind == "flop":
+                    if not design.cells[design.cell_of[source]]["async"]:
+                        continue
+                    if under(source, prefixes):
+                        resets.append((1, source))
+                    elif design.drives_port(source):
+                        port_flops[source].add(flop)
+                    else:
+                        resets.append((2, source))
+                elif kind == "box" and design.cell_of[source] in arguments.clocked_cells:
+                    clocked_readers[design.cell_of[source]].add(flop)
+                else:
+                    unexplained[(kind, source)].add(flop)
+            if resets:
+                late_resets += 1
+                # ports and synchronizer stages first, since they name the defect
+                names = [name for _, name in sorted(resets, key=lambda item: (item[0], natural_order(item[1])))]
+                shown = ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
+                causes.append(f"asynchronous reset from {shown}")
+        if not causes:
             continue
 
         violations += 1
@@ -706,7 +816,31 @@ def main():
             kinds.append("clock gate enable")
         shown = ", ".join(targets[:4]) + (f" and {len(targets) - 4} more" if len(targets) > 4 else "")
         print(f"VIOLATION {flop} ({design.cell_of[flop]}, {next(iter(clocks))}) "
-              f"reaches {' and '.join(kinds)}: {shown}")
+              f"reaches {' and '.join(kinds)}: {shown}; {'; '.join(causes)}")
+
+    for (kind, source), readers in sorted(unexplained.items(), key=lambda item: natural_order(item[0][1])):
+        if kind == "box":
+            what = f"{source} ({design.cell_of[source]}), a cell without Liberty,"
+        elif kind == "other":
+            what = f"{source} ({design.cell_of[source]}), which is no flip-flop or logic,"
+        else:
+            what = f"{source}, which nothing drives,"
+        print(f"ERROR {what} is in the fan-in of {len(readers)} checked flip-flops, "
+              f"among them {min(readers, key=natural_order)}")
+        errors += 1
+    for cell in arguments.clocked_cells:
+        readers = len(clocked_readers.get(cell, ()))
+        if readers == 0 and cell in design.unknown_cells:
+            print(f"ERROR {cell} is listed as clocked but no checked flip-flop reads it")
+            errors += 1
+        elif readers:
+            print(f"sync_reset: note: outputs of {cell} taken as clocked, read by {readers} checked flip-flops")
+    for source in sorted(port_flops, key=natural_order):
+        clock = "/".join(sorted(domain_of.get(source, ()))) or "no clock"
+        print(f"sync_reset: note: port flip-flop {source} ({clock}) is cleared asynchronously "
+              f"and reaches {len(port_flops[source])} checked flip-flops")
+    print(f"sync_reset: {traced} checked flip-flops traced to their sources, "
+          f"{late_resets} take an asynchronously asserted reset")
 
     result = "PASS" if violations == 0 and errors == 0 else "FAIL"
     print(f"sync_reset: {result}: {violations} violations, {errors} errors, "
