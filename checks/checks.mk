@@ -15,11 +15,17 @@ check-sync-reset: $(SYNC_RESET_NETLIST)
 	  --clock clk --clock axi_clk --srams 8 --gated-instance u_regfile --gates 16 \
 	  --async-reset rst_n --async-reset axi_rst_n --rtl $(RTL_SOURCES)
 
-# The hand-written case holds exactly three cleared flip-flops among accepted
-# cases, and a gated instance without clock gates is an error.
+# The first hand-written case holds exactly three cleared flip-flops among
+# accepted cases, and a gated instance without clock gates is an error. The
+# second takes its synchronous resets from the reset ports, cleared flip-flops,
+# a clocked reset copy and cells without Liberty, and must print exactly the
+# lines in its .expected file.
 SYNC_RESET_CASE = python3 checks/sync_reset.py tests/cases/sync_reset_bad.v --top ixf_top --liberty $(SLOW_LIB) \
   --clock clk --clock axi_clk --srams 1 --exempt-instance u_reset_sync --exempt-instance u_fabric_reset_sync \
   --async-reset rst_n --async-reset axi_rst_n
+SYNC_RESET_SOURCE_CASE = python3 checks/sync_reset.py tests/cases/sync_reset_reset_source.v --top ixf_top \
+  --liberty $(SLOW_LIB) --clock clk --clock axi_clk --srams 1 --gated-instance u_regfile --gates 1 \
+  --exempt-instance u_reset_sync --exempt-instance u_axi_reset_sync
 
 check-sync-reset-selftest:
 	@mkdir -p $(CHECK_BUILD)
@@ -40,6 +46,24 @@ check-sync-reset-selftest:
 	  cat $(CHECK_BUILD)/sync_reset_no_gates.log; \
 	  if [ $$status -eq 1 ] && grep -q "^ERROR no clock gate under u_issue" $(CHECK_BUILD)/sync_reset_no_gates.log; then \
 	    echo "sync_reset selftest: PASS (no clock gates is an error)"; \
+	  else \
+	    echo "sync_reset selftest: FAIL (exit $$status)"; exit 1; \
+	  fi
+	@$(SYNC_RESET_SOURCE_CASE) --async-reset rst_n --async-reset axi_rst_n \
+	  --clocked-cell sky130_sram_1kbyte_1rw1r_32x256_8 > $(CHECK_BUILD)/sync_reset_source.log; status=$$?; \
+	  cat $(CHECK_BUILD)/sync_reset_source.log; \
+	  grep -E "^(VIOLATION|ERROR|sync_reset: (note|[0-9]+ checked|PASS|FAIL))" $(CHECK_BUILD)/sync_reset_source.log \
+	    > $(CHECK_BUILD)/sync_reset_source.lines; \
+	  if [ $$status -eq 1 ] && diff tests/cases/sync_reset_reset_source.expected $(CHECK_BUILD)/sync_reset_source.lines; then \
+	    echo "sync_reset selftest: PASS (reset sources as expected)"; \
+	  else \
+	    echo "sync_reset selftest: FAIL (exit $$status)"; exit 1; \
+	  fi
+	@$(SYNC_RESET_SOURCE_CASE) --async-reset reset_n > $(CHECK_BUILD)/sync_reset_no_port.log; status=$$?; \
+	  cat $(CHECK_BUILD)/sync_reset_no_port.log; \
+	  if [ $$status -eq 1 ] && grep -q "^sync_reset: ERROR reset reset_n is not an input of ixf_top$$" \
+	    $(CHECK_BUILD)/sync_reset_no_port.log; then \
+	    echo "sync_reset selftest: PASS (an unknown reset port is an error)"; \
 	  else \
 	    echo "sync_reset selftest: FAIL (exit $$status)"; exit 1; \
 	  fi
