@@ -151,14 +151,19 @@ module ixf_axi_slave
   assign write_address = {s_axi_awaddr[15:2], 2'b00};
   assign write_register_ok = write_address == ADDR_CONTROL || write_address == ADDR_THRESHOLD || write_address == ADDR_MEASURE;
 
-  // Transaction sequence. The state reaches the request to the fabric, so
-  // it takes the clocked reset and changes only at axi_clk edges.
+  // Transaction sequence. The state and the address phases reach the
+  // request to the fabric, so they take the clocked reset and change only
+  // at axi_clk edges.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_clocked_n) begin
       state <= IDLE;
+      write_address_phase <= 1'b0;
+      read_address_phase <= 1'b0;
       last_was_write <= 1'b0;
       fabric_reset_seen <= 1'b0;
     end else begin
+      write_address_phase <= take_write;
+      read_address_phase <= take_read;
       fabric_reset_seen <= fabric_in_reset;
 
       if (write_address_phase) begin
@@ -196,20 +201,15 @@ module ixf_axi_slave
     end
   end
 
-  // The readies and responses go low at once when axi_rst_n falls.
+  // The responses go low at once when axi_rst_n falls.
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      write_address_phase <= 1'b0;
-      read_address_phase <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= '0;
     end else begin
-      write_address_phase <= take_write;
-      read_address_phase <= take_read;
-
       if (write_address_phase && !write_is_context) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp <= write_register_ok ? RESP_OKAY : RESP_SLVERR;
@@ -261,14 +261,21 @@ module ixf_axi_slave
     end
   end
 
-  // control registers
+  // Control registers. monitor reaches the sensor's pins, so it takes the
+  // clocked reset; threshold reaches only the alarm.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_clocked_n) begin
+      monitor <= 1'b1;
+    end else if (write_address_phase && write_address == ADDR_CONTROL) begin
+      monitor <= s_axi_wdata[0];
+    end
+  end
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      monitor <= 1'b1;
       threshold <= THRESHOLD_RESET;
-    end else if (write_address_phase) begin
-      if (write_address == ADDR_CONTROL) monitor <= s_axi_wdata[0];
-      if (write_address == ADDR_THRESHOLD) threshold <= s_axi_wdata[SENSOR_CODE_BITS-1:0];
+    end else if (write_address_phase && write_address == ADDR_THRESHOLD) begin
+      threshold <= s_axi_wdata[SENSOR_CODE_BITS-1:0];
     end
   end
 

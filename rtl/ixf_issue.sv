@@ -3,9 +3,9 @@
 // loads and stores in one entry each. Every entry keeps its age against the
 // others, and each request waits only for older requests that touch one of
 // its registers and for results still in flight. Only the head dispatches,
-// and all checks and readies work from flip-flops. The readies and the store
-// data valid take the reset at once, every other flip-flop takes the clocked
-// reset synchronously.
+// and all checks and readies work from flip-flops. Every flip-flop takes the
+// clocked reset synchronously, but for the store data valid, which falls at
+// once.
 module ixf_issue
   import ixf_pkg::*;
 (
@@ -368,9 +368,11 @@ module ixf_issue
     end
   end
 
-  // The readies go low at once when rst_n falls.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The readies take the clocked reset too, because the handshakes reach
+  // every entry's flip-flops, and a ready cleared between edges could be
+  // taken by some of them and not by others.
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       core_issue_ready <= 1'b0;
       core_load_ready <= 1'b0;
       core_store_ready <= 1'b0;

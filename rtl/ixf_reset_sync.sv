@@ -3,9 +3,8 @@
 // The chain first/second is cleared by the raw reset. With CLOCKED set, two
 // plain flops sample the chain, so that rst_clocked_n asserts and releases
 // at clock edges only and synchronous resets taken from it are timed like
-// any other path. The asynchronous output then goes through two more
-// stages, cleared by the chain, so that both outputs release at the same
-// edge while rst_sync_n still asserts at once.
+// any other path. It asserts two or three edges after the raw reset and
+// releases two edges after rst_sync_n.
 module ixf_reset_sync #(
   parameter bit CLOCKED = 1'b1
 ) (
@@ -30,11 +29,12 @@ module ixf_reset_sync #(
     end
   end
 
+  // test mode hands the reset to the tester
+  assign rst_sync_n = test_mode ? rst_n : second;
+
   if (CLOCKED) begin : gen_clocked
     logic first_clocked;
     logic second_clocked;
-    logic third;
-    logic fourth;
 
     // first_clocked samples an asynchronously falling signal
     always_ff @(posedge clk) begin
@@ -42,22 +42,9 @@ module ixf_reset_sync #(
       second_clocked <= first_clocked;
     end
 
-    always_ff @(posedge clk or negedge second) begin
-      if (!second) begin
-        third <= 1'b0;
-        fourth <= 1'b0;
-      end else begin
-        third <= 1'b1;
-        fourth <= third;
-      end
-    end
-
-    // test mode hands the reset to the tester
-    assign rst_sync_n = test_mode ? rst_n : fourth;
     assign rst_clocked_n = second_clocked;
     assign rst_partition_n = test_mode ? rst_n : second_clocked;
   end else begin : gen_plain
-    assign rst_sync_n = test_mode ? rst_n : second;
     assign rst_clocked_n = 1'b1;
     assign rst_partition_n = 1'b1;
   end

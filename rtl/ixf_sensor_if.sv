@@ -40,9 +40,12 @@ module ixf_sensor_if
   logic       launch_select;
   logic       capture;
 
+  // The quiet time, the request and busy reach the flops at the sensor
+  // pins, so they take the clocked reset with them.
+
   // quiet time after reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       quiet_count <= '0;
       quiet <= 1'b1;
     end else if (quiet) begin
@@ -57,8 +60,8 @@ module ixf_sensor_if
   assign capture = busy && sensor_done;
 
   // software request
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       request_pending <= 1'b0;
       pending_select <= 1'b0;
     end else if (request_write) begin
@@ -85,8 +88,8 @@ module ixf_sensor_if
   end
 
   // measurement in progress
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) busy <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) busy <= 1'b0;
     else if (launch) busy <= 1'b1;
     else if (capture) busy <= 1'b0;
   end
