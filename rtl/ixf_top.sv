@@ -79,9 +79,11 @@ module ixf_top
   );
 
   // The fabric's reset state on axi_clk: set at once by either reset, and
-  // released through two axi_clk stages once the fabric runs, together with
-  // the AXI reset's own synchronizer after an AXI reset alone.
-  assign fabric_reset_n = rst_sync_n && axi_rst_n;
+  // released through two axi_clk stages once the whole fabric runs, that
+  // is once its clocked reset has released too, together with the AXI
+  // reset's own synchronizer after an AXI reset alone. In test mode both
+  // fabric resets are rst_n.
+  assign fabric_reset_n = rst_sync_n && tile_rst_n && axi_rst_n;
 
   ixf_reset_sync #(
     .CLOCKED (1'b0)
