@@ -326,3 +326,74 @@ t73's layout.
      - minor
      - The floorplan chapter, the run record and this table follow t73.
      - this change
+
+Reading of the clocked reset
+----------------------------
+
+The first form of the clocked reset (commit 7f19b23) was read by a reader
+who had no part in it, with the requirements, the specification and the
+change, before the testbench and the layout followed it. The plan has the
+core ports and the AXI slave hold their readies low while their reset is
+asserted. After finding 1 and 2 the readies go low at the edge at which
+their domain takes the clocked reset, two or three edges after the fall,
+and the interface's reset table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The core readies still fell at once, and a ready cleared between
+       edges reaches the flip-flops of the load, store and issue entries
+       at different moments: ``load_valid`` can take a handshake that
+       ``load_rd`` and the load's data do not.
+     - serious
+     - The readies take the clocked reset.
+     - ``make check-sync-reset``, which noted the readies as port
+       flip-flops before and notes none now; ``test=resets`` for the
+       edges
+   * - 2
+     - The AXI address phases, which are the readies, fell at once and
+       reach the request to the fabric (``ctx_req`` against ``ctx_addr``
+       and ``ctx_wdata``) the same way.
+     - serious
+     - The address phases take the clocked reset, and only the responses
+       fall at once.
+     - ``make check-sync-reset``, as for 1; ``test=resets`` for the
+       edges
+   * - 3
+     - The third and fourth synchronizer stages, cleared by the second,
+       clear a scan chain's flip-flops during shift whenever the second
+       stage shifts a 0.
+     - serious
+     - The synchronizer has two stages again, and the clocked copy
+       releases two edges after it on its own.
+     - scan shift simulation of the top
+   * - 4
+     - STATUS bit 10's paragraph still had the fabric leave reset at the
+       second ``clk`` edge after ``rst_n`` rises, and the indication
+       cleared before the clocked reset released.
+     - minor
+     - The indication waits for the clocked reset, and the paragraph
+       gives the fourth edge.
+     - ``test=resets``
+   * - 5
+     - The tiles take the clocked reset at their asynchronous reset pins,
+       so they clear one edge before the rest of the fabric, which the
+       documents did not say.
+     - watch
+     - The specification and the reset tables say so.
+     - this change
+   * - 6
+     - The sensor's pin flip-flops took the clocked reset, but their
+       inputs came from monitor, the quiet time, the request and busy,
+       which still fell at once.
+     - watch
+     - These take the clocked reset too.
+     - No check: the synchronous-reset check does not trace the
+       sensor's pins

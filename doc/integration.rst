@@ -174,33 +174,39 @@ Each reset can be asserted alone:
 ============= ============================================ ==========================================
 Reset         While it is asserted                         After it is released
 ============= ============================================ ==========================================
-``rst_n``     The core readies, ``core_done_valid`` and    The core readies rise at the fifth ``clk``
-              ``core_store_data_valid`` are low from the   edge, so the first handshake can be at the
-              cycle in which it falls (cycle *n*). The     sixth. No context is loaded, so the first
-              rest of the fabric takes the reset at edge   instruction causes a context load. A
-              *n+3*, or *n+4* for a fall close to edge     context access waiting on AXI is taken
-              *n+1*. Register writes due up to then take   once STATUS bit 10 has cleared.
-              place whole, without ``core_done_valid``,
-              and ``core_store_data`` can take an
-              accepted store's data. Other buffered and
-              in-flight requests are dropped, and the
-              register file keeps its other contents. A
-              new AXI access to the context memory waits
-              with its ready low. One whose ready is
-              already high, or one outstanding, answers
-              SLVERR unless the fabric has acknowledged
-              it, and a write answered SLVERR may or may
-              not have been performed. AXI accesses to
-              the registers at 0x2000 and up go on.
-``axi_rst_n`` The AXI readies and response valids are low, The AXI readies can rise from the fifth
-              and an outstanding transaction is dropped    ``axi_clk`` edge, so the first handshake
-              without a response. A write already passed   can be at the sixth. Measurements start
-              to the fabric may have been performed. The   after 256 ``axi_clk`` cycles. Monitoring
-              sensor registers take their reset values and resets on with a threshold of 0x300, so
-              ``sensor_alarm`` is low. The core interface  a hot die raises the alarm again by
-              goes on.                                     itself within about 512 cycles (9.2 us),
-                                                           one quiet time and one conversion of at
-                                                           most 255 cycles.
+``rst_n``     ``core_done_valid`` and                      The tiles leave reset at the fourth
+              ``core_store_data_valid`` are low from the   ``clk`` edge and the core readies rise at
+              cycle in which it falls (cycle *n*). The     the fifth, so the first handshake can be
+              readies and the rest of the fabric take the  at the sixth, or each one edge later for a
+              reset at edge *n+3*, or *n+4* for a fall     rise close to a ``clk`` edge. No context
+              close to edge *n+1*, and the tiles clear     is loaded, so the first instruction
+              just after the edge before. Until then the   causes a context load. A context access
+              fabric goes on, and a request handshaken at  waiting on AXI is taken once STATUS bit 10
+              the reset's edge is dropped. Register        has cleared.
+              writes due up to then take place whole,
+              without ``core_done_valid``, and
+              ``core_store_data`` can take an accepted
+              store's data. Other buffered and in-flight
+              requests are dropped, and the register file
+              keeps its other contents. A new AXI access
+              to the context memory waits with its ready
+              low. One whose ready is already high, or
+              one outstanding, answers SLVERR unless the
+              fabric has acknowledged it, and a write
+              answered SLVERR may or may not have been
+              performed. AXI accesses to the registers at
+              0x2000 and up go on.
+``axi_rst_n`` The response valids are low at once, and an  The AXI readies can rise from the fifth
+              outstanding transaction is dropped without   ``axi_clk`` edge, so the first handshake
+              a response. The AXI readies and the rest of  can be at the sixth. Measurements start
+              the slave take the reset at the third        after 256 ``axi_clk`` cycles. Monitoring
+              ``axi_clk`` edge after the fall, or the      resets on with a threshold of 0x300, so
+              fourth, and an access handshaken until then  a hot die raises the alarm again by
+              is dropped too. A write already passed to    itself within about 512 cycles (9.2 us),
+              the fabric may have been performed. The      one quiet time and one conversion of at
+              sensor registers take their reset values and most 255 cycles.
+              ``sensor_alarm`` is low. The core interface
+              goes on.
 ============= ============================================ ==========================================
 
 Port budgets

@@ -113,7 +113,8 @@ that cycle, and likewise for stores. A load or store that is handshaken at
 edge *n* can execute at the earliest in cycle *n*, so each of these ports
 accepts at most one request every two cycles.
 
-All three readies are low while the fabric is in reset (see Resets).
+All three readies are low from the edge at which the fabric takes the
+reset until it has left it (see Resets).
 
 Order of requests
 ~~~~~~~~~~~~~~~~~
@@ -425,7 +426,7 @@ Address         Name        Access Description
 0x2010          PROCESS     R      [9:0] last process code, [16] valid
 0x2014          STATUS      R      [0] sensor_alarm, [1] sensor busy (from
                                    a measurement's start to its completion,
-                                   0 from ``axi_rst_n`` until the slave
+                                   0 after ``axi_rst_n`` until the slave
                                    starts a measurement), [7:4] the context
                                    loaded or being loaded (0 after
                                    ``rst_n``), [8] context loaded and not
@@ -436,7 +437,7 @@ Address         Name        Access Description
 STATUS bits 4 to 9 are sampled from the fabric's ``clk`` registers at each
 ``axi_clk`` edge. Bit 10 is set as soon as ``rst_n`` or ``axi_rst_n``
 falls, and clears at the second ``axi_clk`` edge after the fabric leaves
-reset (the fabric leaves reset at the second ``clk`` edge after ``rst_n``
+reset (the fabric leaves reset at the fourth ``clk`` edge after ``rst_n``
 rises). After ``rst_n`` the ready of a context access can rise from the
 second ``axi_clk`` edge after bit 10 clears.
 
@@ -482,44 +483,56 @@ Resets
 ============== =============================================================
 Event          Outcome
 ============== =============================================================
-``rst_n`` low  When ``rst_n`` falls in cycle *n*, the readies,
-               ``core_done_valid`` and ``core_store_data_valid`` are low
-               from cycle *n*. The rest of the fabric takes the reset at
-               edge *n+3*, or at edge *n+4* when ``rst_n`` falls so close
-               to edge *n+1* that the fabric first sees it at edge *n+2*.
-               Until then it goes on with what it had accepted. A
-               register-file write due at edge *n+1*, *n+2* or *n+3* (an
-               instruction's result, or a load that executes in the cycle
-               before) takes place, whole and to the register that its
-               request names, and so can one due at edge *n+4*. Nothing
-               accepted before writes the register file at edge *n+5* or
-               later. These writes show no ``core_done_valid``.
-               ``core_store_data`` can take the data of an accepted store
-               at edges *n+1* to *n+4*, without its valid, and then keeps
-               its value. Buffered and in-flight instructions, loads and
-               stores that have not written by then are dropped. No
-               context is loaded afterwards. The register file keeps its
-               other contents. A new context access from AXI waits with
-               its ready low until the fabric has left reset. An access
-               whose ready is already high when ``rst_n`` falls, or one
-               that is outstanding, completes with SLVERR and read data 0,
-               unless the fabric has acknowledged it. An acknowledged
-               access completes with OKAY, the write performed and the
-               read data right, but one acknowledged at edge *n+2* or
-               later can complete with SLVERR. A write answered SLVERR may
-               or may not have been performed, so the word holds its old
-               or its new value. Accesses to the registers at 0x2000 and
-               up go on.
-``rst_n`` high The core readies rise at the fifth ``clk`` edge after
-               ``rst_n`` rises, so the first handshake can be at the
-               sixth. It is taken as usual. A context access that waits
-               on AXI is taken once STATUS bit 10 has cleared.
-``axi_rst_n``  All AXI readies and response valids go low. An outstanding
-low            transaction is dropped without a response. A write that was
-               already passed to the fabric may have been performed.
-               CONTROL, THRESHOLD, MEASURE and both codes take their reset
-               values, and ``sensor_alarm`` goes low. The core interface
-               goes on.
+``rst_n`` low  When ``rst_n`` falls in cycle *n*, ``core_done_valid`` and
+               ``core_store_data_valid`` are low from cycle *n*. The
+               readies and the rest of the fabric take the reset at edge
+               *n+3*, or at edge *n+4* when ``rst_n`` falls so close to
+               edge *n+1* that the fabric first sees it at edge *n+2*. The
+               tiles clear their flip-flops just after the edge before
+               that one. Until then the fabric goes on with what it had
+               accepted, and the readies follow its entries as usual. A
+               request handshaken at the edge at which the fabric takes
+               the reset is dropped. A register-file write due at edge
+               *n+1*, *n+2* or *n+3* (an instruction's result, or a load
+               that executes in the cycle before) takes place, whole and
+               to the register that its request names, and so can one due
+               at edge *n+4*. Nothing accepted before writes the register
+               file at edge *n+5* or later. These writes show no
+               ``core_done_valid``. ``core_store_data`` can take the data
+               of an accepted store at edges *n+1* to *n+4*, without its
+               valid, and then keeps its value. Buffered and in-flight
+               instructions, loads and stores that have not written by
+               then are dropped. No context is loaded afterwards. The
+               register file keeps its other contents. A new context
+               access from AXI waits with its ready low until the fabric
+               has left reset. An access whose ready is already high when
+               ``rst_n`` falls, or one that is outstanding, completes with
+               SLVERR and read data 0, unless the fabric has acknowledged
+               it. An acknowledged access completes with OKAY, the write
+               performed and the read data right, but one acknowledged at
+               edge *n+2* or later can complete with SLVERR. A write
+               answered SLVERR may or may not have been performed, so the
+               word holds its old or its new value. Accesses to the
+               registers at 0x2000 and up go on.
+``rst_n`` high The tiles leave reset at the fourth ``clk`` edge after
+               ``rst_n`` rises, and the core readies rise at the fifth, so
+               the first handshake can be at the sixth. Each is one edge
+               later when ``rst_n`` rises so close to a ``clk`` edge that
+               the fabric first sees it at the next. The handshake is
+               taken as usual. A context access that waits on AXI is taken
+               once STATUS bit 10 has cleared.
+``axi_rst_n``  The response valids go low at once, and an outstanding
+low            transaction is dropped without a response. THRESHOLD and
+               both codes take their reset values and ``sensor_alarm``
+               goes low at once. The AXI readies, the transaction in
+               progress, CONTROL and MEASURE take the reset at the third
+               ``axi_clk`` edge after the fall, or at the fourth when
+               ``axi_rst_n`` falls so close to the first that the slave
+               first sees it at the second. An access
+               handshaken until then is dropped without a response too. A
+               write that was already passed to the fabric, or that is
+               handshaken before the slave takes the reset, may have been
+               performed. The core interface goes on.
 ``axi_rst_n``  The AXI readies can rise from the fifth ``axi_clk`` edge
 high           after ``axi_rst_n`` rises, so the first handshake can be
                at the sixth. While ``rst_n`` is low a context access

@@ -216,35 +216,41 @@ ratio never counts a transfer twice.
 
 The AXI side learns the fabric's reset state from a reset synchronizer
 on ``axi_clk`` (``ixf_reset_sync``) whose stages are set at once by the
-fabric's synchronized reset or by ``axi_rst_n``. It reads "in reset" from
-the moment either reset asserts and "running" two ``axi_clk`` edges after
-the fabric leaves reset, or together with the AXI reset's own
-synchronizer after an AXI reset alone. Since the indication can rise
-between edges, only one flip-flop of the slave's ready decision reads it
-at any edge, and every other use takes it through one flip-flop.
+fabric's asynchronous or clocked reset or by ``axi_rst_n``. It reads "in
+reset" from the moment either reset asserts and "running" two
+``axi_clk`` edges after the fabric's clocked reset releases, or two
+``axi_clk`` edges after ``axi_rst_n`` rises after an AXI reset alone.
+Since the indication can rise between edges, only one flip-flop of the
+slave's ready decision reads it at any edge, and every other use takes it
+through one flip-flop.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer
 in its own domain (``ixf_reset_sync``), which ``test_mode`` bypasses. Its
-first two stages take the raw reset. It gives two resets, and both are
-released at the fourth edge after the pin rises. The asynchronous one
-(``rst_sync_n``) asserts at once. It clears the flip-flops behind the
-ports' readies and valids, so that no port accepts a transfer once the
-reset has asserted, and gates ``core_done_valid``. On the AXI side it also
-clears the control registers and the sensor's state, which feed neither an
-SRAM nor the other domain. The clocked one (``rst_clocked_n``) comes from
-two plain flip-flops that sample the synchronizer, so it asserts two or
-three edges after the pin falls and changes only at clock edges. Every
-other flip-flop takes it: synchronously where it feeds an SRAM, the other
-clock domain or the register file's write enables, and at the tiles' reset
-pins. The requests, addresses and enables that these flip-flops form then
-change only at clock edges, where they are timed, and a reset arriving at
-any moment clears all of them at one edge. Until that edge the fabric goes
-on, so the writes due in the two or three cycles after the fall take place
-whole, with results that the tiles computed before they were reset. The
-interface's reset table gives the edges.
+two stages take the raw reset and give the asynchronous reset
+(``rst_sync_n``), which asserts at once and releases at the second edge
+after the pin rises. Two plain flip-flops sample it and give the clocked
+reset (``rst_clocked_n``), which asserts two or three edges after the pin
+falls, releases two edges after ``rst_sync_n`` and changes only at clock
+edges. The top's flip-flops with a reset take the clocked reset
+synchronously, among them every one that feeds an SRAM, the other clock
+domain, the register file's write enables or the sensor's pins, and the
+ports' readies and the AXI address phases, whose handshakes fill these
+flip-flops. The tiles take it at
+their reset pins and clear just after the edge at which it falls, one
+edge before the rest. The requests, addresses and enables that these
+flip-flops form then change only at clock edges, where they are timed,
+and a reset arriving at any moment clears all of them at one edge. Until
+that edge the fabric goes on, so the writes due in the two or three
+cycles after the fall take place whole, with results that the tiles
+computed before they were reset. The asynchronous reset clears only what
+must fall at once and feeds none of these: ``core_store_data_valid``, the
+gate of ``core_done_valid``, the AXI response valids, and on the AXI side
+THRESHOLD, the sensor's codes with their valids and the alarm, besides
+the synchronizers' own stages. The interface's reset table gives the
+edges.
 
 Scan and clock gating
 ---------------------
