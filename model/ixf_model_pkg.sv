@@ -15,9 +15,14 @@ package ixf_model_pkg;
     bit [127:0] value;
   } write_event_t;
 
+  // A store's data. After an rst_n whose last writes are not fixed, the
+  // register may hold either of two values until a store shows which.
   typedef struct {
     int cycle;
     bit [127:0] value;
+    int rs;
+    bit open;
+    bit [127:0] other;
   } store_event_t;
 
   class ixf_image;
@@ -457,13 +462,18 @@ package ixf_model_pkg;
       bit [127:0] value;
     } flight_t;
 
+    localparam int NEVER = 32'h7FFF_FFFF;
+
+    typedef int register_list_t [$];
+
+    // writes and store data that the ports show
     write_event_t fabric_writes [$];
     write_event_t load_writes [$];
     store_event_t stores [$];
 
-    // every value that core_store_data takes and the cycle from which it
-    // holds it, with or without its valid
-    store_event_t store_data [$];
+    // Store data due while rst_n is low, each with the edge at which
+    // core_store_data may take it without its valid.
+    store_event_t quiet_store_data [$];
 
     // cycles in which a context load was decided
     int context_loads [$];
@@ -471,8 +481,12 @@ package ixf_model_pkg;
     // rule violations seen in the calls (handshake while not ready, order)
     int errors;
 
+    // requests handshaken at the edge at which the fabric took the reset
+    int dropped_requests;
+
     protected bit [31:0] memory [CONTEXTS][SRAMS][CONFIG_WORDS];
     protected bit [127:0] registers [REGS];
+    protected bit [127:0] alternative [int];
     protected ixf_image image;
 
     protected issue_entry_t queue [2];
@@ -486,9 +500,17 @@ package ixf_model_pkg;
     protected bit stale;
     protected int context_decided;
     protected int context_ready;
-    protected int ready_from;
-    protected bit ready_known;
     protected bit issue_ready_last, load_ready_last, store_ready_last;
+
+    // reset timing: readies from ready_from, no output valid shown in
+    // cycles quiet_from to quiet_until - 1
+    protected int ready_from;
+    protected int quiet_from;
+    protected int quiet_until;
+    protected int reset_fall;
+    protected int reset_edge;
+    protected int dropped_edge;
+    protected int release_ready;
 
     function new();
       image = new();
@@ -496,18 +518,17 @@ package ixf_model_pkg;
         memory[c][m][w] = '0;
       foreach (registers[r])
         registers[r] = '0;
-      queue[0].valid = 0;
-      queue[1].valid = 0;
-      load_entry.valid = 0;
-      store_entry.valid = 0;
       errors = 0;
+      dropped_requests = 0;
       cycle_done = -1;
-      loaded_context = NO_CONTEXT;
-      stale = 0;
-      context_decided = -1000;
-      context_ready = -1000;
+      clear_state();
       ready_from = 0;
-      ready_known = 1;
+      quiet_from = NEVER;
+      quiet_until = NEVER;
+      reset_fall = -1;
+      reset_edge = -1;
+      dropped_edge = -1;
+      release_ready = -1;
       issue_ready_last = 1;
       load_ready_last = 1;
       store_ready_last = 1;
@@ -544,27 +565,48 @@ package ixf_model_pkg;
 
     function void set_register(int r, bit [127:0] value);
       registers[r] = value;
+      alternative.delete(r);
     endfunction
 
     function bit [127:0] get_register(int r);
       return registers[r];
     endfunction
 
+    // Registers whose last write before a reset may or may not have taken
+    // place. get_register gives the value without that write.
+    function register_list_t unsure_registers();
+      register_list_t list;
+      foreach (alternative[r])
+        list.push_back(r);
+      return list;
+    endfunction
+
+    // Reading a missing key would add it in some simulators, so look first.
+    function bit [127:0] unsure_value(int r);
+      if (alternative.exists(r))
+        return alternative[r];
+      return registers[r];
+    endfunction
+
+    // A store showed the register's value: keep that one.
+    function void settle_register(int r, bit [127:0] seen);
+      if (!alternative.exists(r))
+        return;
+      if (seen == alternative[r])
+        registers[r] = seen;
+      else if (seen != registers[r])
+        fail($sformatf("r%0d settled with %h, neither %h nor %h", r, seen, registers[r], alternative[r]));
+      alternative.delete(r);
+    endfunction
+
+    protected function void write_register(int r, bit [127:0] value);
+      registers[r] = value;
+      alternative.delete(r);
+    endfunction
+
     // Reset
 
-    // rst_n falls in cycle edge_-1: run no further than cycle edge_-2 before
-    // this call. The register-file writes due at edge_ still take place, and
-    // a store whose data were due in cycle edge_ still loads core_store_data,
-    // with its valid low. Nothing else of the fabric happens at edge_ or later.
-    function void fabric_reset(int edge_);
-      if (cycle_done > edge_ - 2)
-        fail($sformatf("reset before edge %0d after cycle %0d was run", edge_, cycle_done));
-      advance(edge_ - 2);
-      step(edge_ - 1, 1);
-      foreach (store_pending[i])
-        if (store_pending[i].cycle == edge_)
-          store_data.push_back(store_pending[i]);
-
+    protected function void clear_state();
       queue[0].valid = 0;
       queue[1].valid = 0;
       load_entry.valid = 0;
@@ -575,26 +617,91 @@ package ixf_model_pkg;
       stale = 0;
       context_decided = -1000;
       context_ready = -1000;
-      ready_from = edge_ - 1;
-      ready_known = 0;
+    endfunction
+
+    // rst_n has been low since before cycle `cycle` and the fabric is in
+    // reset from it on. Nothing of the fabric happens until fabric_release.
+    function void hold_reset(int cycle);
+      advance(cycle - 1);
+      clear_state();
+      ready_from = NEVER;
+      quiet_from = cycle;
+      quiet_until = NEVER;
+      reset_edge = -1;
+      release_ready = -1;
       issue_ready_last = 0;
       load_ready_last = 0;
       store_ready_last = 0;
-      if (cycle_done < edge_ - 1)
-        cycle_done = edge_ - 1;
+      if (cycle_done < cycle - 1)
+        cycle_done = cycle - 1;
     endfunction
 
-    // rst_n rises in cycle edge_-1, and the readies rise at the third edge
-    // after that (edge_+2). Without this call, the first request after a
-    // reset is taken to be legal.
-    function void fabric_release(int edge_);
-      ready_from = edge_ + 2;
-      ready_known = 1;
+    // rst_n falls in cycle `fall`: call before that cycle is run. No done or
+    // store data valid is shown from that cycle on. The fabric goes on up to
+    // the edge at which it takes the reset, fall+3 (fall+4 with late set,
+    // for a fall close to edge fall+1): the writes due up to that edge take
+    // place, the readies follow the entries, and a request handshaken at that
+    // edge is dropped. A write due one edge after fall+3 may or may not take
+    // place, and store data due at fall to fall+4 may or may not reach
+    // core_store_data (quiet_store_data).
+    function void fabric_reset(int fall, bit late = 0);
+      if (cycle_done > fall - 1)
+        fail($sformatf("rst_n falling in cycle %0d after cycle %0d was run", fall, cycle_done));
+      advance(fall - 1);
+      reset_fall = fall;
+      reset_edge = fall + (late ? 4 : 3);
+      quiet_from = fall;
+      quiet_until = NEVER;
+      release_ready = -1;
+    endfunction
+
+    // after the last cycle before the reset's edge
+    protected function void take_reset();
+      bit [127:0] load_data;
+      int load_rd;
+      bit maybe_load;
+
+      maybe_load = load_entry.valid && load_executes();
+      load_rd = load_entry.rd;
+      load_data = load_entry.data;
+      if (reset_edge == reset_fall + 3) begin
+        foreach (flight[i])
+          if (flight[i].edge_ == reset_edge + 1)
+            maybe_write(flight[i].rd, flight[i].value);
+        if (maybe_load)
+          maybe_write(load_rd, load_data);
+      end
+      foreach (store_pending[i])
+        if (store_pending[i].cycle <= reset_fall + 4)
+          quiet_store_data.push_back(store_pending[i]);
+
+      clear_state();
+      dropped_edge = reset_edge;
+      reset_edge = -1;
+      ready_from = release_ready >= 0 ? release_ready : NEVER;
+      quiet_until = ready_from;
+    endfunction
+
+    protected function void maybe_write(int r, bit [127:0] value);
+      if (value != registers[r])
+        alternative[r] = value;
+    endfunction
+
+    // rst_n rises in cycle `rise`. The readies rise at the fifth edge after
+    // it (the sixth with late set), so the first handshake can be at the
+    // sixth (seventh). A short pulse still takes the reset first.
+    function void fabric_release(int rise, bit late = 0);
+      release_ready = rise + (late ? 6 : 5);
+      if (reset_edge < 0) begin
+        ready_from = release_ready;
+        quiet_until = ready_from;
+      end
     endfunction
 
     // Requests
 
-    protected function void arrive(int edge_, string kind);
+    // a request handshaken at edge_; 0 when the reset drops it
+    protected function bit arrive(int edge_, string kind);
       bit ready;
 
       if (edge_ <= cycle_done)
@@ -605,18 +712,20 @@ package ixf_model_pkg;
         "load": ready = load_ready_last;
         default: ready = store_ready_last;
       endcase
-      if (!ready_known) begin
-        ready_from = edge_ - 1;
-        ready_known = 1;
-      end else if (!ready && edge_ - 1 >= 0) begin
+      if (!ready && edge_ - 1 >= 0)
         fail($sformatf("%s handshaken at edge %0d while ready was low", kind, edge_));
+      if (edge_ == dropped_edge) begin
+        dropped_requests++;
+        return 0;
       end
+      return 1;
     endfunction
 
     function void issue(int edge_, bit [7:0] opcode, int rs1, int rs2, int rs3, int rd);
       issue_entry_t entry;
 
-      arrive(edge_, "instruction");
+      if (!arrive(edge_, "instruction"))
+        return;
       entry = '{valid: 1, age: 3 * edge_ + 1, opcode: opcode, rs1: rs1, rs2: rs2, rs3: rs3, rd: rd};
       if (!queue[0].valid)
         queue[0] = entry;
@@ -627,14 +736,16 @@ package ixf_model_pkg;
     endfunction
 
     function void load(int edge_, int rd, bit [127:0] data);
-      arrive(edge_, "load");
+      if (!arrive(edge_, "load"))
+        return;
       if (load_entry.valid)
         fail($sformatf("load at edge %0d with the load entry full", edge_));
       load_entry = '{valid: 1, age: 3 * edge_ + 2, rd: rd, data: data};
     endfunction
 
     function void store(int edge_, int rs);
-      arrive(edge_, "store");
+      if (!arrive(edge_, "store"))
+        return;
       if (store_entry.valid)
         fail($sformatf("store at edge %0d with the store entry full", edge_));
       store_entry = '{valid: 1, age: 3 * edge_, rs: rs};
@@ -655,7 +766,7 @@ package ixf_model_pkg;
         endcase
       end
       advance(cycle - 1);
-      if (!ready_known || cycle < ready_from)
+      if (cycle < ready_from)
         return 0;
       case (kind)
         "issue": return !queue[1].valid;
@@ -709,19 +820,29 @@ package ixf_model_pkg;
       return loaded_context == int'(entry.opcode[7:4]) && !stale;
     endfunction
 
-    // One cycle. In the cycle in which rst_n falls, only the register-file
-    // writes at edge n+1 remain: nothing is decided, and no result or store
-    // data of that cycle is seen.
-    protected function void step(int n, bit falling = 0);
+    // the buffered load may execute in the coming cycle
+    protected function bit load_executes();
+      if (!load_entry.valid || reserved(load_entry.rd) || older_instruction(load_entry.age, load_entry.rd, 1))
+        return 0;
+      return !(store_entry.valid && store_entry.age < load_entry.age && store_entry.rs == load_entry.rd);
+    endfunction
+
+    protected function bit shown(int cycle);
+      return cycle < quiet_from || cycle >= quiet_until;
+    endfunction
+
+    // One cycle, and at its end the reset if the fabric takes it at the
+    // next edge
+    protected function void step(int n);
       issue_entry_t head;
       bit decide_load, dispatch, execute_load, execute_store;
       int latency, write_edge;
       bit [127:0] result;
 
       // readies come from the state at the start of the cycle
-      issue_ready_last = ready_known && n >= ready_from && !queue[1].valid;
-      load_ready_last = ready_known && n >= ready_from && !load_entry.valid;
-      store_ready_last = ready_known && n >= ready_from && !store_entry.valid;
+      issue_ready_last = n >= ready_from && !queue[1].valid;
+      load_ready_last = n >= ready_from && !load_entry.valid;
+      store_ready_last = n >= ready_from && !store_entry.valid;
 
       // decisions, all on the state at the start of the cycle
       head = queue[0];
@@ -747,19 +868,11 @@ package ixf_model_pkg;
           dispatch = 0;
       end
 
-      execute_load = load_entry.valid && !reserved(load_entry.rd) && !older_instruction(load_entry.age, load_entry.rd, 1);
-      if (execute_load && store_entry.valid && store_entry.age < load_entry.age && store_entry.rs == load_entry.rd)
-        execute_load = 0;
+      execute_load = load_executes();
 
       execute_store = store_entry.valid && !reserved(store_entry.rs) && !older_instruction(store_entry.age, store_entry.rs, 0);
       if (execute_store && load_entry.valid && load_entry.age < store_entry.age && load_entry.rd == store_entry.rs)
         execute_store = 0;
-
-      if (falling) begin
-        decide_load = 0;
-        dispatch = 0;
-        execute_store = 0;
-      end
 
       // context load
       if (decide_load) begin
@@ -773,6 +886,9 @@ package ixf_model_pkg;
 
       // register reads of this cycle
       if (dispatch) begin
+        foreach (alternative[r])
+          if (reads(head, r))
+            fail($sformatf("instruction dispatched in cycle %0d reads r%0d, whose value after the reset is not settled", n, r));
         result = image.compute(head.opcode[1:0], head.opcode[3:2], registers[head.rs1], registers[head.rs2], registers[head.rs3]);
         flight.push_back('{edge_: write_edge, rd: head.rd, value: result});
         queue[0] = queue[1];
@@ -780,7 +896,8 @@ package ixf_model_pkg;
       end
 
       if (execute_store) begin
-        store_pending.push_back('{cycle: n + 2, value: registers[store_entry.rs]});
+        store_pending.push_back('{cycle: n + 2, value: registers[store_entry.rs], rs: store_entry.rs,
+                                  open: alternative.exists(store_entry.rs), other: unsure_value(store_entry.rs)});
         store_entry.valid = 0;
       end
 
@@ -789,14 +906,14 @@ package ixf_model_pkg;
         if (flight[i].edge_ == n + 1) begin
           if (execute_load && load_entry.rd == flight[i].rd)
             fail($sformatf("load and result both write r%0d at edge %0d", flight[i].rd, n + 1));
-          registers[flight[i].rd] = flight[i].value;
-          if (!falling)
+          write_register(flight[i].rd, flight[i].value);
+          if (shown(n))
             fabric_writes.push_back('{edge_: n + 1, rd: flight[i].rd, value: flight[i].value});
           flight.delete(i);
         end
 
       if (execute_load) begin
-        registers[load_entry.rd] = load_entry.data;
+        write_register(load_entry.rd, load_entry.data);
         load_writes.push_back('{edge_: n + 1, rd: load_entry.rd, value: load_entry.data});
         load_entry.valid = 0;
       end
@@ -804,14 +921,17 @@ package ixf_model_pkg;
       // store data seen in this cycle
       for (int i = 0; i < store_pending.size(); i++)
         if (store_pending[i].cycle == n) begin
-          if (!falling)
+          if (shown(n))
             stores.push_back(store_pending[i]);
-          store_data.push_back(store_pending[i]);
+          else
+            quiet_store_data.push_back(store_pending[i]);
           store_pending.delete(i);
           break;
         end
 
       cycle_done = n;
+      if (n + 1 == reset_edge)
+        take_reset();
     endfunction
 
     function void advance(int cycle);
@@ -823,6 +943,8 @@ package ixf_model_pkg;
       if (queue[0].valid || queue[1].valid || load_entry.valid || store_entry.valid)
         return 1;
       if (flight.size() != 0 || store_pending.size() != 0)
+        return 1;
+      if (reset_edge >= 0)
         return 1;
       return int'(cycle_done + 1 < context_ready);
     endfunction

@@ -457,47 +457,83 @@ module ixf_model_test;
     expect_int("stale loads", model.context_loads.size(), 2);
     expect_fabric_write("stale after", model, 86, 9, 128'd3);
 
-    // reset drops in-flight work and the loaded context
-    model = warm_model(image);
-    model.issue(50, 8'h00, 1, 2, 3, 8);
-    model.store(50, 2);
-    model.advance(51);
-    model.fabric_reset(53);
-    model.fabric_release(55);
-    model.issue(58, 8'h00, 1, 2, 3, 9);
-    expect_drained("reset", model, 2);
-    expect_int("reset stores", model.stores.size(), 0);
-    expect_value("reset register", model.get_register(8), 128'd8);
-    expect_fabric_write("reset after", model, 82, 9, 128'd3);
-    expect_int("reset store data", model.store_data.size(), 1);
-    expect_value("reset store data value", model.store_data[0].value, 128'd2);
-
-    // rst_n in cycle 53: the result and the load due at edge 54 are written,
-    // the result due at edge 55 is not
+    // rst_n in cycle 53, the fabric takes the reset at edge 56: results due
+    // at edges 54 to 56 and a load executed in cycle 55 are written, the
+    // result due at edge 57 may be, the one due at 58 is not, and the store
+    // handshaken at 56 is dropped
     model = warm_model(image);
     model.issue(50, 8'h00, 1, 2, 3, 8);
     model.issue(51, 8'h00, 4, 5, 6, 9);
-    model.load(53, 10, 128'h1_0000);
-    model.fabric_reset(54);
-    expect_drained("reset at a write edge", model, 1);
-    expect_value("reset at a write edge, result due", model.get_register(8), 128'd3);
-    expect_value("reset at a write edge, result later", model.get_register(9), 128'd9);
-    expect_value("reset at a write edge, load", model.get_register(10), 128'h1_0000);
-    expect_load_write("reset at a write edge, load", model, 54, 10);
+    model.issue(52, 8'h00, 1, 1, 1, 10);
+    model.fabric_reset(53);
+    model.issue(53, 8'h00, 2, 2, 2, 11);
+    model.issue(54, 8'h00, 3, 3, 3, 12);
+    expect_int("reset ready in cycle 55", model.store_ready(55), 1);
+    model.load(55, 13, 128'h1_0000);
+    model.store(56, 2);
+    expect_int("reset ready in cycle 56", model.issue_ready(56), 0);
+    model.fabric_release(60);
+    expect_int("reset ready in cycle 64", model.load_ready(64), 0);
+    expect_int("reset ready in cycle 65", model.load_ready(65), 1);
+    model.issue(66, 8'h00, 1, 2, 3, 9);
+    expect_drained("reset", model, 2);
+    expect_int("reset stores", model.stores.size(), 0);
+    expect_int("reset store data", model.quiet_store_data.size(), 0);
+    expect_int("reset dropped", model.dropped_requests, 1);
+    expect_value("reset result at edge 54", model.get_register(8), 128'd3);
+    expect_value("reset result at edge 56", model.get_register(10), 128'd2);
+    expect_value("reset result at edge 58", model.get_register(12), 128'd12);
+    expect_value("reset load at edge 56", model.get_register(13), 128'h1_0000);
+    expect_load_write("reset load", model, 56, 13);
+    expect_int("reset unsure registers", model.unsure_registers().size(), 1);
+    expect_value("reset result at edge 57 left out", model.get_register(11), 128'd11);
+    expect_value("reset result at edge 57 taken", model.unsure_value(11), 128'd4);
+    model.settle_register(11, 128'd4);
+    expect_value("reset result at edge 57 settled", model.get_register(11), 128'd4);
+    expect_int("reset settled", model.unsure_registers().size(), 0);
+    expect_fabric_write("reset after", model, 90, 9, 128'd3);
 
-    // A store executed in cycle 50 has its data due in cycle 52. With rst_n
-    // in cycle 51 they still load core_store_data, without a valid; with
-    // rst_n in cycle 50 they never come.
-    for (int fall = 50; fall <= 51; fall++) begin
+    // a fall close to edge 54: the reset at edge 57 takes the result due
+    // there and leaves nothing open
+    model = warm_model(image);
+    model.issue(52, 8'h00, 1, 1, 1, 10);
+    model.fabric_reset(53, 1);
+    model.issue(53, 8'h00, 2, 2, 2, 11);
+    model.issue(54, 8'h00, 3, 3, 3, 12);
+    model.fabric_release(60, 1);
+    expect_int("late reset ready in cycle 65", model.issue_ready(65), 0);
+    expect_int("late reset ready in cycle 66", model.issue_ready(66), 1);
+    expect_drained("late reset", model, 1);
+    expect_value("late reset result at edge 57", model.get_register(11), 128'd4);
+    expect_value("late reset result at edge 58", model.get_register(12), 128'd12);
+    expect_int("late reset unsure registers", model.unsure_registers().size(), 0);
+
+    // A store handshaken at edge s executes in cycle s and its data are
+    // due in cycle s+2. With rst_n in cycle 53 they lose their valid from
+    // cycle 53 on, may reach core_store_data up to cycle 57, and a store at
+    // the reset's edge 56 is dropped.
+    for (int s = 50; s <= 56; s++) begin
       model = warm_model(image);
-      model.store(50, 4);
-      model.fabric_reset(fall + 1);
-      expect_drained($sformatf("store, rst_n in cycle %0d", fall), model, 1);
-      expect_int($sformatf("store, rst_n in cycle %0d, stores", fall), model.stores.size(), 0);
-      expect_int($sformatf("store, rst_n in cycle %0d, store data", fall), model.store_data.size(), fall - 50);
+      if (s < 53) model.store(s, 4);
+      model.fabric_reset(53);
+      if (s >= 53) model.store(s, 4);
+      model.fabric_release(60);
+      expect_drained($sformatf("store at edge %0d", s), model, 1);
+      expect_int($sformatf("store at edge %0d, stores", s), model.stores.size(), s == 50 ? 1 : 0);
+      expect_int($sformatf("store at edge %0d, store data", s), model.quiet_store_data.size(), s == 50 || s == 56 ? 0 : 1);
+      if (s > 50 && s < 56) begin
+        expect_int($sformatf("store at edge %0d, store data cycle", s), model.quiet_store_data[0].cycle, s + 2);
+        expect_value($sformatf("store at edge %0d, store data value", s), model.quiet_store_data[0].value, 128'd4);
+      end
     end
-    expect_int("store data cycle", model.store_data[0].cycle, 52);
-    expect_value("store data value", model.store_data[0].value, 128'd4);
+
+    // power-on: in reset until released, readies at the fifth edge after
+    model = new();
+    model.hold_reset(5);
+    expect_int("power-on ready in cycle 5", model.issue_ready(5), 0);
+    model.fabric_release(8);
+    expect_int("power-on ready in cycle 12", model.store_ready(12), 0);
+    expect_int("power-on ready in cycle 13", model.store_ready(13), 1);
   endtask
 
   // Random traffic that keeps to the readies: everything accepted must come
@@ -545,7 +581,6 @@ module ixf_model_test;
     expect_int("random fabric writes", model.fabric_writes.size(), instructions);
     expect_int("random load writes", model.load_writes.size(), loads);
     expect_int("random stores", model.stores.size(), stores);
-    expect_int("random store data", model.store_data.size(), stores);
     expect_int("random call errors", model.errors, 0);
     foreach (model.fabric_writes[i])
       edges.push_back(model.fabric_writes[i].edge_);
