@@ -122,7 +122,7 @@ module ixf_tb;
       pin_s_axi_araddr = bus.s_axi_araddr;
       pin_s_axi_rready = bus.s_axi_rready;
       #1;
-      bench.check_readies_settled();
+      bench.after_inputs();
     end
   end
 

@@ -486,6 +486,19 @@ package ixf_tb_pkg;
     int axi_rst_n_low_from = 0;
     int axi_rst_n_high_from = -1;
 
+    // edges at which the fabric and the AXI slave take a reset that fell in
+    // mid-traffic (both are in reset from time zero)
+    int rst_n_take_edge = 0;
+    int axi_take_edge = 0;
+
+    // While set, the AXI master keeps its valids through axi_rst_n until
+    // the slave takes the reset.
+    bit axi_keep_valids = 0;
+
+    // issue and load requests wait while registers left open by a reset
+    // are read back
+    bit core_hold = 0;
+
     // core port queues, served in order
     core_request issue_queue [$];
     core_request load_queue [$];
@@ -522,13 +535,16 @@ package ixf_tb_pkg;
     seen_event_t seen_done [$];
     seen_event_t seen_stores [$];
     seen_event_t expected_done [$];
-    seen_event_t expected_stores [$];
+    store_event_t expected_stores [$];
     int model_write_index = 0;
     int model_store_index = 0;
     int seen_done_index = 0;
     int seen_store_index = 0;
     bit compare_enable = 1;
-    int store_data_index = 0;
+
+    // core_store_data as last taken
+    logic [127:0] held_store_data;
+    bit held_store_known = 0;
 
     // AXI outputs at the previous falling edge
     logic previous_awready;
@@ -551,8 +567,9 @@ package ixf_tb_pkg;
 
     // The fabric's reset state as the AXI side must see it, for each cycle
     // just before the next clk edge: set at once by either reset, clear from
-    // the second axi_clk edge after rst_n's own synchronizer and axi_rst_n
-    // have both released. The AXI reset's synchronizer is kept beside it.
+    // the second axi_clk edge after the fabric has left reset (the fourth clk
+    // edge after rst_n rises) and axi_rst_n has risen. The AXI reset's
+    // synchronizer is kept beside it.
     bit fabric_running_stages [2] = '{0, 0};
     bit axi_running_stages [2] = '{0, 0};
     bit fabric_released_before = 0;
@@ -572,7 +589,7 @@ package ixf_tb_pkg;
           axi_running_stages[0] = 1;
         end
       end
-      fabric_released = bus.rst_n && rst_n_high_from >= 0 && bus.cycle >= rst_n_high_from + 2 && bus.axi_rst_n;
+      fabric_released = bus.rst_n && rst_n_high_from >= 0 && bus.cycle >= rst_n_high_from + 4 && bus.axi_rst_n;
       if (!fabric_released) fabric_running_stages = '{0, 0};
       if (!bus.axi_rst_n) axi_running_stages = '{0, 0};
       fabric_released_before = fabric_released;
@@ -602,9 +619,17 @@ package ixf_tb_pkg;
       return -1;
     endfunction
 
-    // first falling edge at which a ready may be high after a reset release
-    function int third_axi_edge(int release_cycle);
-      return release_cycle % 2 == 0 ? release_cycle + 5 : release_cycle + 6;
+    // the count-th axi_clk edge after the middle of a clk cycle (or after a
+    // clk edge, given as its cycle)
+    function int axi_edge_after(int cycle, int count);
+      return (cycle % 2 == 0 ? cycle + 1 : cycle + 2) + 2 * (count - 1);
+    endfunction
+
+    // Core readies must be low from the edge at which the fabric takes the
+    // reset until the fifth clk edge after rst_n rises.
+    function bit core_held();
+      if (!bus.rst_n) return bus.cycle >= rst_n_take_edge;
+      return rst_n_high_from >= 0 && bus.cycle < rst_n_high_from + 5;
     endfunction
 
     function void insert_sorted(ref seen_event_t events [$], input seen_event_t item);
@@ -626,10 +651,7 @@ package ixf_tb_pkg;
         model_write_index++;
       end
       while (model_store_index < model.stores.size()) begin
-        item.cycle = model.stores[model_store_index].cycle;
-        item.rd = 0;
-        item.value = model.stores[model_store_index].value;
-        insert_sorted(expected_stores, item);
+        expected_stores.push_back(model.stores[model_store_index]);
         model_store_index++;
       end
       while (1) begin
@@ -655,11 +677,17 @@ package ixf_tb_pkg;
         if (!have_expected && !have_seen) break;
         if (!have_seen) fail($sformatf("core_store_data_valid missing in cycle %0d", expected_stores[0].cycle));
         if (!have_expected) fail($sformatf("core_store_data_valid unexpected in cycle %0d", seen_stores[seen_store_index].cycle));
-        if (expected_stores[0].cycle != seen_stores[seen_store_index].cycle || expected_stores[0].value != seen_stores[seen_store_index].value) begin
-          fail($sformatf("store data %h in cycle %0d, model says %h in cycle %0d",
-                         seen_stores[seen_store_index].value, seen_stores[seen_store_index].cycle,
-                         expected_stores[0].value, expected_stores[0].cycle));
+
+        // A register whose write due one edge after the reset's may or may
+        // not have taken place shows either value, and the model keeps the one seen.
+        if (expected_stores[0].cycle != seen_stores[seen_store_index].cycle
+            || (expected_stores[0].value != seen_stores[seen_store_index].value
+                && !(expected_stores[0].open && expected_stores[0].other == seen_stores[seen_store_index].value))) begin
+          fail($sformatf("store data %h in cycle %0d, model says %h%s in cycle %0d",
+                         seen_stores[seen_store_index].value, seen_stores[seen_store_index].cycle, expected_stores[0].value,
+                         expected_stores[0].open ? $sformatf(" or %h", expected_stores[0].other) : "", expected_stores[0].cycle));
         end
+        if (expected_stores[0].open) model.settle_register(expected_stores[0].rs, seen_stores[seen_store_index].value);
         void'(expected_stores.pop_front());
         seen_store_index++;
       end
@@ -681,6 +709,7 @@ package ixf_tb_pkg;
         bus.rst_n = rst_n_request;
         if (!bus.rst_n) begin
           rst_n_low_from = bus.cycle;
+          rst_n_take_edge = bus.cycle + 3;
           reset_now = 1;
         end else begin
           rst_n_high_from = bus.cycle;
@@ -691,27 +720,26 @@ package ixf_tb_pkg;
         bus.axi_rst_n = axi_rst_n_request;
         if (!bus.axi_rst_n) begin
           axi_rst_n_low_from = bus.cycle;
+          axi_take_edge = axi_edge_after(bus.cycle, 3);
           axi_reset_now = 1;
         end else begin
           axi_rst_n_high_from = bus.cycle;
         end
       end
 
-      // Core outputs. Nothing of a cycle in which rst_n falls is kept: the
-      // write or store data it shows is dropped with the rest.
-      if (checking && !reset_now) begin
+      // Core outputs. They are read before a reset that falls in this cycle
+      // reaches the fabric, so its done and store data valids are not kept.
+      if (checking) begin
         if ($isunknown({bus.core_issue_ready, bus.core_load_ready, bus.core_store_ready, bus.core_done_valid, bus.core_store_data_valid})) begin
           fail("core control output unknown");
         end
-        if (bus.rst_n && rst_n_high_from >= 0 && bus.cycle < rst_n_high_from + 3 && (bus.core_issue_ready || bus.core_load_ready || bus.core_store_ready)) begin
-          fail("a core ready rose before the third clk edge after rst_n rose");
+        if (core_held() && (bus.core_issue_ready || bus.core_load_ready || bus.core_store_ready)) begin
+          if (!bus.rst_n) fail($sformatf("a core ready is high after the fabric took the reset at edge %0d (rst_n fell in cycle %0d)", rst_n_take_edge, rst_n_low_from));
+          else fail($sformatf("a core ready rose before the fifth clk edge after rst_n rose in cycle %0d", rst_n_high_from));
         end
-        if (!bus.rst_n && !reset_now) begin
-          if (bus.core_issue_ready || bus.core_load_ready || bus.core_store_ready) fail("a core ready is high while rst_n is asserted");
-          if (bus.core_done_valid || bus.core_store_data_valid) fail("core_done_valid or core_store_data_valid during rst_n");
-        end
-        if (bus.core_done_valid) seen_done.push_back('{bus.cycle, int'(bus.core_done_rd), '0});
-        if (bus.core_store_data_valid) seen_stores.push_back('{bus.cycle, 0, bus.core_store_data});
+        if (!bus.rst_n && !reset_now && (bus.core_done_valid || bus.core_store_data_valid)) fail("core_done_valid or core_store_data_valid during rst_n");
+        if (!reset_now && bus.core_done_valid) seen_done.push_back('{bus.cycle, int'(bus.core_done_rd), '0});
+        if (!reset_now && bus.core_store_data_valid) seen_stores.push_back('{bus.cycle, 0, bus.core_store_data});
       end
       track_reset_state();
 
@@ -725,50 +753,91 @@ package ixf_tb_pkg;
 
       // model, and the readies it expects in this cycle
       if (checking) begin
-        if (reset_now) begin
-          model.fabric_reset(bus.cycle + 1);
-        end else begin
-          model.advance(bus.cycle);
-          if (compare_enable && bus.core_issue_ready != model.issue_ready(bus.cycle)) fail($sformatf("core_issue_ready is %0d, model says %0d", bus.core_issue_ready, !bus.core_issue_ready));
-          if (compare_enable && bus.core_load_ready != model.load_ready(bus.cycle)) fail($sformatf("core_load_ready is %0d, model says %0d", bus.core_load_ready, !bus.core_load_ready));
-          if (compare_enable && bus.core_store_ready != model.store_ready(bus.cycle)) fail($sformatf("core_store_ready is %0d, model says %0d", bus.core_store_ready, !bus.core_store_ready));
+        if (reset_now) model.fabric_reset(bus.cycle);
+        model.advance(bus.cycle);
+        if (compare_enable && bus.core_issue_ready != model.issue_ready(bus.cycle)) fail($sformatf("core_issue_ready is %0d, model says %0d", bus.core_issue_ready, !bus.core_issue_ready));
+        if (compare_enable && bus.core_load_ready != model.load_ready(bus.cycle)) fail($sformatf("core_load_ready is %0d, model says %0d", bus.core_load_ready, !bus.core_load_ready));
+        if (compare_enable && bus.core_store_ready != model.store_ready(bus.cycle)) fail($sformatf("core_store_ready is %0d, model says %0d", bus.core_store_ready, !bus.core_store_ready));
+        if (release_now) begin
+          model.fabric_release(bus.cycle);
+          read_back_open_registers();
         end
-        if (release_now) model.fabric_release(bus.cycle + 1);
         if (compare_enable) compare_through(bus.cycle - 1);
         if (model.errors != 0) fail("the model saw a request that the rules do not allow");
-
-        // core_store_data holds the value last loaded into it, also through rst_n
-        while (store_data_index < model.store_data.size() && model.store_data[store_data_index].cycle <= bus.cycle) store_data_index++;
-        if (compare_enable && store_data_index > 0 && bus.core_store_data !== model.store_data[store_data_index - 1].value) begin
-          fail($sformatf("core_store_data is %h, model says %h since cycle %0d", bus.core_store_data,
-                         model.store_data[store_data_index - 1].value, model.store_data[store_data_index - 1].cycle));
-        end
+        check_store_data(reset_now);
+        if (core_hold && model.unsure_registers().size() == 0) core_hold = 0;
       end
 
       // core ports
       readies_before = {bus.core_issue_ready, bus.core_load_ready, bus.core_store_ready, bus.s_axi_awready, bus.s_axi_wready, bus.s_axi_arready};
-      drive_core(reset_now);
+      drive_core();
 
       // AXI protocol and master
       if (checking) check_axi(axi_point, axi_reset_now);
       if (axi_point) drive_axi();
     endtask
 
+    // After an rst_n whose last writes are not fixed, the registers that
+    // they may have written are stored first, and no instruction or load is
+    // shown until the model knows their values.
+    function void read_back_open_registers();
+      ixf_model::register_list_t open_registers;
+      open_registers = model.unsure_registers();
+      foreach (open_registers[k]) void'(push_store(open_registers[k]));
+      if (open_registers.size() != 0) core_hold = 1;
+    endfunction
+
+    // core_store_data changes with its valid, or without it only at the
+    // edges at which the reset lets it take a store's data, and holds
+    // otherwise
+    task check_store_data(bit reset_now);
+      bit taken;
+      if (!reset_now && bus.core_store_data_valid) begin
+        held_store_data = bus.core_store_data;
+        held_store_known = 1;
+        return;
+      end
+      if (!held_store_known) begin
+        held_store_data = bus.core_store_data;
+        held_store_known = !$isunknown(bus.core_store_data);
+        return;
+      end
+      if (bus.core_store_data === held_store_data) return;
+      taken = 0;
+      if (bus.cycle >= rst_n_low_from && bus.cycle <= rst_n_low_from + 4) begin
+        foreach (model.quiet_store_data[k]) begin
+          if (model.quiet_store_data[k].cycle == bus.cycle && model.quiet_store_data[k].value == bus.core_store_data) taken = 1;
+        end
+      end
+      if (!taken) begin
+        fail($sformatf("core_store_data changed from %h to %h without its valid (rst_n last fell in cycle %0d)", held_store_data,
+                       bus.core_store_data, rst_n_low_from));
+      end
+      held_store_data = bus.core_store_data;
+    endtask
+
     // Readies read before the valids were set, and again once the valids
-    // have settled: a ready that follows its own valid fails here.
+    // have settled: a ready that follows its own valid, or falls at once
+    // with a reset, fails here. The valids that a reset clears at once
+    // must be low by then.
     logic [5:0] readies_before;
 
-    task check_readies_settled();
-      if (!checking || !bus.rst_n || !bus.axi_rst_n) return;
+    task after_inputs();
+      if (!checking) return;
+      if (!bus.rst_n && (bus.core_done_valid || bus.core_store_data_valid)) fail("core_done_valid or core_store_data_valid still high after rst_n fell");
+      if (!bus.axi_rst_n && (bus.s_axi_bvalid || bus.s_axi_rvalid)) fail("an AXI response valid still high after axi_rst_n fell");
+      if (!bus.axi_rst_n && bus.sensor_alarm) fail("sensor_alarm still high after axi_rst_n fell");
       if ({bus.core_issue_ready, bus.core_load_ready, bus.core_store_ready, bus.s_axi_awready, bus.s_axi_wready, bus.s_axi_arready} != readies_before) begin
-        fail($sformatf("a ready changed with the valids of its own cycle (issue, load, store, aw, w, ar: %b before, %b after)", readies_before,
+        fail($sformatf("a ready changed between edges (issue, load, store, aw, w, ar: %b before, %b after)", readies_before,
                        {bus.core_issue_ready, bus.core_load_ready, bus.core_store_ready, bus.s_axi_awready, bus.s_axi_wready, bus.s_axi_arready}));
       end
     endtask
 
-    task drive_core(bit reset_now);
+    // Requests are shown while rst_n is low too: the readies alone decide
+    // when they are taken.
+    task drive_core();
       bit open;
-      open = bus.rst_n && !reset_now && checking;
+      open = checking;
 
       // store, instruction, load: the order of one edge
       if (open && store_queue.size() != 0 && store_queue[0].not_before <= bus.cycle) begin
@@ -784,7 +853,7 @@ package ixf_tb_pkg;
         bus.core_store_rs = 4'($urandom());
       end
 
-      if (open && issue_enable && issue_queue.size() != 0 && issue_queue[0].not_before <= bus.cycle) begin
+      if (open && !core_hold && issue_enable && issue_queue.size() != 0 && issue_queue[0].not_before <= bus.cycle) begin
         bus.core_issue_valid = 1'b1;
         bus.core_issue_opcode = issue_queue[0].opcode;
         bus.core_issue_rs1 = 4'(issue_queue[0].rs1);
@@ -804,7 +873,7 @@ package ixf_tb_pkg;
         {bus.core_issue_opcode, bus.core_issue_rs1, bus.core_issue_rs2, bus.core_issue_rs3, bus.core_issue_rd} = 24'($urandom());
       end
 
-      if (open && load_queue.size() != 0 && load_queue[0].not_before <= bus.cycle) begin
+      if (open && !core_hold && load_queue.size() != 0 && load_queue[0].not_before <= bus.cycle) begin
         bus.core_load_valid = 1'b1;
         bus.core_load_rd = 4'(load_queue[0].rd);
         bus.core_load_data = load_queue[0].data;
@@ -828,12 +897,15 @@ package ixf_tb_pkg;
       if (bus.s_axi_bvalid && $isunknown(bus.s_axi_bresp)) fail("s_axi_bresp unknown with s_axi_bvalid");
       if (bus.s_axi_rvalid && $isunknown(bus.s_axi_rresp)) fail("s_axi_rresp unknown with s_axi_rvalid");
       if (in_reset) begin
-        if (bus.s_axi_awready || bus.s_axi_wready || bus.s_axi_arready) fail("an AXI ready is high while axi_rst_n is asserted");
+        if (bus.cycle >= axi_take_edge && (bus.s_axi_awready || bus.s_axi_wready || bus.s_axi_arready)) begin
+          fail($sformatf("an AXI ready is high after the slave took the reset at edge %0d (axi_rst_n fell in cycle %0d)", axi_take_edge, axi_rst_n_low_from));
+        end
         if (bus.s_axi_bvalid || bus.s_axi_rvalid) fail("an AXI response is valid while axi_rst_n is asserted");
         if (bus.sensor_alarm) fail("sensor_alarm is high while axi_rst_n is asserted");
       end
-      if (axi_rst_n_high_from >= 0 && bus.cycle < third_axi_edge(axi_rst_n_high_from) && (bus.s_axi_awready || bus.s_axi_wready || bus.s_axi_arready)) begin
-        fail("an AXI ready rose before the third axi_clk edge after axi_rst_n rose");
+      if (bus.axi_rst_n && axi_rst_n_high_from >= 0 && bus.cycle < axi_edge_after(axi_rst_n_high_from, 5)
+          && (bus.s_axi_awready || bus.s_axi_wready || bus.s_axi_arready)) begin
+        fail($sformatf("an AXI ready rose before the fifth axi_clk edge after axi_rst_n rose in cycle %0d", axi_rst_n_high_from));
       end
       if (axi_point && bus.axi_rst_n && !axi_reset_now && !context_ready_allowed(bus.cycle - 1)) begin
         if (bus.s_axi_awready && bus.s_axi_awaddr < ADDR_CONTROL) fail($sformatf("s_axi_awready rose for a context write to 0x%04h with the fabric in reset", bus.s_axi_awaddr));
@@ -899,7 +971,7 @@ package ixf_tb_pkg;
     // AXI master: valids are set at a point and each handshake is counted at the
     // axi_clk edge that follows it
     task drive_axi();
-      if (!bus.axi_rst_n) begin
+      if (!bus.axi_rst_n && !(axi_keep_valids && bus.cycle < axi_take_edge)) begin
         if (write_busy) begin
           write_current.dropped = 1;
           write_current.done = 1;
@@ -1849,97 +1921,118 @@ package ixf_tb_pkg;
       return resets_part == "" || resets_part == name;
     endfunction
 
-    // rst_n falls in the cycle before a result's write edge. That result and
-    // a load executing in the same cycle are still written, a result due one
-    // edge later is not, and a store executed one cycle earlier loads
-    // core_store_data with its valid low.
+    // rst_n falls in cycle n with one-row results due at edges n+1 to n+7,
+    // and the fabric takes the reset at edge n+3. The results due up to n+3
+    // are written whole, the one due at n+4 may be, later ones are not, and
+    // the requests handshaken at n+3 are dropped. Round 0 has loads at edges
+    // n+1 and n+3 and stores at n-1, n+1 and n+3, round 1 loads at n and
+    // n+2 and stores at n and n+2. Every register is read back afterwards.
     task resets_last_writes();
-      int b;
-      int fall;
-      bit [127:0] loaded;
-      bit [127:0] result;
-      bit [127:0] untouched;
-      bit [127:0] stored;
+      int n;
+      bit [127:0] initial_value [REGS];
+      bit [127:0] expected [REGS];
+      bit [127:0] result [7];
+      bit [127:0] loaded [2];
       bit [127:0] value;
-      core_request first;
-      core_request second;
-      core_request load;
-      core_request store;
-      stored = random_word();
-      void'(push_load(11, stored));
-      drain();
-      touch_context(0);
-      loaded = random_word();
-      result = images[0].compute(2, 2'd1, model.get_register(8), model.get_register(9), model.get_register(10));
-      untouched = model.get_register(7);
+      int load_edges [2];
+      int store_edges [$];
+      int store_registers [3];
+      core_request issued [7];
+      core_request loads [2];
+      core_request stores [$];
+      store_registers = '{13, 14, 0};
+      for (int round = 0; round < 2; round++) begin
+        drain();
+        touch_context(0);
+        for (int r = 0; r < REGS; r++) initial_value[r] = model.get_register(r);
+        n = bus.cycle + 8;
+        if (round == 0) begin
+          load_edges = '{n + 1, n + 3};
+          store_edges = '{n - 1, n + 1, n + 3};
+        end else begin
+          load_edges = '{n, n + 2};
+          store_edges = '{n, n + 2};
+        end
 
-      // I1 dispatches in cycle b and writes at b+4, I2 at b+5
-      b = bus.cycle + 3;
-      fall = b + 3;
-      first = push_issue(0, 1, 2, 8, 9, 10, 5, b - 1);
-      second = push_issue(0, 2, 3, 8, 9, 10, 7, b);
-      store = push_store(11, b + 1);
-      load = push_load(6, loaded, b + 2);
-      wait_until_cycle(fall);
-      rst_n_request = 1'b0;
-      if (first.handshake_edge != b || second.handshake_edge != b + 1 || store.handshake_edge != b + 2 || load.handshake_edge != b + 3) begin
-        fail("the requests ahead of rst_n were not handshaken one edge apart");
+        // r1 to r7 from r8 to r10, one write port edge each
+        for (int k = 0; k < 7; k++) begin
+          issued[k] = push_issue(0, k % 4, (k + round) % 4, 8, 9, 10, k + 1, n - 4 + k);
+          result[k] = images[0].compute((k + round) % 4, 2'(k % 4), initial_value[8], initial_value[9], initial_value[10]);
+        end
+        foreach (loads[k]) begin
+          loaded[k] = random_word();
+          loads[k] = push_load(11 + k, loaded[k], load_edges[k] - 1);
+        end
+        stores.delete();
+        foreach (store_edges[k]) stores.push_back(push_store(store_registers[k], store_edges[k] - 1));
+
+        wait_until_cycle(n);
+        rst_n_request = 1'b0;
+        wait_until_cycle(n + 8);
+        rst_n_request = 1'b1;
+        wait_until_cycle(n + 9);
+
+        // Until the reset's edge the readies follow the entries as usual.
+        foreach (issued[k]) begin
+          if (issued[k].handshake_edge != n - 3 + k) begin
+            fail($sformatf("instruction for edge %0d handshaken at edge %0d, rst_n fell in cycle %0d", n - 3 + k, issued[k].handshake_edge, n));
+          end
+        end
+        foreach (loads[k]) begin
+          if (loads[k].handshake_edge != load_edges[k]) fail($sformatf("load for edge %0d handshaken at edge %0d, rst_n fell in cycle %0d", load_edges[k], loads[k].handshake_edge, n));
+        end
+        foreach (stores[k]) begin
+          if (stores[k].handshake_edge != store_edges[k]) fail($sformatf("store for edge %0d handshaken at edge %0d, rst_n fell in cycle %0d", store_edges[k], stores[k].handshake_edge, n));
+        end
+
+        // what the register file must hold
+        expected = initial_value;
+        for (int k = 0; k < 3; k++) expected[k + 1] = result[k];
+        foreach (loads[k]) if (load_edges[k] <= n + 2) expected[11 + k] = loaded[k];
+        drain();
+        for (int r = 0; r < REGS; r++) begin
+          read_register(r, value);
+          if (r == 4 && value == result[3]) continue;
+          if (value != expected[r]) begin
+            fail($sformatf("r%0d holds %h after rst_n fell in cycle %0d, expected %h%s", r, value, n, expected[r],
+                           r == 4 ? $sformatf(" or the result due at edge %0d, %h", n + 4, result[3]) : ""));
+          end
+        end
       end
-      wait_until_cycle(fall + 2);
-      @(negedge bus.clk);
-      #1;
-      if (bus.core_store_data !== stored) fail($sformatf("core_store_data is %h after rst_n, expected %h from the store executed in the cycle before", bus.core_store_data, stored));
-      wait_cycles(6);
-      rst_n_request = 1'b1;
-      wait_cycles(4);
-      read_register(5, value);
-      if (value != result) fail($sformatf("r5 holds %h after rst_n, expected the result due at the next edge %h", value, result));
-      read_register(7, value);
-      if (value != untouched) fail($sformatf("r7 holds %h after rst_n, expected its old value %h", value, untouched));
-      read_register(6, value);
-      if (value != loaded) fail($sformatf("r6 holds %h after rst_n, expected the load executed in the cycle of the fall %h", value, loaded));
-      drain();
     endtask
 
-    // core_store_data keeps a store's value through rst_n, falling one to
-    // three cycles after its valid cycle, until the next store's data
+    // A store whose valid is due in cycle n-3 to n, with rst_n falling in
+    // cycle n: its valid is shown only before cycle n, core_store_data holds
+    // its data through the reset, and the first store afterwards shows its
+    // own data with the valid.
     task resets_store_data();
+      int n;
+      int shown_before;
       bit [127:0] held;
       bit [127:0] next;
-      int valid_cycle;
-      int start;
       core_request store;
-      for (int delay = 1; delay <= 3; delay++) begin
+      for (int offset = -3; offset <= 0; offset++) begin
         drain();
         held = random_word();
         next = ~held;
         void'(push_load(3, held));
         void'(push_load(4, next));
         drain();
-        store = push_store(3, bus.cycle + 2);
-        while (store.handshake_edge < 0) @(posedge bus.clk);
-        valid_cycle = store.handshake_edge + 2;
-        for (int c = valid_cycle; c < valid_cycle + delay + 12; c++) begin
-          wait_until_cycle(c);
-          if (c == valid_cycle + delay) rst_n_request = 1'b0;
-          if (c == valid_cycle + delay + 6) rst_n_request = 1'b1;
-          @(negedge bus.clk);
-          #1;
-          if (c == valid_cycle && !bus.core_store_data_valid) fail("core_store_data_valid not high two cycles after the store's handshake");
-          if (bus.core_store_data !== held) begin
-            fail($sformatf("core_store_data is %h in cycle %0d, rst_n fell in cycle %0d, expected the last store's %h", bus.core_store_data, c,
-                           valid_cycle + delay, held));
-          end
+        n = bus.cycle + 8;
+        shown_before = seen_stores.size();
+        store = push_store(3, n - 3 + offset);
+        wait_until_cycle(n);
+        rst_n_request = 1'b0;
+        wait_until_cycle(n + 6);
+        rst_n_request = 1'b1;
+        wait_until_cycle(n + 7);
+        if (store.handshake_edge != n - 2 + offset) fail($sformatf("store for edge %0d handshaken at edge %0d", n - 2 + offset, store.handshake_edge));
+        if ((seen_stores.size() - shown_before != 0) != (offset < 0)) begin
+          fail($sformatf("core_store_data_valid %s for a store due in cycle %0d, rst_n fell in cycle %0d",
+                         offset < 0 ? "missing" : "shown", n + offset, n));
         end
-        void'(push_store(4));
-        start = bus.cycle;
-        do begin
-          @(negedge bus.clk);
-          #1;
-          if (bus.cycle - start > 20) fail("the store after rst_n returned nothing");
-          if (!bus.core_store_data_valid && bus.core_store_data !== held) fail($sformatf("core_store_data is %h before the next store's data, expected %h", bus.core_store_data, held));
-        end while (!bus.core_store_data_valid);
-        if (bus.core_store_data !== next) fail($sformatf("store after rst_n gave %h, expected %h", bus.core_store_data, next));
+        if (bus.core_store_data !== held) fail($sformatf("core_store_data is %h through rst_n, expected the last store's %h", bus.core_store_data, held));
+        expect_register(4, next, "first store after rst_n");
       end
     endtask
 
@@ -2070,6 +2163,118 @@ package ixf_tb_pkg;
       axi_write(16'h0044, images[0].sram_word(1, 2), RESP_OKAY);
     endtask
 
+    // STATUS bit 10 clears at the second axi_clk edge after the fabric
+    // leaves reset, which is the fourth clk edge after rst_n rises. A read
+    // handshaken at that edge still shows 1, one handshaken an axi_clk edge
+    // later shows 0. Both phases of the rise against axi_clk are tried.
+    task resets_status_edge();
+      int rise;
+      int clear_edge;
+      int handshake;
+      bit expected;
+      axi_transfer read;
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int later = 0; later < 2; later++) begin
+          drain();
+          rst_n_request = 1'b0;
+          wait_cycles(6);
+          rise = bus.cycle + 2;
+          rise += rise % 2 != phase;
+          wait_until_cycle(rise);
+          rst_n_request = 1'b1;
+          clear_edge = axi_edge_after(rise + 4, 2);
+          handshake = clear_edge + 2 * later;
+          expected = later == 0;
+
+          // shown three clk cycles ahead, to an idle slave
+          wait_until_cycle(handshake - 3);
+          read = push_read(ADDR_STATUS);
+          read.response_delay = 0;
+          wait_transfer(read);
+          if (read.address_edge != handshake) fail($sformatf("STATUS read for edge %0d handshaken at edge %0d", handshake, read.address_edge));
+          if (read.response != RESP_OKAY || read.read_data[10] != expected) begin
+            fail($sformatf("STATUS bit 10 is %0d at a read handshaken at edge %0d; rst_n rose in cycle %0d, so the bit clears at edge %0d",
+                           read.read_data[10], handshake, rise, clear_edge));
+          end
+          if (in_reset_before(handshake) != expected) fail("the bench's copy of the fabric's reset state disagrees with STATUS bit 10's edge");
+        end
+      end
+    endtask
+
+    // axi_rst_n falls with a register access shown so that it is handshaken
+    // at the first, second, third or fourth axi_clk edge after the fall, and
+    // the master keeps its valids up until the slave takes the reset at the
+    // third edge. An access handshaken up to then is dropped without a
+    // response, the one for the fourth edge is never taken, a CONTROL write
+    // or a MEASURE start taken in the meantime is reset too, and after the
+    // rise an access waiting from the start is handshaken at the sixth
+    // axi_clk edge.
+    task resets_axi_edges();
+      int fall;
+      int rise;
+      int handshake;
+      int shown;
+      axi_transfer access;
+      axi_transfer first;
+      for (int target = 1; target <= 4; target++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          drain();
+          fall = bus.cycle + 10;
+          fall += fall % 2 != phase;
+          handshake = axi_edge_after(fall, target);
+          shown = handshake - 3;
+          axi_keep_valids = 1;
+          if (shown <= fall) begin
+            wait_until_cycle(shown);
+            access = axi_edges_access(target);
+            wait_until_cycle(fall);
+            axi_rst_n_request = 1'b0;
+          end else begin
+            wait_until_cycle(fall);
+            axi_rst_n_request = 1'b0;
+            wait_until_cycle(shown);
+            access = axi_edges_access(target);
+          end
+          wait_until_cycle(fall + 12);
+          axi_keep_valids = 0;
+          if (access.address_edge != (target <= 3 ? handshake : -1)) begin
+            fail($sformatf("access shown for edge %0d handshaken at edge %0d, axi_rst_n fell in cycle %0d and the slave takes it at edge %0d",
+                           handshake, access.address_edge, fall, axi_edge_after(fall, 3)));
+          end
+          if (!access.dropped || access.response_edge >= 0) fail($sformatf("access shown for edge %0d, with axi_rst_n falling in cycle %0d, was answered", handshake, fall));
+
+          // the first access after the rise
+          rise = fall + 12 + phase;
+          wait_until_cycle(rise);
+          axi_rst_n_request = 1'b1;
+          first = push_read(ADDR_THRESHOLD);
+          first.response_delay = 0;
+          wait_transfer(first);
+          if (first.address_edge != axi_edge_after(rise, 6)) begin
+            fail($sformatf("first access after axi_rst_n rose in cycle %0d handshaken at edge %0d, not at the sixth axi_clk edge %0d",
+                           rise, first.address_edge, axi_edge_after(rise, 6)));
+          end
+          if (first.response != RESP_OKAY || first.read_data != 32'(THRESHOLD_RESET)) fail($sformatf("THRESHOLD after axi_rst_n read %h", first.read_data));
+          expect_read(ADDR_CONTROL, 32'h1);
+          expect_read(ADDR_MEASURE, 32'h0);
+        end
+      end
+    endtask
+
+    // a CONTROL write, a THRESHOLD read or a MEASURE start, shown now
+    function axi_transfer axi_edges_access(int target);
+      axi_transfer access;
+      case (target)
+        1: access = push_write(ADDR_CONTROL, 32'h0);
+        3: access = push_write(ADDR_MEASURE, 32'h1);
+        default: access = push_read(ADDR_THRESHOLD);
+      endcase
+      access.address_delay = 0;
+      access.data_delay = 0;
+      access.response_delay = 0;
+      return access;
+    endfunction
+
     // each reset alone, in traffic, and an access right after it
     task run_resets();
       bit [31:0] data;
@@ -2095,18 +2300,16 @@ package ixf_tb_pkg;
         wait_cycles(30 + 7 * round);
         rst_n_request = 1'b0;
         wait_cycles(2 + round);
-        if (bus.core_issue_ready || bus.core_load_ready || bus.core_store_ready) fail("a core ready is high during rst_n");
-
         axi_read(ADDR_STATUS, data);
         if (!data[10]) fail("STATUS did not show the fabric in reset");
         rst_n_request = 1'b1;
-        @(negedge bus.clk);
-        release_cycle = bus.cycle;
-        for (int k = 1; k <= 3; k++) begin
+        wait_cycles(1);
+        release_cycle = rst_n_high_from;
+        for (int k = 1; k <= 5; k++) begin
           wait_until_cycle(release_cycle + k);
           @(negedge bus.clk);
           #1;
-          if ((bus.core_issue_ready && bus.core_load_ready && bus.core_store_ready) != (k == 3)) fail($sformatf("core readies at clk edge %0d after rst_n rose", k));
+          if ((bus.core_issue_ready && bus.core_load_ready && bus.core_store_ready) != (k == 5)) fail($sformatf("core readies at clk edge %0d after rst_n rose", k));
         end
         drain();
       end
@@ -2150,17 +2353,24 @@ package ixf_tb_pkg;
         drain();
       end
 
-      // accesses in the first cycle after rst_n ends
+      // requests waiting from the rise of rst_n, taken at the sixth edge
       if (run_part("first_access")) begin
+        core_request first [3];
+        drain();
         rst_n_request = 1'b0;
-        wait_cycles(4);
-        release_cycle = bus.cycle;
-        void'(push_issue(0, 0, 0, 1, 2, 3, 4, release_cycle + 3));
-        void'(push_load(5, random_word(), release_cycle + 3));
-        void'(push_store(6, release_cycle + 3));
+        wait_cycles(6);
         rst_n_request = 1'b1;
+        wait_cycles(1);
+        release_cycle = rst_n_high_from;
+        first[0] = push_issue(0, 0, 0, 1, 2, 3, 4);
+        first[1] = push_load(5, random_word());
+        first[2] = push_store(6);
         wait_cycles(8);
-        if (issue_queue.size() != 0 || load_queue.size() != 0 || store_queue.size() != 0) fail("a request in the first ready cycle after rst_n was not taken");
+        foreach (first[k]) begin
+          if (first[k].handshake_edge != release_cycle + 6) begin
+            fail($sformatf("a request waiting since rst_n rose in cycle %0d was handshaken at edge %0d, not at the sixth edge", release_cycle, first[k].handshake_edge));
+          end
+        end
         drain();
       end
 
@@ -2170,7 +2380,9 @@ package ixf_tb_pkg;
       if (run_part("store_data")) resets_store_data();
       if (run_part("write_after_fall")) resets_write_after_fall();
       if (run_part("status")) resets_status_after_axi_reset();
+      if (run_part("status_edge")) resets_status_edge();
       if (run_part("axi_first")) resets_axi_first();
+      if (run_part("axi_edges")) resets_axi_edges();
 
       // axi_rst_n in the middle of core and AXI traffic
       for (int round = 0; round < 2 && run_part("axi_traffic"); round++) begin
@@ -2191,9 +2403,18 @@ package ixf_tb_pkg;
         read_queue.delete();
         transfer = push_read(context_address(0, 2, 3));
         waiting = push_write(context_address(12, 9, round), 32'h0000_F00D);
+        waiting.address_delay = 0;
+        waiting.data_delay = 0;
         axi_rst_n_request = 1'b1;
         wait_transfer(transfer);
         wait_transfer(waiting);
+
+        // the order of the first pair after axi_rst_n is free
+        release_cycle = axi_rst_n_high_from;
+        if ((transfer.address_edge < waiting.address_edge ? transfer.address_edge : waiting.address_edge) != axi_edge_after(release_cycle, 6)) begin
+          fail($sformatf("the first access after axi_rst_n rose in cycle %0d was handshaken at edge %0d, not at the sixth axi_clk edge %0d", release_cycle,
+                         transfer.address_edge < waiting.address_edge ? transfer.address_edge : waiting.address_edge, axi_edge_after(release_cycle, 6)));
+        end
         if (transfer.response != RESP_OKAY || transfer.read_data != images[0].sram_word(3, 2)) fail("read right after axi_rst_n");
         expect_read(context_address(12, 9, round), 32'h0000_F00D);
         for (int i = 0; i < 6; i++) begin
@@ -2306,7 +2527,7 @@ package ixf_tb_pkg;
       rst_n_request = 1'b0;
       axi_rst_n_request = 1'b0;
       wait_cycles(6);
-      model.fabric_reset(bus.cycle + 1);
+      model.hold_reset(bus.cycle);
       checking = 1;
       wait_cycles(2);
       rst_n_request = 1'b1;
