@@ -2275,6 +2275,41 @@ package ixf_tb_pkg;
       return access;
     endfunction
 
+    // A context write whose readies rose at the axi_clk edge before
+    // axi_rst_n falls, and whose valids the master drops with the reset, is
+    // never handshaken, so it must not be performed: the word keeps its old
+    // value. The fall comes just before an axi_clk edge and in mid-cycle.
+    task resets_axi_withdrawn();
+      int fall;
+      bit [15:0] address;
+      bit [31:0] data;
+      axi_transfer write;
+      for (int phase = 0; phase < 2; phase++) begin
+        address = context_address(12, 12 + phase, 5);
+        axi_write(address, 32'h0DD0_0000 + phase, RESP_OKAY);
+        drain();
+        fall = bus.cycle + 10;
+        fall += fall % 2 != phase;
+
+        // shown so that the readies rise at the last axi_clk edge before the fall
+        wait_until_cycle(fall - 2 + phase);
+        write = push_write(address, 32'h0E11_0000 + phase);
+        write.address_delay = 0;
+        write.data_delay = 0;
+        write.response_delay = 0;
+        wait_until_cycle(fall);
+        axi_rst_n_request = 1'b0;
+        wait_until_cycle(fall + 12);
+        axi_rst_n_request = 1'b1;
+        wait_transfer(write);
+        if (write.address_edge >= 0 || !write.dropped) fail($sformatf("the write withdrawn at axi_rst_n in cycle %0d was handshaken at edge %0d", fall, write.address_edge));
+        axi_read(address, data);
+        if (data != 32'h0DD0_0000 + phase) begin
+          fail($sformatf("a context write whose valids fell with axi_rst_n in cycle %0d, never handshaken, was performed (word %h)", fall, data));
+        end
+      end
+    endtask
+
     // each reset alone, in traffic, and an access right after it
     task run_resets();
       bit [31:0] data;
@@ -2383,6 +2418,7 @@ package ixf_tb_pkg;
       if (run_part("status_edge")) resets_status_edge();
       if (run_part("axi_first")) resets_axi_first();
       if (run_part("axi_edges")) resets_axi_edges();
+      if (run_part("axi_withdrawn")) resets_axi_withdrawn();
 
       // axi_rst_n in the middle of core and AXI traffic
       for (int round = 0; round < 2 && run_part("axi_traffic"); round++) begin
