@@ -211,6 +211,10 @@ module ixf_core_tb;
     check(got == wanted, $sformatf("%s at%s, expected%s", name, list_text(got), list_text(wanted)));
   endfunction
 
+  // cycle in which rst_n fell, until the fabric takes the reset three
+  // edges later
+  int reset_fall = -1;
+
   // Reference model and drivers, run in the middle of every cycle. Writes
   // at edge n are applied first, so reads in cycle n see them.
   always @(negedge clk) begin
@@ -221,7 +225,23 @@ module ixf_core_tb;
       end
     end
 
-    if (rst_n) begin
+    // The fabric took the reset at this cycle's edge: whatever was accepted
+    // and has not written by now is gone.
+    if (reset_fall >= 0 && cycle == reset_fall + 3) begin
+      drop_requests();
+      in_order = shadow;
+      reset_fall = -1;
+    end
+
+    // Between the fall and the reset's edge the fabric goes on, without
+    // done or store data valid.
+    if (!rst_n) begin
+      check(!core_done_valid && !core_store_data_valid, "output valid while rst_n is low");
+      while (expected_done.size() != 0 && expected_done[0].at <= cycle) void'(expected_done.pop_front());
+      while (expected_store.size() != 0 && expected_store[0].at <= cycle) void'(expected_store.pop_front());
+    end
+
+    if (rst_n || reset_fall >= 0) begin
       // outputs against expectations
       if (core_done_valid) begin
         done_cycles.push_back(cycle);
@@ -443,21 +463,23 @@ module ixf_core_tb;
     return value;
   endfunction
 
+  // rst_n falls in the middle of cycle n. The valids fall at once, the
+  // readies at edge n+3.
   task automatic reset_pulse(int low_cycles);
     @(negedge clk);
     #1;
     rst_n = 1'b0;
-    drop_requests();
-    in_order = shadow;
+    reset_fall = cycle;
+    #1;
+    check(!core_done_valid && !core_store_data_valid, "output valid just after rst_n fell");
     repeat (low_cycles) begin
       @(negedge clk);
-      check(!core_issue_ready && !core_load_ready && !core_store_ready, "ready high in reset");
-      check(!core_done_valid && !core_store_data_valid, "output valid in reset");
+      if (cycle >= reset_fall + 3 || reset_fall < 0) check(!core_issue_ready && !core_load_ready && !core_store_ready, "ready high after the reset's edge");
     end
   endtask
 
   // Release the reset in the middle of cycle m. The readies rise at edge
-  // m+3, so the first handshake can be at edge m+4.
+  // m+5, so the first handshake can be at edge m+6.
   task automatic reset_release(output int release_cycle);
     @(negedge clk);
     #1;
@@ -466,7 +488,7 @@ module ixf_core_tb;
   endtask
 
   task automatic check_ready_rise(int release_cycle);
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 4; k++) begin
       @(negedge clk);
       check(!core_issue_ready && !core_load_ready && !core_store_ready,
             $sformatf("ready high %0d edges after reset release", cycle - release_cycle));
@@ -487,6 +509,7 @@ module ixf_core_tb;
 
   int base;
   int release_cycle;
+  logic [WORD_BITS-1:0] held_store_data;
   logic [WORD_BITS-1:0] old_value;
   logic [WORD_BITS-1:0] wanted;
 
@@ -648,36 +671,58 @@ module ixf_core_tb;
           $sformatf("mixed traffic too thin: %0d instructions, %0d loads, %0d stores",
                     dispatch_cycles.size(), load_cycles.size(), store_cycles.size()));
 
-    // fabric reset in mid-traffic, then the first request after it
+    // Fabric reset in mid-traffic: rst_n falls in cycle n and the fabric
+    // goes on up to edge n+3. Results due at n+1 to n+3 and a load executed
+    // in cycle n+2 are written, a store executed in cycle n+1 shows no
+    // valid but may load core_store_data, which then holds, and a result
+    // due at n+5 and the requests of edge n+3 are dropped.
     clear_logs();
-    base = next_base();
-    for (int i = 0; i < 4; i++) begin
-      issue(base + i, 1, 0, 0, i, i + 1, i + 2, 12 + i);
-    end
-    store(base + 5, 12);
-    repeat (7) @(posedge clk);
-    reset_pulse(3);
-    check(done_cycles.size() == 0, "done for a dropped instruction");
-    check(store_values.size() == 0, "store data for a dropped store");
+    issue(0, 2, 0, 0, 1, 2, 3, 4);
+    settle();
+    clear_logs();
+    base = next_base() + 4;
+    issue(base - 3, 2, 0, 0, 1, 2, 3, 12);
+    issue(base - 2, 2, 1, 1, 1, 2, 3, 13);
+    issue(base - 1, 2, 2, 0, 4, 5, 6, 14);
+    issue(base + 1, 2, 3, 1, 4, 5, 6, 15);
+    issue(base + 3, 2, 0, 0, 7, 8, 9, 10);
+    load(base + 2, 11, pattern(61));
+    store(base + 1, 12);
+    store(base + 3, 13);
+    while (cycle < base - 1) @(posedge clk);
+    held_store_data = core_store_data;
+    reset_pulse(8);
+    check(core_store_data === held_store_data || core_store_data === shadow[12],
+          $sformatf("core_store_data %h after rst_n, expected %h or the store's %h", core_store_data, held_store_data, shadow[12]));
+    held_store_data = core_store_data;
+    check_list("reset dispatch", dispatch_cycles, '{base - 3, base - 2, base - 1, base + 1});
+    check_list("reset done", done_cycles, '{base});
+    check_list("reset load", load_cycles, '{base + 2});
+    check_list("reset store", store_cycles, '{base + 1});
+    check_list("reset handshakes", issue_edges, '{base - 3, base - 2, base - 1, base + 1, base + 3});
+    check(store_values.size() == 0, "store data valid for a store executed just after rst_n fell");
     reset_release(release_cycle);
+    check(core_store_data === held_store_data, "core_store_data changed in reset");
     clear_logs();
-    issue(release_cycle + 4, 1, 0, 1, 1, 2, 3, 12);
-    load(release_cycle + 4, 13, pattern(60));
-    store(release_cycle + 4, 2);
+    issue(release_cycle + 6, 1, 0, 1, 1, 2, 3, 12);
+    load(release_cycle + 6, 13, pattern(60));
+    store(release_cycle + 6, 2);
     check_ready_rise(release_cycle);
     settle();
-    check_list("after reset miss", miss_cycles, '{release_cycle + 4});
-    check_list("after reset dispatch", dispatch_cycles, '{release_cycle + 24});
-    check_list("after reset store", store_cycles, '{release_cycle + 4});
-    check_list("after reset load", load_cycles, '{release_cycle + 4});
+    check_list("after reset miss", miss_cycles, '{release_cycle + 6});
+    check_list("after reset dispatch", dispatch_cycles, '{release_cycle + 26});
+    check_list("after reset store", store_cycles, '{release_cycle + 6});
+    check_list("after reset load", load_cycles, '{release_cycle + 6});
 
-    // read back every register written since the reset
+    // read back every register written since the reset, and those that
+    // the reset's dropped requests name
     clear_logs();
     for (int r = 1; r < 4; r++) begin
       store(0, r);
     end
-    store(0, 12);
-    store(0, 13);
+    for (int r = 10; r < 16; r++) begin
+      store(0, r);
+    end
     settle();
 
     if (errors == 0) begin

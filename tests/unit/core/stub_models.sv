@@ -4,6 +4,7 @@ module ixf_axi_slave
 (
   input  logic                     axi_clk,
   input  logic                     axi_rst_n,
+  input  logic                     axi_rst_clocked_n,
   input  logic                     scan_en,
   input  logic                     s_axi_awvalid,
   output logic                     s_axi_awready,
