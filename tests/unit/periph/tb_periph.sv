@@ -24,13 +24,25 @@ module tb_periph;
   logic rst_pin_n = 1'b0;
   logic axi_rst_pin_n = 1'b0;
   logic rst_n;
+  logic rst_clocked_n;
+  logic rst_partition_n;
   logic axi_rst_n;
+  logic axi_rst_clocked_n;
   logic fabric_running;
   logic fabric_in_reset;
 
-  ixf_reset_sync u_rst_sync (.clk(clk), .rst_n(rst_pin_n), .test_mode(1'b0), .rst_sync_n(rst_n));
-  ixf_reset_sync u_axi_rst_sync (.clk(axi_clk), .rst_n(axi_rst_pin_n), .test_mode(1'b0), .rst_sync_n(axi_rst_n));
-  ixf_reset_sync u_fabric_reset_sync (.clk(axi_clk), .rst_n(rst_n && axi_rst_pin_n), .test_mode(1'b0), .rst_sync_n(fabric_running));
+  ixf_reset_sync u_rst_sync (
+    .clk(clk), .rst_n(rst_pin_n), .test_mode(1'b0),
+    .rst_sync_n(rst_n), .rst_clocked_n(rst_clocked_n), .rst_partition_n(rst_partition_n)
+  );
+  ixf_reset_sync u_axi_rst_sync (
+    .clk(axi_clk), .rst_n(axi_rst_pin_n), .test_mode(1'b0),
+    .rst_sync_n(axi_rst_n), .rst_clocked_n(axi_rst_clocked_n), .rst_partition_n()
+  );
+  ixf_reset_sync #(.CLOCKED(1'b0)) u_fabric_reset_sync (
+    .clk(axi_clk), .rst_n(rst_n && rst_partition_n && axi_rst_pin_n), .test_mode(1'b0),
+    .rst_sync_n(fabric_running), .rst_clocked_n(), .rst_partition_n()
+  );
 
   assign fabric_in_reset = !fabric_running;
 
@@ -83,7 +95,7 @@ module tb_periph;
   logic        sensor_done;
 
   ixf_ctx_loader u_loader (
-    .clk, .rst_n, .scan_en(1'b0),
+    .clk, .rst_n(rst_clocked_n), .scan_en(1'b0),
     .load_start, .load_context, .loading, .loaded_context, .loaded_valid,
     .config_valid, .config_word, .config_data, .class_desc,
     .sram_csb, .sram_web, .sram_wmask, .sram_addr, .sram_din, .sram_dout,
@@ -98,7 +110,7 @@ module tb_periph;
   end
 
   ixf_axi_slave u_axi (
-    .axi_clk, .axi_rst_n, .scan_en(1'b0),
+    .axi_clk, .axi_rst_n, .axi_rst_clocked_n, .scan_en(1'b0),
     .s_axi_awvalid, .s_axi_awready, .s_axi_awaddr, .s_axi_wvalid, .s_axi_wready, .s_axi_wdata,
     .s_axi_wstrb, .s_axi_bvalid, .s_axi_bready, .s_axi_bresp, .s_axi_arvalid, .s_axi_arready,
     .s_axi_araddr, .s_axi_rvalid, .s_axi_rready, .s_axi_rdata, .s_axi_rresp, .sensor_alarm,
@@ -263,8 +275,9 @@ module tb_periph;
   int starts = 0;
   int dones_in_quiet = 0;
 
+  // counted from the release of the clocked reset, which the quiet time takes
   always @(negedge axi_clk) begin
-    if (!axi_rst_n) quiet_cycles = 0;
+    if (!axi_rst_clocked_n) quiet_cycles = 0;
     else quiet_cycles++;
     if (sensor_start) begin
       starts++;
@@ -283,6 +296,20 @@ module tb_periph;
     previous_select = sensor_select;
   end
 
+  // clk edges counted from the start, and the one at which ctx_ack first
+  // rose since ack_edge was cleared
+  int clk_edge = 0;
+  int ack_edge = -1;
+  int fall_cycle = -1;
+
+  always @(posedge clk) begin
+    clk_edge++;
+  end
+
+  always @(posedge ctx_ack) begin
+    if (ack_edge < 0) ack_edge = clk_edge;
+  end
+
   // test sequence
   logic [31:0] data;
   logic [1:0] response;
@@ -291,8 +318,9 @@ module tb_periph;
   initial begin
     void'($value$plusargs("skew=%d", skew));
 
-    // power-on: no control output unknown once reset is applied
-    repeat (4) @(negedge clk);
+    // power-on: no control output unknown once reset is applied, which for
+    // the clocked resets is at the third edge of their clock
+    repeat (4) @(negedge axi_clk);
     check(!$isunknown({sram_csb, sram_web, loading, loaded_valid, config_valid, ctx_ack}), "fabric controls known in reset");
     check(!$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, sensor_alarm}), "AXI outputs known in reset");
     check(!$isunknown({sensor_enable, sensor_start, sensor_select, ctx_req}), "sensor and request pins known in reset");
@@ -426,6 +454,37 @@ module tb_periph;
     check(quiet_cycles > SENSOR_QUIET_CYCLES + 40 && quiet_cycles < SENSOR_QUIET_CYCLES + 46,
           $sformatf("alarm back %0d cycles after the AXI reset", quiet_cycles));
 
+    // A read response waiting for its ready goes low at once with
+    // axi_rst_n. A read shown to an idle slave after the second axi_clk
+    // edge of the reset is never taken, because the slave takes the reset
+    // at the third.
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = ADDR_THRESHOLD;
+    s_axi_rready = 1'b0;
+    do @(negedge axi_clk); while (!s_axi_arready);
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
+    while (!s_axi_rvalid) @(negedge axi_clk);
+    axi_rst_pin_n = 1'b0;
+    #1;
+    check(!s_axi_rvalid, "read response low at once in the AXI reset");
+    repeat (6) @(negedge axi_clk);
+    axi_rst_pin_n = 1'b1;
+    repeat (8) @(negedge axi_clk);
+    axi_rst_pin_n = 1'b0;
+    repeat (2) @(negedge axi_clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    repeat (6) begin
+      @(negedge axi_clk);
+      check(!s_axi_arready && !s_axi_rvalid, "no read taken after the third edge of the AXI reset");
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_rst_pin_n = 1'b1;
+    repeat (8) @(negedge axi_clk);
+
     // AXI reset in mid-traffic, then an access at the first chance
     fork
       axi_write(16'h0040, 32'h11112222, 4'hf, response);
@@ -439,8 +498,10 @@ module tb_periph;
     join_any
     disable fork;
     s_axi_bready = 1'b0;
-    repeat (2) @(negedge axi_clk);
-    check(!ctx_req && !s_axi_bvalid, "AXI reset drops the transaction");
+    #1;
+    check(!s_axi_bvalid, "AXI response valid low at once in the AXI reset");
+    repeat (3) @(negedge axi_clk);
+    check(!ctx_req && !s_axi_bvalid, "AXI reset drops the transaction at the third edge");
     axi_rst_pin_n = 1'b1;
     begin
       edges = 0;
@@ -452,7 +513,7 @@ module tb_periph;
         edges++;
         #1;
       end while (!s_axi_arready);
-      check(edges == 3, $sformatf("arready at the third edge after the AXI reset (%0d)", edges));
+      check(edges == 5, $sformatf("arready at the fifth edge after the AXI reset (%0d)", edges));
       @(negedge axi_clk);
       s_axi_arvalid = 1'b0;
       while (!s_axi_rvalid) @(negedge axi_clk);
@@ -497,11 +558,15 @@ module tb_periph;
       end
     join
 
-    // fabric reset zero to three clk cycles after a write handshake
+    // Fabric reset zero to three clk cycles after a write handshake. A
+    // write that the fabric acknowledged by edge n+1 (rst_n falling in cycle
+    // n) answers OKAY, and a write answered OKAY was performed. One answered
+    // SLVERR may or may not have been.
     for (int delay = 0; delay <= 3; delay++) begin
       logic [31:0] value;
       logic [1:0] write_check_response;
       value = 32'hA5A50000 | delay;
+      ack_edge = -1;
       fork
         axi_write(16'h0124, value, 4'hf, response);
         begin
@@ -510,6 +575,7 @@ module tb_periph;
           repeat (delay) @(posedge clk);
           #1;
           rst_pin_n = 1'b0;
+          fall_cycle = clk_edge;
           repeat (12) @(negedge clk);
           rst_pin_n = 1'b1;
         end
@@ -517,11 +583,13 @@ module tb_periph;
       wait (!fabric_in_reset);
       axi_read(16'h0124, data, write_check_response);
       check(write_check_response == RESP_OKAY, "first read after the fabric reset");
-      if (delay == 0) check(response == RESP_SLVERR && data == image[1][9], $sformatf("write not performed in reset (%08h)", data));
-      else check(data == value || (response == RESP_SLVERR && data == image[1][9]),
-                 $sformatf("write with reset after %0d cycles: %08h, response %0d", delay, data, response));
-      $display("fabric reset %0d clk cycles after the handshake edge: response %0d, word %s", delay, response,
-               data == value ? "new" : "old");
+      check(response == RESP_OKAY ? data == value : (response == RESP_SLVERR && (data == value || data == image[1][9])),
+            $sformatf("write with reset after %0d cycles: %08h, response %0d", delay, data, response));
+      if (ack_edge >= 0 && ack_edge <= fall_cycle + 1) begin
+        check(response == RESP_OKAY, $sformatf("write acknowledged at edge %0d, rst_n fell in cycle %0d, answered %0d", ack_edge, fall_cycle, response));
+      end
+      $display("fabric reset %0d clk cycles after the handshake edge: acknowledged %0d edges after the fall, response %0d, word %s", delay,
+               ack_edge < 0 ? -1 : ack_edge - fall_cycle, response, data == value ? "new" : "old");
       image[1][9] = data;
     end
 
