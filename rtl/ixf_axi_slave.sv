@@ -70,6 +70,8 @@ module ixf_axi_slave
   state_t state;
   logic   write_address_phase;
   logic   read_address_phase;
+  logic   write_handshake;
+  logic   read_handshake;
   logic   idle;
   logic   last_was_write;
   logic   fabric_reset_seen;
@@ -103,6 +105,12 @@ module ixf_axi_slave
   assign s_axi_wready = write_address_phase;
   assign s_axi_arready = read_address_phase;
   assign idle = state == IDLE && !write_address_phase && !read_address_phase;
+
+  // A phase acts only together with its valids. When axi_rst_n falls, the
+  // master drops them at once, while the phase goes on to the slave's
+  // clocked reset.
+  assign write_handshake = write_address_phase && s_axi_awvalid && s_axi_wvalid;
+  assign read_handshake = read_address_phase && s_axi_arvalid;
 
   // The kind that goes first follows the valids alone.
   assign write_waiting = s_axi_awvalid && s_axi_wvalid;
@@ -166,12 +174,12 @@ module ixf_axi_slave
       read_address_phase <= take_read;
       fabric_reset_seen <= fabric_in_reset;
 
-      if (write_address_phase) begin
+      if (write_handshake) begin
         last_was_write <= 1'b1;
         state <= write_is_context ? CONTEXT_WAIT : WRITE_RESPONSE;
       end
 
-      if (read_address_phase) begin
+      if (read_handshake) begin
         last_was_write <= 1'b0;
         state <= read_is_context ? CONTEXT_WAIT : READ_RESPONSE;
       end
@@ -210,12 +218,12 @@ module ixf_axi_slave
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= '0;
     end else begin
-      if (write_address_phase && !write_is_context) begin
+      if (write_handshake && !write_is_context) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp <= write_register_ok ? RESP_OKAY : RESP_SLVERR;
       end
 
-      if (read_address_phase && !read_is_context) begin
+      if (read_handshake && !read_is_context) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp <= register_read_ok ? RESP_OKAY : RESP_SLVERR;
         s_axi_rdata <= register_rdata;
@@ -246,13 +254,13 @@ module ixf_axi_slave
       ctx_addr <= '0;
       ctx_wdata <= '0;
       ctx_wstrb <= '0;
-    end else if (write_address_phase && write_is_context) begin
+    end else if (write_handshake && write_is_context) begin
       ctx_req <= 1'b1;
       ctx_write <= 1'b1;
       ctx_addr <= s_axi_awaddr[12:2];
       ctx_wdata <= s_axi_wdata;
       ctx_wstrb <= s_axi_wstrb;
-    end else if (read_address_phase && read_is_context) begin
+    end else if (read_handshake && read_is_context) begin
       ctx_req <= 1'b1;
       ctx_write <= 1'b0;
       ctx_addr <= s_axi_araddr[12:2];
@@ -266,7 +274,7 @@ module ixf_axi_slave
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_clocked_n) begin
       monitor <= 1'b1;
-    end else if (write_address_phase && write_address == ADDR_CONTROL) begin
+    end else if (write_handshake && write_address == ADDR_CONTROL) begin
       monitor <= s_axi_wdata[0];
     end
   end
@@ -274,12 +282,12 @@ module ixf_axi_slave
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       threshold <= THRESHOLD_RESET;
-    end else if (write_address_phase && write_address == ADDR_THRESHOLD) begin
+    end else if (write_handshake && write_address == ADDR_THRESHOLD) begin
       threshold <= s_axi_wdata[SENSOR_CODE_BITS-1:0];
     end
   end
 
-  assign request_write = write_address_phase && write_address == ADDR_MEASURE && s_axi_wdata[0];
+  assign request_write = write_handshake && write_address == ADDR_MEASURE && s_axi_wdata[0];
 
   ixf_sensor_if u_sensor_if (
     .clk               (axi_clk),
