@@ -514,6 +514,8 @@ module tb_periph;
         #1;
       end while (!s_axi_arready);
       check(edges == 5, $sformatf("arready at the fifth edge after the AXI reset (%0d)", edges));
+      // the handshake is at the next edge
+      @(posedge axi_clk);
       @(negedge axi_clk);
       s_axi_arvalid = 1'b0;
       while (!s_axi_rvalid) @(negedge axi_clk);
