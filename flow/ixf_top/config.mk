@@ -104,6 +104,12 @@ export FASTROUTE_TCL = $(IXF_ROOT)/flow/ixf_top/fastroute.tcl
 # (run t23). Our own repair on the global routes sizes cells instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(IXF_ROOT)/flow/ixf_top/post_global_route.tcl
+# The first global route may end with a few gcell edges short of tracks
+# under the outer tiles' lower edges, where the bus band's wires cross the
+# rows that feed the tiles' pins. The router's passes stop improving them
+# (68 edges in run t88 from pass 80 on), and the detailed router clears
+# them: t89 routed with no violation from 67 such edges.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # stage: route
 
