@@ -111,6 +111,16 @@ s20 (t76's layout again)  top      GDS            +0.306  0.000   0.027   --    
 t78                       top      ECO            +0.310  0.000   0.031   1,257    0     323,510 all cells
 t79                       top      ECO            +0.307  0.000   0.031   --       0     not recorded
 s21 (t79's layout again)  top      GDS            +0.307  0.000   0.023   --       0     323,974 all cells
+t80                       top      GRT (failed)   --      --      --      --       --    not recorded
+t81                       top      ECO            +0.309  0.000   0.039   1,441    0     not recorded
+t82 (t79 again)           top      ECO            +0.309  0.000   0.031   1,257    0     not recorded
+t83                       top      GRT (failed)   --      --      --      3,275    --    not recorded
+t84                       top      GRT (stopped)  -0.296  --      0.054   --       --    not recorded
+t85                       top      GRT (failed)   --      --      --      3,204    --    not recorded
+t86                       top      GRT (failed)   --      --      --      2,602    --    not recorded
+t87                       top      GRT (failed)   --      --      --      5,874    --    not recorded
+t88                       top      GRT (failed)   --      --      --      1,413    --    not recorded
+t89                       top      ECO            +0.310  0.000   0.034   1,585    0     not recorded
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -244,3 +254,11 @@ are those of the flow's report after the ECO.
 s21 is ``make signoff`` on a fresh clone of commit 780e68e, which built
 t79's layout again (the same final DEF); its hold is sign-off's. Its
 excerpts are in ``s21_signoff.rst``.
+
+t80 to t89 are recorded in ``t80_t89_clocked_reset.rst``: t80 is the
+first form of the clocked reset (commit 7f19b23), t81 the second
+(c9ea670), t82 t79's RTL built again for reference, t83 to t87 attempts
+at more buffering on t81's netlist, and t88 and t89 the RTL with the
+slave's handshake fix (d0a31a1), t89 with the first global route allowed
+to go on (3fab195). GRT (failed) and GRT (stopped) mark runs that ended
+at the global route.
