@@ -493,15 +493,20 @@ and setup at sign-off (t73, s19). These points stay open:
    halves missed their length hold and 6 left met4 and met5, down into
    the band under tile 2 and the east channel, while every western half
    kept both. Their detours begin in global routing (28 eastern guides
-   below the tile row, none western), and after t79's ECO four of them
-   leave 11 pins at 0.75 to 0.79 ns. Routes laid on met5 for the halves
+   below the tile row, none western). After t79's ECO four of them left
+   11 pins at 0.75 to 0.79 ns, and after t89's one leaves 2 pins at
+   0.752 ns (``chain_middle203``). Routes laid on met5 for the halves
    before the router runs are the next step.
-#. Long nets in the spine's upper rows and the east channel. 25 pins on
-   these nets stay over the slew limit after t79's ECO, up to 1.045 ns
-   (22 up to 0.90 ns on t73), where the rows for repeaters end below the
-   band. A scripted last round that moved them to met3 to met5 and
-   routed them again did not converge in detailed routing on t73 (run
-   t74).
+#. Long nets in the spine. 25 pins on the nets of its upper rows and
+   the east channel stayed over the slew limit after t79's ECO, up to
+   1.045 ns (22 up to 0.90 ns on t73), where the rows for repeaters end
+   below the band. A scripted last round that moved them to met3 to met5
+   and routed them again did not converge in detailed routing on t73
+   (run t74). The RTL with the clocked reset meets timing at placement,
+   so the repair after the tree buffers the spine less, and after t89's
+   ECO 372 pins on 153 of the spine's nets stay over the limit at ss, up
+   to 1.489 ns. Margins for slew before detailed routing overflowed
+   global routing each time (t83 to t87, ``runs/t80_t89_clocked_reset.rst``).
 #. met5's capacity below the tile row. ``fastroute.tcl`` asks for an
    adjustment of 0.05 there, but the flow sources the file at the
    floorplan and the database keeps layer adjustments alone, so global

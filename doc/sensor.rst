@@ -22,7 +22,10 @@ next site (0.46 um) and up or down to the nearest row edge (2.72 um), so
 that rows and rails stop cleanly at the keep-out. The rule check accepts 1 um across and half a row up or down.
 
 Measured on the final layout of run s21 (commit 780e68e, t79's layout
-built again), from the sensor's COMPONENTS line and the size in its LEF:
+built again), from the sensor's COMPONENTS line and the size in its LEF.
+The floorplan script fixes the sensor, and s22's layout (t89) has it at
+the same origin. The distances to the cells around it below were measured
+on s21 and not again:
 
 =================================== =====================================
 Figure                              Value
@@ -62,12 +65,12 @@ things over it:
 Met4 and met5 are open over the ring. One VDD strap of the top's met4
 grid (x = 1,519.72 um) runs north to south through the west part of the
 ring, outside the sensor itself. The sensor's own 15 signal nets cross
-the keep-out on met4, and one of them also on met5.
+the keep-out on met4, and on s21's layout one of them also on met5.
 
 ``make check-keepout-final`` holds the final layout to three rules:
 
 ======================================= ================================== ======
-Rule                                    Meaning                            s21
+Rule                                    Meaning                            s22
 ======================================= ================================== ======
 ``sensor_ring_cells``                   no cell overlaps the sensor or     pass
                                         the ring
@@ -144,6 +147,8 @@ the top and nothing is shared with the tile.
 ==================== ======== ======== ======= ===================================
 Run                  VDD      VSS      Limit   Layout
 ==================== ======== ======== ======= ===================================
+s22                  0.667%   0.672%   2%      t89's layout built again, the
+                                               RTL with the clocked reset
 s21                  0.666%   0.671%   2%      t79's layout built again, the
                                                RTL with the reset mends
 s18                  0.695%   0.698%   2%      t48's layout built again, the
@@ -162,7 +167,7 @@ The figures are estimates, for these reasons:
   the power of their own run.
 * Each net is fed at both ends of every met5 strap at the die's edges
   (148 points) and nowhere else. The chip's grid up to those points is
-  taken as ideal, so its drop adds. With 0.671% in the block (s21), the
+  taken as ideal, so its drop adds. With 0.672% in the block (s22), the
   chip's grid may drop 1.33% before the sensor's pins reach 2%.
 * Each supply pin of a macro is one node joined to all its shapes. The
   drop along the sensor's own met4 straps, from the via at 26.8 um to
@@ -195,26 +200,26 @@ from code, done     no change before 1.0 ns, 0.9 ns with the  against 0.05 ns of
 The sensor timing check (``make check-sensor-timing``) extracts the final
 layout at each corner with the kit's rules and times every path to and
 from the sensor's pins in both modes, with the tile's and the SRAM's
-views and 5% on-chip variation. Slack in ns, run s21:
+views and 5% on-chip variation. Slack in ns, run s22:
 
 ========= ===== ======= ======= ======= ======== ======== ========
 Pins      Check func ss func tt func ff shift ss shift tt shift ff
 ========= ===== ======= ======= ======= ======== ======== ========
-code[9:0] setup +8.847  +9.738  +10.145 +30.231  +31.122  +31.529
-code[9:0] hold  +1.716  +1.308  +1.109  +1.716   +1.308   +1.109
-done      setup +7.383  +9.045  +9.668  +28.767  +30.429  +31.052
-done      hold  +1.882  +1.437  +1.213  +1.882   +1.437   +1.213
-enable    setup +13.265 +14.270 +14.677 +34.649  +35.654  +36.061
-enable    hold  +1.230  +0.438  +0.125  +1.230   +0.438   +0.125
-select    setup +13.124 +14.197 +14.629 +34.508  +35.581  +36.013
-select    hold  +1.302  +0.470  +0.148  +1.302   +0.470   +0.148
-start     setup +13.291 +14.286 +14.689 +34.675  +35.670  +36.073
-start     hold  +1.210  +0.425  +0.116  +1.210   +0.425   +0.116
+code[9:0] setup +8.303  +9.454  +9.969  +29.687  +30.838  +31.353
+code[9:0] hold  +1.861  +1.398  +1.177  +1.861   +1.398   +1.177
+done      setup +7.432  +9.156  +9.743  +28.816  +30.540  +31.127
+done      hold  +2.286  +1.551  +1.264  +2.286   +1.551   +1.264
+enable    setup +12.771 +14.050 +14.514 +34.155  +35.434  +35.898
+enable    hold  +1.724  +0.653  +0.272  +1.724   +0.653   +0.272
+select    setup +13.108 +14.217 +14.640 +34.492  +35.601  +36.024
+select    hold  +1.347  +0.513  +0.174  +1.347   +0.513   +0.174
+start     setup +12.759 +14.051 +14.510 +34.143  +35.435  +35.894
+start     hold  +1.742  +0.657  +0.277  +1.742   +0.657   +0.277
 ========= ===== ======= ======= ======= ======== ======== ========
 
-The worst setup slack is +7.383 ns at ``done`` (func, ss), into the
-process code register, and the worst hold slack +0.116 ns at ``start``
-(func, ff). The check's report lists each pin with the far end
+The worst setup slack is +7.432 ns at ``done`` (func, ss), into the
+temperature code register, and the worst hold slack +0.174 ns at
+``select`` (func, ff). The check's report lists each pin with the far end
 of its worst path.
 
 In shift both clocks run at 40 ns and the sensor's paths carry the same
@@ -226,14 +231,14 @@ What the figures rest on
 ===================================== =================================================
 Figure                                Rests on
 ===================================== =================================================
-placement                             the final DEF of s21, the sensor's LEF size, and a
+placement                             the final DEFs of s21 and s22, the sensor's LEF size, and a
                                       die of 2,450 by 2,040 um
-keep-out                              the rule check on the final DEF of s21, and on its
+keep-out                              the rule check on the final DEF of s22, and on its
                                       placed DEF for the routing obstructions
-static drop at the pins               s21 at tt, 1.80 V; the workload's power; 5 mW per
+static drop at the pins               s22 at tt, 1.80 V; the workload's power; 5 mW per
                                       SRAM and 1.2 mA for the sensor (estimates); feeds
                                       at the strap ends; one node per supply pin
-interface timing                      s21's sensor timing check, extracted at each corner; the
+interface timing                      s22's sensor timing check, extracted at each corner; the
                                       sensor's single set of figures and the SRAM's
                                       typical view, each derated by 10% (estimates)
 ===================================== =================================================

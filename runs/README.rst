@@ -121,6 +121,7 @@ t86                       top      GRT (failed)   --      --      --      2,602 
 t87                       top      GRT (failed)   --      --      --      5,874    --    not recorded
 t88                       top      GRT (failed)   --      --      --      1,413    --    not recorded
 t89                       top      ECO            +0.310  0.000   0.034   1,585    0     not recorded
+s22 (t89 again)           top      GDS            +0.310  0.000   0.027   --       0     320,524 all cells
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -262,3 +263,7 @@ at more buffering on t81's netlist, and t88 and t89 the RTL with the
 slave's handshake fix (d0a31a1), t89 with the first global route allowed
 to go on (3fab195). GRT (failed) and GRT (stopped) mark runs that ended
 at the global route.
+
+s22 is ``make signoff`` on the project's build folder at commit 3fab195,
+which built t89's layout again from the global route on (the same final
+DEF); its hold is sign-off's. Its excerpts are in ``s22_signoff.rst``.

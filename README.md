@@ -16,7 +16,7 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (run s21, commit 780e68e)](doc/images/ixf_top_routed.png)
+![Top level after routing (run s22, commit 3fab195)](doc/images/ixf_top_routed.png)
 
 ## Release 1.0
 
@@ -121,30 +121,83 @@ and s20 (commit 294cbd6, the RTL before the reset mends) signed the tile
 off with the top open on 27 slew pins and 16 missed budget figures
 ([runs/s20_signoff.rst](runs/s20_signoff.rst)).
 
-Main's head is not a release: the top is still open on electrical, 11
-tile budget figures are missed, and the placed top's utilization is under
-its rule (all in [signoff/pending](signoff/pending)).
+Commits 7f19b23 to 3fab195 change the top's RTL after the freeze again,
+and the tile's not at all. The last mend had left the flip-flops that
+decide the register file's writes, the loader's SRAM inputs and the
+slave's request to the fabric on a synchronous reset whose assertion came
+from the synchronizer's asynchronous clear. Such a reset reaches their
+inputs at any moment, so at one edge some of them could take it and
+others not, and a dropped result could write register 0. Now:
+
+- each synchronizer has two stages again, and two plain flip-flops on its
+  clock sample it to give a clocked reset that changes only at clock
+  edges. Every flip-flop of the top with a reset takes that one
+  synchronously, the readies and the AXI address phases included, and
+  the tiles take it at their reset pins. Only `core_store_data_valid`,
+  `core_done_valid`'s gate, the AXI responses, THRESHOLD, the sensor's
+  codes and the alarm still fall at once. The fabric now takes the reset
+  two or three edges after `rst_n` falls, and the interface's reset table
+  gives every edge;
+- STATUS bit 10 stays set until the fabric's clocked reset has released;
+- the slave acts on an address phase only together with its valids, so a
+  context write whose valids the master withdraws in an AXI reset is not
+  performed (found by the testbench's reset run on the first form).
+
+The synchronous-reset check now also fails where a checked flip-flop
+takes an asynchronously asserted reset: 192 violations on the RTL before,
+none now. The testbench, the model and the unit tests check the reset
+table's new edges. The top was laid out again by new runs of the whole
+flow ([runs/t80_t89_clocked_reset.rst](runs/t80_t89_clocked_reset.rst)).
+The first routed one, t81, ended with 1,236 pins over the slew limit, and
+five attempts at more buffering before detailed routing each overflowed
+global routing. t89, on the final RTL with the first global route allowed
+to go on past a few gcell edges short of tracks, routed clean. The ECO is
+a stage of the flow and ran on the new layout, so no ECO script or metal
+patch is left over.
+
+`make signoff` judged commit 3fab195 on the project's build folder (run
+s22, [runs/s22_signoff.rst](runs/s22_signoff.rst)): the top's layout built
+again from the global route on, the tile's from earlier in the session,
+the whole sign-off of each level and every own check. Its record check
+failed on the changed count of excepted endpoints until the figures were
+recorded again (commit d2d274c).
+
+| Figure | s21 (780e68e) | s22 (3fab195) |
+|---|---|---|
+| ixf_tile verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (setup +0.175, hold +0.016 ns) |
+| ixf_top verdict | SIGNOFF OPEN: electrical, 29 passed | SIGNOFF OPEN: electrical, 29 passed |
+| top setup / hold at sign-off | +0.321 / +0.023 ns | +0.340 / +0.027 ns |
+| top pins over the slew limit | 37 at ss | 372 at ss and 9 at tt, on 153 nets of the spine |
+| top pins over the load limit | 0 | 0 |
+| flat timing, setup ss / hold ff | +0.300 / +0.023 ns | +0.283 / +0.027 ns |
+| tile budgets met | 53 of 64 | 52 of 64 |
+| sensor pins, setup / hold | +7.383 / +0.116 ns | +7.432 / +0.174 ns |
+
+Main's head is not a release: the top is open on electrical with ten
+times s21's slew pins, 12 tile budget figures are missed, and the placed
+top's utilization is under its rule (all in
+[signoff/pending](signoff/pending)).
 
 ## Status
 
 The RTL was frozen at commit f46af2a, with the outline of 2,450 by
 2,040 um computed in the floorplan chapter and now held as a goal in both
 levels' locked limits. Commit 8cb6b7b changed the top's RTL after the
-freeze for the three reset defects above. Figures below come from run
-s21, `make signoff` on a fresh clone of commit 780e68e, unless a row says
-otherwise; the release's are under Release 1.0 and in
+freeze for the three reset defects above, and commits 7f19b23 to d0a31a1
+for the clocked reset. Figures below come from run s22, `make signoff`
+on commit 3fab195, unless a row says otherwise; the release's are under Release 1.0 and in
 [runs/s18_release.rst](runs/s18_release.rst).
 
 Closed:
 
 - specification, interface and the tables of the design reviews;
 - reference model, RTL and self-checking testbench (ten runs; at the top
-  100% of lines and 99.6% of branches, mutants to the bars: all 30 and
-  18 of 20 in control logic at the top, 30 and 16 of 20 at the tile). The
-  mutants that survive, at the top the schedule's class reset and tile
-  2's row-0 valid (and the loader's word index, which s21's draw set
-  aside by rule) and at the tile its issue valid and three rows' valids,
-  are proved to change nothing that the fabric's ports show while the
+  100% of lines and 99.2% of branches, the two missed being the
+  synchronizer's `test_mode` bypasses; mutants to the bars: 29 of 30 and
+  19 of 20 in control logic at the top, 30 and 16 of 20 at the tile). The
+  mutants that survive, at the top the loader's configuration word reset
+  (bit 2) and tile 2's issue valid and at the tile its issue valid and
+  three rows' valids, are proved to change nothing that the fabric's ports show while the
   loaded context keeps the interface's rules (`make check-mutant-proof`:
   equivalences from reset for the loader and for the schedule, and
   k-induction proofs on the tile, each with bad cases that it must
@@ -160,31 +213,33 @@ Closed:
   at its pins, the scan shift and the scan capture simulations at both
   levels, the synchronous-reset check, and the keep-out and utilization
   rules on the final layouts;
-- the hand-off views and their read-back (`make handoff` on s21's build: every view read back, the timing models within 0.012 ns of flat timing at every port and corner).
+- the hand-off views and their read-back (`make handoff` on s22's build: every view read back, the timing models within 0.012 ns of flat timing at every port and corner).
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- slew over the limit at 37 pins at ss: 11 on four eastern
-  halves of the returning chain, which leave their met5 track from global
-  routing on (0.75 to 0.79 ns), 25 on the spine's long nets in its upper
-  rows and the east channel, where the rows for repeaters end below the
-  bus band (worst 1.045 ns against 0.75 ns), and tile 2's
-  `issue_variant[1]` at 0.756 ns against the tile pin's 0.725 ns, driven
-  across the bus band by the ECO's hold buffer;
-- 11 of the 64 tile budget figures in the four places: nine early
-  arrivals, missed by up to 0.296 ns (tile 3's configuration data), and
-  two late ones (tile 3's operand bus by 0.101 ns and its results by
-  0.004 ns), which the tiles' own margins absorb (flat setup and hold
+- slew over the limit at 372 pins at ss and 9 at tt, on 153 nets of the
+  spine between y = 800 and 1,600 um (worst 1.489 ns against 0.75 ns).
+  The clocked reset's netlist meets timing at placement, so the repair
+  after the tree rebuilds less of the spine's buffering than t78's did,
+  and the ECO cannot buffer the long nets on the routed wires. Margins
+  for slew at placement, after the tree or on the global routes, a setup
+  margin after the tree and a wire length limit each overflowed global
+  routing (t83 to t87). The spine's floorplan, whose bus band has no
+  routing margin, is the next step;
+- 12 of the 64 tile budget figures in the four places: ten early
+  arrivals, missed by up to 0.221 ns (tile 1's configuration data), and
+  two late ones (tile 3's operand bus by 0.010 ns and its results by
+  0.014 ns), which the tiles' own margins absorb (flat setup and hold
   pass). The ECO's hold round gives delay only to pins under the tile
   view's hold margin, not to the budget's 0.2 ns, and delay cells at every
-  early input did not route (t54 in the views, t77 in the ECO).
-
-- the placed top's utilization: its rows for logic are 49.5% full
-  against 55 +- 5% (t78, built again by s21), since the mended RTL
-  synthesizes 388 fewer cells and t73's floorplan had left 0.06 points of
-  margin. The floorplan and scan rule check reports it as open from the
-  pending list. A floorplan change that takes at least 5,130 um2 of rows
-  for logic away is the next step, with a new layout and sign-off.
+  early input did not route (t54 in the views, t77 in the ECO);
+- the placed top's utilization: its rows for logic are 49.4% full
+  against 55 +- 5% (t89, built again by s22), since the RTL after the
+  reset mends synthesizes about 300 fewer cells than before them and
+  t73's floorplan had left 0.06 points of margin. The floorplan and scan
+  rule check reports it as open from the pending list. A floorplan change
+  that takes at least 5,790 um2 of rows for logic away is the next step,
+  with a new layout and sign-off.
 
 Not covered, and known:
 
@@ -197,7 +252,20 @@ Not covered, and known:
   access whose ready is already high when `rst_n` falls, or the OKAY of
   one whose acknowledge comes at the edge at which the reset is seen;
 - the synchronous-reset check reads the synthesized netlist, and covers
-  the register file's clock gate enables, not its data inputs.
+  the register file's clock gate enables, not its data inputs. It trusts
+  the synchronizers' own stages, does not follow `test_mode` as a
+  constant, notes rather than fails a flip-flop that drives a port, does
+  not trace the sensor's pins, and does not look at paths from a reset
+  port that reach only logic;
+- the testbench changes the resets only at falling `clk` edges, so the
+  cases one edge later (a fall or a rise close to a rising edge) never
+  occur, and the outcomes that the reset table leaves open (a write due
+  at *n+4*, store data at *n+1* to *n+4*) are accepted either way. It
+  cannot tell from the ports whether CONTROL, MEASURE and THRESHOLD take
+  their reset at once or at the slave's reset edge, or that the tiles
+  clear one edge early. The acknowledge rule of a context access in a
+  fabric reset is checked only in the periphery unit test, and the
+  four-state reset check has no reset in mid-run.
 
 Tried this pass and not kept (runs t50 to t53,
 [runs/t50_t53_closure.rst](runs/t50_t53_closure.rst)): a column of repeater
@@ -236,23 +304,23 @@ Figures below name their run in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.175 ns, signed off | s21 |
-| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s21 |
-| Setup: top | slack >= 0 | +0.321 ns | s21 |
-| Hold at every corner: top | slack >= 0 | +0.023 ns | s21 |
-| Flat timing across both levels, ss and ff | met | setup +0.300 ns, hold +0.023 ns; between the clocks setup +0.724 ns, hold +0.097 ns | s21 |
-| Tile budgets in all four places | met | 53 of 64 figures met; late: tile 3's operands -0.101 ns, tile 3's results -0.004 ns; early: worst -0.296 ns (config_data at tile 3) | s21 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s21 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s21 |
-| Static drop per rail, summed over the levels | within 3% | 0.630% VSS, 0.626% VDD (VSS: top 0.619% at tile 2, tile 0.010%) | s21 |
-| Static drop in the top (its share) | within 2% | 1.268% VDD, 1.230% VSS, fed at the die edge | s21 |
-| Static drop at the sensor's supply pins | within 2% | 0.666% VDD, 0.671% VSS | s21 |
-| Sensor interface timing at the macro pins | met | setup +7.383 ns (done, func ss), hold +0.116 ns (start, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s21 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s21 |
-| Design rules (slew, load) | none over | 37 pins over slew at ss (open), none over load | s21 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s21 |
-| Channels between tiles | at most 40 um | 39.56 um | s21 |
-| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,394 synthesized at five rows (tile 19,218, top 16,522) | s21 |
+| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.175 ns, signed off | s22 |
+| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s22 |
+| Setup: top | slack >= 0 | +0.340 ns | s22 |
+| Hold at every corner: top | slack >= 0 | +0.027 ns | s22 |
+| Flat timing across both levels, ss and ff | met | setup +0.283 ns, hold +0.027 ns; between the clocks setup +1.229 ns, hold +0.099 ns | s22 |
+| Tile budgets in all four places | met | 52 of 64 figures met; late: tile 3's operands -0.010 ns, tile 3's results -0.014 ns; early: worst -0.221 ns (config_data at tile 1) | s22 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s22 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s22 |
+| Static drop per rail, summed over the levels | within 3% | 0.630% VSS, 0.626% VDD (VSS: top 0.620% at tile 2, tile 0.010%) | s22 |
+| Static drop in the top (its share) | within 2% | 1.272% VDD, 1.233% VSS, fed at the die edge | s22 |
+| Static drop at the sensor's supply pins | within 2% | 0.667% VDD, 0.672% VSS | s22 |
+| Sensor interface timing at the macro pins | met | setup +7.432 ns (done, func ss), hold +0.174 ns (select, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s22 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s22 |
+| Design rules (slew, load) | none over | 372 pins over slew at ss and 9 at tt (open), none over load | s22 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s22 |
+| Channels between tiles | at most 40 um | 39.56 um | s22 |
+| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,494 synthesized at five rows (tile 19,218, top 16,622) | s22 |
 
 ## Building and testing
 
