@@ -122,6 +122,7 @@ t87                       top      GRT (failed)   --      --      --      5,874 
 t88                       top      GRT (failed)   --      --      --      1,413    --    not recorded
 t89                       top      ECO            +0.310  0.000   0.034   1,585    0     not recorded
 s22 (t89 again)           top      GDS            +0.310  0.000   0.027   --       0     320,524 all cells
+s23 (t89 again)           top      GDS            +0.310  0.000   0.027   --       0     320,524 all cells
 ========================= ======== ============== ======= ======= ======= ======== ===== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -267,3 +268,7 @@ at the global route.
 s22 is ``make signoff`` on the project's build folder at commit 3fab195,
 which built t89's layout again from the global route on (the same final
 DEF); its hold is sign-off's. Its excerpts are in ``s22_signoff.rst``.
+
+s23 is ``make signoff`` on a fresh clone of commit d2d274c from an empty
+build folder, which built s22's final DEFs again; its excerpts are in
+``s23_signoff.rst``.

@@ -160,7 +160,10 @@ s22, [runs/s22_signoff.rst](runs/s22_signoff.rst)): the top's layout built
 again from the global route on, the tile's from earlier in the session,
 the whole sign-off of each level and every own check. Its record check
 failed on the changed count of excepted endpoints until the figures were
-recorded again (commit d2d274c).
+recorded again (commit d2d274c). `make signoff` on a fresh clone of
+d2d274c from an empty build folder then built both final DEFs byte for
+byte again and gave every figure of s22 with the record passing (run s23,
+[runs/s23_signoff.rst](runs/s23_signoff.rst)).
 
 | Figure | s21 (780e68e) | s22 (3fab195) |
 |---|---|---|
@@ -356,7 +359,8 @@ timing, tile budgets, drop at the sensor, scan shift and scan capture at
 both levels, the sensor's interface timing, keep-out and utilization). It
 is not part of CI. On a fresh clone of the release commit ac0849d it ran
 through in 105 minutes (run s18), on commit 294cbd6 in 94 minutes
-(run s20) and on commit 780e68e in 58 minutes (run s21). `make handoff`
+(run s20), on commit 780e68e in 58 minutes (run s21) and on commit
+d2d274c in 52 minutes (run s23). `make handoff`
 then writes the hand-off views (see Release 1.0) in about a minute.
 
 Other targets are listed by `make help`. The main ones:
