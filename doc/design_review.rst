@@ -336,7 +336,10 @@ change, before the testbench and the layout followed it. The plan has the
 core ports and the AXI slave hold their readies low while their reset is
 asserted. After finding 1 and 2 the readies go low at the edge at which
 their domain takes the clocked reset, two or three edges after the fall,
-and the interface's reset table says so.
+and the interface's reset table says so. The testbench's reset run then
+found that a phase raised just before ``axi_rst_n`` fell still acted
+after the master had withdrawn its valids, and the slave now acts on a
+phase only together with its valids (commit d0a31a1).
 
 .. list-table::
    :header-rows: 1
