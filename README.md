@@ -347,10 +347,9 @@ checks and simulations beside the tile's flow, the tile's own checks
 beside the top's flow, and the top's checks side by side once it is
 built. It ends with a line `ci: N passed, N failed` (37 steps). The last
 clean run of `.ci/run` (a fresh clone, an empty HOME) passed every step
-on commit 6d44a6d, whose flow, constraints and RTL are those of s21
-(`ci: 37 passed, 0 failed`, 28 minutes). Its run on commit 330124f had
-failed the floorplan rule on the placed top's utilization, which now
-stands open on the pending list (see Status).
+on commit 9f5c74d, whose flow, constraints and RTL are those of s22 and
+s23 (`ci: 37 passed, 0 failed`, 29 minutes). The commits after it change
+only records and documents.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the tile beside the top's flow and then that of the top,
