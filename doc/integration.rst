@@ -164,7 +164,8 @@ Resets and test inputs
 ``rst_n`` belongs to ``clk`` and ``axi_rst_n`` to ``axi_clk``. Both are
 active low, asserted asynchronously, and released through a
 synchronizer in their own domain, so the chip can release either at any
-time. The path from each pin to its flip-flops is bounded by one period
+time after holding it low for at least four cycles of its own clock, with
+that clock running. The path from each pin to its flip-flops is bounded by one period
 of its clock (8.978 ns and 17.956 ns, 40 ns in shift), and neither pin
 has a hold check. ``scan_en`` and ``test_mode`` must be 0 in functional mode.
 ``test_mode`` bypasses the reset synchronizers for the tester.

@@ -23,8 +23,10 @@ Port           Dir   Width Description
 clk            in    1     fabric clock, 111.375 MHz (8.978 ns)
 axi_clk        in    1     AXI4-Lite clock, 55.6875 MHz, ``clk`` divided by two,
                            rising edges on rising edges of ``clk``
-rst_n          in    1     fabric reset, active low, asynchronous assertion
-axi_rst_n      in    1     AXI reset, active low, asynchronous assertion
+rst_n          in    1     fabric reset, active low, asynchronous assertion,
+                           held low for at least four ``clk`` cycles
+axi_rst_n      in    1     AXI reset, active low, asynchronous assertion,
+                           held low for at least four ``axi_clk`` cycles
 scan_en        in    1     scan shift enable, 0 in functional mode
 test_mode      in    1     bypasses the reset synchronizers for test, 0 in
                            functional mode
