@@ -3,7 +3,8 @@
 
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(IXF_TOP_CONFIG) IXF_ROOT=$(IXF_ROOT) WORK_HOME=$(IXF_TOP_WORK) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(IXF_TOP_THREADS) $(IXF_TOP_SETTINGS)
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(IXF_TOP_THREADS) IXF_TOOL_SETTINGS=$(IXF_ROOT)/tools/top_repair.tcl \
+  $(IXF_TOP_SETTINGS)
 
 # laypnr's databases are read back only by laypnr, so a step's DEF carries
 # its layout to the rule check, the pictures and signoff --early.

@@ -55,8 +55,12 @@ report_state reaimed
 # Three rounds ended with 475 pins at or over a limit on t43; with the extra
 # rounds for limits taken in turns, 15 rounds in the same ten minutes
 # ended with 413 on t43's routed database.
+# The design repair of the rounds keeps 10% of the slew and load limits in
+# hand, so that the nets that it mends do not end at the limit itself,
+# where sign-off's own extraction may read them over it (43 pins over at
+# sign-off against 44 without the margins, on t91's routes in run t93).
 repair_routed_timing -rounds 8 -more_rounds -setup_margin $::env(IXF_ECO_SETUP_MARGIN) -hold_margin $::env(IXF_ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $rules] -route_args $route_args
+  -extract_args [list -ext_model_file $rules] -route_args $route_args -design_args [list -slew_margin 10 -cap_margin 10]
 
 report_state rounds
 
