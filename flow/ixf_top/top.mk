@@ -8,8 +8,19 @@ IXF_TOP_THREADS = 4
 # The tile's timing views must come from its routed database, whose clock
 # pin carries the tile's tree and its insertion delay.
 IXF_TILE_VIEWS ?= $(TILE_BUILD)
+# The layout reads copies of them whose hold checks at the tile's inputs are
+# raised to the early side of the tile's port budgets (0.2 ns after the
+# tile's mean clock arrival), so that the top's hold repairs keep its early
+# paths into the tile within them. chain_in is left out: each of its hops
+# comes straight from the next tile's chain_out across a cell-free gap, where
+# no delay cell can stand (run t54). On t95 the windows gave the hold repair
+# after the tree 590 endpoints (172 without), and sign-off's tile budgets
+# were met in 60 of 64 figures (48 on t92 without them). Sign-off reads the
+# tile's own views.
+IXF_TILE_FLOW_VIEWS = $(TOP_BUILD)/views
+IXF_TILE_EARLY_GROUPS = config issue operand result_row
 IXF_TOP_SETTINGS ?= IXF_TOP_NETLIST=$(TOP_BUILD)/synth.v IXF_TOP_SDC=$(IXF_ROOT)/$(TOP_SDC) \
-  IXF_TILE_SLOW_LIB=$(IXF_TILE_VIEWS)/ixf_tile_slow.lib IXF_TILE_FAST_LIB=$(IXF_TILE_VIEWS)/ixf_tile_fast.lib
+  IXF_TILE_SLOW_LIB=$(IXF_TILE_FLOW_VIEWS)/ixf_tile_slow.lib IXF_TILE_FAST_LIB=$(IXF_TILE_FLOW_VIEWS)/ixf_tile_fast.lib
 SRAM_NAME = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
@@ -38,7 +49,17 @@ $(TOP_BUILD)/views/ixf_tile.lef: $(TILE_BUILD)/ixf_tile.lef $(TILE_BUILD)/final.
 	python3 flow/common/abstract_antenna.py --abstract $(TILE_BUILD)/ixf_tile.lef --netlist $(TILE_BUILD)/final.v \
 	  --cell-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --output $@
 
-top-views: $(TOP_BUILD)/views/$(SRAM_NAME).lef $(TOP_BUILD)/views/$(SRAM_NAME).lib $(TOP_BUILD)/views/ixf_tile.lef
+$(IXF_TILE_FLOW_VIEWS)/ixf_tile_%.lib: $(IXF_TILE_VIEWS)/ixf_tile_%.lib $(TILE_BUILD)/view_%_insertion.txt \
+    $(TILE_BUILD)/views.sdc $(TILE_BUILD)/ixf_tile.lef flow/ixf_tile/budget_window.py
+	mkdir -p $(@D)
+	python3 flow/ixf_tile/budget_window.py --liberty $< --lef $(TILE_BUILD)/ixf_tile.lef --sdc $(TILE_BUILD)/views.sdc \
+	  --insertion $(TILE_BUILD)/view_$*_insertion.txt --groups "$(IXF_TILE_EARLY_GROUPS)" --sides min --output $@.new \
+	  > $(IXF_TILE_FLOW_VIEWS)/ixf_tile_$*_windows.txt || { rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+	@echo "$@:"; cat $(IXF_TILE_FLOW_VIEWS)/ixf_tile_$*_windows.txt
+
+top-views: $(TOP_BUILD)/views/$(SRAM_NAME).lef $(TOP_BUILD)/views/$(SRAM_NAME).lib $(TOP_BUILD)/views/ixf_tile.lef \
+  $(IXF_TILE_FLOW_VIEWS)/ixf_tile_slow.lib $(IXF_TILE_FLOW_VIEWS)/ixf_tile_fast.lib
 
 # Each stage is redone when the hash of its inputs changes, and then every
 # later stage too.
@@ -49,8 +70,9 @@ top_summary = @grep -E -A1 "^(setup|hold|func|cells|Design area)" $(IXF_TOP_REPO
 
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_BUILD)/views/$(SRAM_NAME).lef \
   $(TOP_BUILD)/views/$(SRAM_NAME).lib $(TOP_BUILD)/views/ixf_tile.lef \
-  $(IXF_TILE_VIEWS)/ixf_tile_slow.lib $(IXF_TILE_VIEWS)/ixf_tile_fast.lib \
-  $(addprefix flow/ixf_top/,macros.tcl tapcell.tcl pdn.tcl post_floorplan.tcl pins.tcl geometry.tcl cell_free.tcl fastroute.tcl)
+  $(IXF_TILE_FLOW_VIEWS)/ixf_tile_slow.lib $(IXF_TILE_FLOW_VIEWS)/ixf_tile_fast.lib \
+  $(addprefix flow/ixf_top/,macros.tcl tapcell.tcl pdn.tcl post_floorplan.tcl pins.tcl geometry.tcl cell_free.tcl fastroute.tcl) \
+  tools/top_repair.tcl
 TOP_PLACE_INPUTS = $(addprefix flow/ixf_top/,pre_global_place.tcl chain_repeaters.tcl sram_outputs.tcl post_global_place.tcl scan_ports.tcl) \
   flow/common/scan.tcl flow/common/tie_padding.tcl
 TOP_CTS_INPUTS = flow/ixf_top/post_cts.tcl flow/ixf_top/tile_clock.tcl flow/ixf_top/axi_clock.tcl flow/ixf_top/case_trees.tcl
