@@ -10,120 +10,129 @@ All of them are estimates until sign-off extracts the layout. Overflow counts tr
 router's adjusted capacity. Area is the standard-cell area with taps and
 the utilization of the core.
 
-========================= ======== ============== ======= ======= ======= ======== ===== =====================
-Run                       Level    Stage reached  WNS     TNS     Hold    Overflow DRC   Area (um2, util.)
-========================= ======== ============== ======= ======= ======= ======== ===== =====================
-r01                       tile     synthesis      -1.08   -240.7  --      --       --    142,876 (synthesis)
-r01                       top      synthesis      -1.87   -78.0   --      --       --    166,009 own cells
-r02                       tile     clock tree     -0.41   -39.0   0.150   --       --    177,617 (72%)
-r03                       tile     detailed route +0.034  0.000   0.131   10,475   0     201,530 (80%)
-r04                       tile     detailed route -0.070  -0.323  0.132   25       0     196,211 (78%)
-r05                       tile     detailed route -0.073  -0.704  0.132   --       0     not recorded
-r06                       tile     detailed route +0.079  0.000   0.053   253      0     200,398 (79%)
-r07                       tile     GDS            -0.060  -0.310  0.075   942      0     244,916 (79%)
-r08                       tile     GDS            -0.078  -0.090  0.061   91       0     246,040 (79%)
-r09                       tile     GDS            -0.105  -0.105  0.006   165      0     241,751 (78%)
-r10                       tile     GDS            +0.098  0.000   -0.008  287      0     247,330 (80%)
-r11                       tile     GDS            +0.165  0.000   0.005   94       0     246,429 (79%)
-r12                       tile     GDS            +0.103  0.000   0.005   163      0     242,698 (78%)
-r13                       tile     GDS            +0.047  0.000   0.027   310      0     244,789 (79%)
-r14                       tile     GDS            -0.435  -3.166  0.044   --       0     not recorded
-r15                       tile     GDS            -0.193  -12.748 0.096   --       0     not recorded
-r16                       tile     GDS            +0.101  0.000   0.132   45       0     244,489 (79%)
-t01                       top      clock tree     -0.051  --      --      --       --    296,583 own (23.8%)
-t02                       top      global route   -0.165  --      --      48,203   --    297,291 own (23.8%)
-t03                       top      global route   -0.759  -47.6   --      13,667   --    not recorded
-t04                       top      global route   -0.767  --      --      14,608   --    not recorded
-t05                       top      global route   -0.210  -3.5    --      26,927   --    312,507 own (23.7%)
-t06                       top      global route   -1.213  --      --      12,126   --    not recorded
-t07                       top      global route   -0.670  --      --      31,212   --    309,656 own (23.4%)
-t08                       top      global route   -1.796  --      --      17,649   --    310,545 own (52.2%)
-t09                       top      global route   -1.252  --      --      31,614   --    not recorded
-t10                       top      global route   -1.957  --      --      13,894   --    not recorded
-t11                       top      global route   -1.927  --      --      39,805   --    314,756 own (52.9%)
-t12                       top      global route   --      --      --      10,275   --    not recorded
-t13                       top      global route   --      --      --      20,542   --    not recorded
-t14                       top      global route   +0.060  0.000   0.137   8,820    --    not recorded
-t15                       top      global route   -0.200  -0.436  0.150   49,314   --    not recorded
-t17                       top      global route   -0.196  -0.529  0.150   27,027   --    not recorded
-t18                       top      global route   -0.120  -0.253  0.150   1,919    --    250,582 own (35.4%)
-t19                       top      global route   -0.476  -3.751  0.087   4,306    --    240,542 own (56.1%)
-t20                       top      placement      --      --      --      --       --    not recorded
-t21                       top      global route   +0.017  0.000   0.146   1,926    --    242,011 own (56.4%)
-t22                       top      clock tree     --      --      --      --       --    not recorded
-t23                       top      global route   -2.250  -552.1  0.004   2,218    --    242,574 own (56.6%)
-t24                       top      global route   -2.246  -302.8  -0.005  3,079    --    242,574 own (56.6%)
-t25                       top      detailed route -0.220  -1.263  0.133   3,613    0     313,817 own (73.2%)
-t26                       top      global route   --      --      --      3,610    --    not recorded
-t27                       top      detailed route -0.545  -10.8   0.102   3,610    2,407 not recorded
-t28                       top      global route   --      --      --      --       --    not recorded
-t29                       top      detailed route -0.562  -7.8    -0.012  --       7,901 not recorded
-t30                       top      global route   +0.179  --      0.081   8,945    --    not recorded
-t31                       top      global route   +0.005  --      0.085   6,117    --    not recorded
-t32                       top      global route   +0.678  --      0.082   6,291    --    not recorded
-t33                       top      detailed route -0.125  --      0.033   1,382    0     not recorded
-t34                       top      detailed route -0.558  -7.9    0.054   1,382    *     not recorded
-t35                       top      detailed route -0.125  --      0.033   1,382    0     not recorded
-t36                       top      GDS            -0.130  -0.368  0.032   1,382    0     320,850 all cells
-t37                       top      global route   --      --      --      3,759    --    not recorded
-t38                       top      GDS            +0.063  0.000   0.070   1,920    0     331,358 all cells
-t40                       top      GDS            +0.119  0.000   0.036   1,546    0     317,940 all cells
-t41                       top      GDS            +0.298  0.000   0.078   2,063    0     317,463 all cells
-t42                       top      GDS            +0.065  0.000   0.043   2,054    0     317,239 all cells
-t43                       top      GDS            +0.329  0.000   0.043   2,054    0     317,214 all cells
-t44                       top      ECO            +0.306  0.000   0.073   2,114    0     not recorded
-t45                       top      global route   --      --      --      1,439    --    not recorded
-t46                       top      GDS            +0.329  0.000   0.043   2,054    0     319,510 all cells
-t47                       top      global route   --      --      --      2,841    --    not recorded
-t48                       top      GDS            +0.297  0.000   0.041   2,054    0     321,640 all cells
-t49                       top      ECO            +0.309  0.000   0.070   1,824    --    not recorded
-t50                       top      detailed route +0.179  0.000   0.066   1,683    --    not recorded
-t51                       top      ECO            +0.029  0.000   0.044   1,615    0     not recorded
-t52                       top      detailed route +0.006  0.000   0.072   1,517    4     not recorded
-t53                       top      global route   --      --      --      2,853    --    not recorded
-s18 (t48's layout again)  top      GDS            +0.297  0.000   0.041   2,054    0     321,640 all cells
-t54                       top      global route   +0.249  --      -0.177  3,886    --    not recorded
-t55                       top      global route   +0.787  --      0.066   4,300    --    not recorded
-t56                       top      detailed route +0.059  0.000   0.068   1,679    492   not recorded
-t57                       top      ECO (stopped)  -0.230  --      0.020   2,245    0     not recorded
-t58                       top      global route   +0.795  --      0.077   1,489    --    not recorded
-t59                       top      global route   +0.790  --      0.079   1,860    --    not recorded
-t60                       top      global route   +0.644  --      0.081   4,835    --    not recorded
-t61                       top      ECO            +0.204  0.000   0.047   1,713    0     not recorded
-t62                       top      ECO            +0.308  0.000   0.040   1,897    0     not recorded
-t63                       top      global route   +0.002  --      -0.036  2,722    --    not recorded
-t64                       top      global route   +0.715  --      0.080   3,854    --    not recorded
-t65                       top      global route   -0.037  --      0.070   1,096    --    not recorded
-t66                       top      ECO            +0.307  0.000   0.060   932      0     not recorded
-t67                       top      global route   +0.309  --      0.061   197      --    not recorded
-t68                       top      ECO            +0.184  0.000   0.101   271      0     not recorded
-t69                       top      ECO            +0.322  0.000   0.070   1,234    0     not recorded
-t70                       top      global route   +0.715  --      0.080   3,789    --    not recorded
-t71                       top      ECO (stopped)  +0.236  --      0.059   898      --    not recorded
-t72                       top      ECO (stopped)  +0.308  --      0.039   1,672    --    not recorded
-t73                       top      ECO            +0.301  0.000   0.042   1,696    0     not recorded
-t74                       top      ECO (stopped)  --      --      --      --       1,093 not recorded
-s19 (t73's layout again)  top      GDS            +0.301  0.000   -0.111  1,696    0     331,440 all cells
-t75                       top      ECO            +0.229  0.000   0.031   --       0     not recorded
-t76                       top      ECO            +0.306  0.000   0.031   --       0     331,713 all cells
-t77                       top      ECO (failed)   --      --      --      --       2,767 not recorded
-s20 (t76's layout again)  top      GDS            +0.306  0.000   0.027   --       0     331,713 all cells
-t78                       top      ECO            +0.310  0.000   0.031   1,257    0     323,510 all cells
-t79                       top      ECO            +0.307  0.000   0.031   --       0     not recorded
-s21 (t79's layout again)  top      GDS            +0.307  0.000   0.023   --       0     323,974 all cells
-t80                       top      GRT (failed)   --      --      --      --       --    not recorded
-t81                       top      ECO            +0.309  0.000   0.039   1,441    0     not recorded
-t82 (t79 again)           top      ECO            +0.309  0.000   0.031   1,257    0     not recorded
-t83                       top      GRT (failed)   --      --      --      3,275    --    not recorded
-t84                       top      GRT (stopped)  -0.296  --      0.054   --       --    not recorded
-t85                       top      GRT (failed)   --      --      --      3,204    --    not recorded
-t86                       top      GRT (failed)   --      --      --      2,602    --    not recorded
-t87                       top      GRT (failed)   --      --      --      5,874    --    not recorded
-t88                       top      GRT (failed)   --      --      --      1,413    --    not recorded
-t89                       top      ECO            +0.310  0.000   0.034   1,585    0     not recorded
-s22 (t89 again)           top      GDS            +0.310  0.000   0.027   --       0     320,524 all cells
-s23 (t89 again)           top      GDS            +0.310  0.000   0.027   --       0     320,524 all cells
-========================= ======== ============== ======= ======= ======= ======== ===== =====================
+========================= ======== ============== ======= ======= ======= ======== ====== =====================
+Run                       Level    Stage reached  WNS     TNS     Hold    Overflow DRC    Area (um2, util.)
+========================= ======== ============== ======= ======= ======= ======== ====== =====================
+r01                       tile     synthesis      -1.08   -240.7  --      --       --     142,876 (synthesis)
+r01                       top      synthesis      -1.87   -78.0   --      --       --     166,009 own cells
+r02                       tile     clock tree     -0.41   -39.0   0.150   --       --     177,617 (72%)
+r03                       tile     detailed route +0.034  0.000   0.131   10,475   0      201,530 (80%)
+r04                       tile     detailed route -0.070  -0.323  0.132   25       0      196,211 (78%)
+r05                       tile     detailed route -0.073  -0.704  0.132   --       0      not recorded
+r06                       tile     detailed route +0.079  0.000   0.053   253      0      200,398 (79%)
+r07                       tile     GDS            -0.060  -0.310  0.075   942      0      244,916 (79%)
+r08                       tile     GDS            -0.078  -0.090  0.061   91       0      246,040 (79%)
+r09                       tile     GDS            -0.105  -0.105  0.006   165      0      241,751 (78%)
+r10                       tile     GDS            +0.098  0.000   -0.008  287      0      247,330 (80%)
+r11                       tile     GDS            +0.165  0.000   0.005   94       0      246,429 (79%)
+r12                       tile     GDS            +0.103  0.000   0.005   163      0      242,698 (78%)
+r13                       tile     GDS            +0.047  0.000   0.027   310      0      244,789 (79%)
+r14                       tile     GDS            -0.435  -3.166  0.044   --       0      not recorded
+r15                       tile     GDS            -0.193  -12.748 0.096   --       0      not recorded
+r16                       tile     GDS            +0.101  0.000   0.132   45       0      244,489 (79%)
+t01                       top      clock tree     -0.051  --      --      --       --     296,583 own (23.8%)
+t02                       top      global route   -0.165  --      --      48,203   --     297,291 own (23.8%)
+t03                       top      global route   -0.759  -47.6   --      13,667   --     not recorded
+t04                       top      global route   -0.767  --      --      14,608   --     not recorded
+t05                       top      global route   -0.210  -3.5    --      26,927   --     312,507 own (23.7%)
+t06                       top      global route   -1.213  --      --      12,126   --     not recorded
+t07                       top      global route   -0.670  --      --      31,212   --     309,656 own (23.4%)
+t08                       top      global route   -1.796  --      --      17,649   --     310,545 own (52.2%)
+t09                       top      global route   -1.252  --      --      31,614   --     not recorded
+t10                       top      global route   -1.957  --      --      13,894   --     not recorded
+t11                       top      global route   -1.927  --      --      39,805   --     314,756 own (52.9%)
+t12                       top      global route   --      --      --      10,275   --     not recorded
+t13                       top      global route   --      --      --      20,542   --     not recorded
+t14                       top      global route   +0.060  0.000   0.137   8,820    --     not recorded
+t15                       top      global route   -0.200  -0.436  0.150   49,314   --     not recorded
+t17                       top      global route   -0.196  -0.529  0.150   27,027   --     not recorded
+t18                       top      global route   -0.120  -0.253  0.150   1,919    --     250,582 own (35.4%)
+t19                       top      global route   -0.476  -3.751  0.087   4,306    --     240,542 own (56.1%)
+t20                       top      placement      --      --      --      --       --     not recorded
+t21                       top      global route   +0.017  0.000   0.146   1,926    --     242,011 own (56.4%)
+t22                       top      clock tree     --      --      --      --       --     not recorded
+t23                       top      global route   -2.250  -552.1  0.004   2,218    --     242,574 own (56.6%)
+t24                       top      global route   -2.246  -302.8  -0.005  3,079    --     242,574 own (56.6%)
+t25                       top      detailed route -0.220  -1.263  0.133   3,613    0      313,817 own (73.2%)
+t26                       top      global route   --      --      --      3,610    --     not recorded
+t27                       top      detailed route -0.545  -10.8   0.102   3,610    2,407  not recorded
+t28                       top      global route   --      --      --      --       --     not recorded
+t29                       top      detailed route -0.562  -7.8    -0.012  --       7,901  not recorded
+t30                       top      global route   +0.179  --      0.081   8,945    --     not recorded
+t31                       top      global route   +0.005  --      0.085   6,117    --     not recorded
+t32                       top      global route   +0.678  --      0.082   6,291    --     not recorded
+t33                       top      detailed route -0.125  --      0.033   1,382    0      not recorded
+t34                       top      detailed route -0.558  -7.9    0.054   1,382    *      not recorded
+t35                       top      detailed route -0.125  --      0.033   1,382    0      not recorded
+t36                       top      GDS            -0.130  -0.368  0.032   1,382    0      320,850 all cells
+t37                       top      global route   --      --      --      3,759    --     not recorded
+t38                       top      GDS            +0.063  0.000   0.070   1,920    0      331,358 all cells
+t40                       top      GDS            +0.119  0.000   0.036   1,546    0      317,940 all cells
+t41                       top      GDS            +0.298  0.000   0.078   2,063    0      317,463 all cells
+t42                       top      GDS            +0.065  0.000   0.043   2,054    0      317,239 all cells
+t43                       top      GDS            +0.329  0.000   0.043   2,054    0      317,214 all cells
+t44                       top      ECO            +0.306  0.000   0.073   2,114    0      not recorded
+t45                       top      global route   --      --      --      1,439    --     not recorded
+t46                       top      GDS            +0.329  0.000   0.043   2,054    0      319,510 all cells
+t47                       top      global route   --      --      --      2,841    --     not recorded
+t48                       top      GDS            +0.297  0.000   0.041   2,054    0      321,640 all cells
+t49                       top      ECO            +0.309  0.000   0.070   1,824    --     not recorded
+t50                       top      detailed route +0.179  0.000   0.066   1,683    --     not recorded
+t51                       top      ECO            +0.029  0.000   0.044   1,615    0      not recorded
+t52                       top      detailed route +0.006  0.000   0.072   1,517    4      not recorded
+t53                       top      global route   --      --      --      2,853    --     not recorded
+s18 (t48's layout again)  top      GDS            +0.297  0.000   0.041   2,054    0      321,640 all cells
+t54                       top      global route   +0.249  --      -0.177  3,886    --     not recorded
+t55                       top      global route   +0.787  --      0.066   4,300    --     not recorded
+t56                       top      detailed route +0.059  0.000   0.068   1,679    492    not recorded
+t57                       top      ECO (stopped)  -0.230  --      0.020   2,245    0      not recorded
+t58                       top      global route   +0.795  --      0.077   1,489    --     not recorded
+t59                       top      global route   +0.790  --      0.079   1,860    --     not recorded
+t60                       top      global route   +0.644  --      0.081   4,835    --     not recorded
+t61                       top      ECO            +0.204  0.000   0.047   1,713    0      not recorded
+t62                       top      ECO            +0.308  0.000   0.040   1,897    0      not recorded
+t63                       top      global route   +0.002  --      -0.036  2,722    --     not recorded
+t64                       top      global route   +0.715  --      0.080   3,854    --     not recorded
+t65                       top      global route   -0.037  --      0.070   1,096    --     not recorded
+t66                       top      ECO            +0.307  0.000   0.060   932      0      not recorded
+t67                       top      global route   +0.309  --      0.061   197      --     not recorded
+t68                       top      ECO            +0.184  0.000   0.101   271      0      not recorded
+t69                       top      ECO            +0.322  0.000   0.070   1,234    0      not recorded
+t70                       top      global route   +0.715  --      0.080   3,789    --     not recorded
+t71                       top      ECO (stopped)  +0.236  --      0.059   898      --     not recorded
+t72                       top      ECO (stopped)  +0.308  --      0.039   1,672    --     not recorded
+t73                       top      ECO            +0.301  0.000   0.042   1,696    0      not recorded
+t74                       top      ECO (stopped)  --      --      --      --       1,093  not recorded
+s19 (t73's layout again)  top      GDS            +0.301  0.000   -0.111  1,696    0      331,440 all cells
+t75                       top      ECO            +0.229  0.000   0.031   --       0      not recorded
+t76                       top      ECO            +0.306  0.000   0.031   --       0      331,713 all cells
+t77                       top      ECO (failed)   --      --      --      --       2,767  not recorded
+s20 (t76's layout again)  top      GDS            +0.306  0.000   0.027   --       0      331,713 all cells
+t78                       top      ECO            +0.310  0.000   0.031   1,257    0      323,510 all cells
+t79                       top      ECO            +0.307  0.000   0.031   --       0      not recorded
+s21 (t79's layout again)  top      GDS            +0.307  0.000   0.023   --       0      323,974 all cells
+t80                       top      GRT (failed)   --      --      --      --       --     not recorded
+t81                       top      ECO            +0.309  0.000   0.039   1,441    0      not recorded
+t82 (t79 again)           top      ECO            +0.309  0.000   0.031   1,257    0      not recorded
+t83                       top      GRT (failed)   --      --      --      3,275    --     not recorded
+t84                       top      GRT (stopped)  -0.296  --      0.054   --       --     not recorded
+t85                       top      GRT (failed)   --      --      --      3,204    --     not recorded
+t86                       top      GRT (failed)   --      --      --      2,602    --     not recorded
+t87                       top      GRT (failed)   --      --      --      5,874    --     not recorded
+t88                       top      GRT (failed)   --      --      --      1,413    --     not recorded
+t89                       top      ECO            +0.310  0.000   0.034   1,585    0      not recorded
+s22 (t89 again)           top      GDS            +0.310  0.000   0.027   --       0      320,524 all cells
+s23 (t89 again)           top      GDS            +0.310  0.000   0.027   --       0      320,524 all cells
+t90                       top      DRT (stopped)  --      --      --      1,150    27,851 not recorded
+t91                       top      ECO            +0.364  0.000   0.033   14       0      not recorded
+t92                       top      ECO            +0.328  0.000   0.033   14       0      not recorded
+t93 (t91's routes)        top      ECO            +0.334  0.000   0.033   14       0      not recorded
+t94                       top      DRT (failed)   --      --      --      180      10,659 not recorded
+t95                       top      ECO            +0.306  0.000   0.031   180      0      not recorded
+t96                       top      ECO            +0.315  0.000   0.032   12       0      not recorded
+t97                       top      DRT (stopped)  --      --      --      1,712    16,012 not recorded
+s24 (t95 again)           top      GDS            +0.306  0.000   0.025   --       0      323,274 all cells
+========================= ======== ============== ======= ======= ======= ======== ====== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
 ``r04_route_layers.rst``, ``r06_setup_margin.rst``, ``r07_five_rows.rst``,
@@ -272,3 +281,16 @@ DEF); its hold is sign-off's. Its excerpts are in ``s22_signoff.rst``.
 s23 is ``make signoff`` on a fresh clone of commit d2d274c from an empty
 build folder, which built s22's final DEFs again; its excerpts are in
 ``s23_signoff.rst``.
+
+t90 to t97 are recorded in ``t90_t97_spine_repair.rst``: a design repair
+on the global routes, the layout tool's crosstalk cures turned off, its
+margins, the ECO's margins, tile views raised to the early budgets for the
+layout, and a taller west bus channel. t95 is kept. Their overflow is that
+of the first global route, their WNS and hold those of the flow's report
+after the ECO, and DRT (stopped) and DRT (failed) mark runs whose
+detailed routing did not close, with the violations when they ended.
+
+s24 is ``make signoff``'s steps on the project's build folder at commit
+6428429, with the top's sign-off recording its figures, which built t95's
+layout again from the floorplan on (the same final DEF); its hold is
+sign-off's. Its excerpts are in ``s24_signoff.rst``.
