@@ -489,24 +489,29 @@ and setup at sign-off (t73, s19). These points stay open:
    rows lie under the band (t79, ``runs/t78_t79_reset_mend.rst``, hold
    +0.023 ns at sign-off). Closed.
 
-#. Eastern halves of the returning chain. On t73, 42 of the 133 eastern
+#. Halves of the returning chain. On t73, 42 of the 133 eastern
    halves missed their length hold and 6 left met4 and met5, down into
    the band under tile 2 and the east channel, while every western half
    kept both. Their detours begin in global routing (28 eastern guides
-   below the tile row, none western). After t79's ECO four of them left
-   11 pins at 0.75 to 0.79 ns, and after t89's one leaves 2 pins at
-   0.752 ns (``chain_middle203``). Routes laid on met5 for the halves
-   before the router runs are the next step.
-#. Long nets in the spine. 25 pins on the nets of its upper rows and
-   the east channel stayed over the slew limit after t79's ECO, up to
-   1.045 ns (22 up to 0.90 ns on t73), where the rows for repeaters end
-   below the band. A scripted last round that moved them to met3 to met5
-   and routed them again did not converge in detailed routing on t73
-   (run t74). The RTL with the clocked reset meets timing at placement,
-   so the repair after the tree buffers the spine less, and after t89's
-   ECO 372 pins on 153 of the spine's nets stay over the limit at ss, up
-   to 1.489 ns. Margins for slew before detailed routing overflowed
-   global routing each time (t83 to t87, ``runs/t80_t89_clocked_reset.rst``).
+   below the tile row, none western). On s24 (t95's layout) three halves,
+   each a ``buf_16`` driving 1.15 mm on met4 and met5 with a diode at its
+   far end, leave 8 pins at 0.754 to 0.791 ns. Routes laid on met5 for
+   the halves before the router runs are the next step.
+#. Long nets in the spine. The global routes take many of the spine's
+   long nets along met1 and met2, whose resistance is about six times
+   that of met3 and met4, and the band and the channels have no rows for
+   repeaters. The flow therefore repairs slew and load on the global
+   routes (``post_global_route.tcl``), with margins of 15%, before the
+   setup repair and after the hold repair, and the layout tool's repairs
+   give no buffers against crosstalk, which no limit asks for and which
+   had filled the spine's rows (``tools/top_repair.tcl``). On t89 the
+   spine's first global route ended 1,413 tracks over with 68 gcell edges
+   short of tracks, and 372 pins stayed over the slew limit at sign-off
+   (s22); with both changes the first route ends 180 tracks over with
+   none short, and 25 pins stay over at s24, none over 0.802 ns
+   (``runs/t90_t97_spine_repair.rst``). Four output nets of tile 1
+   (0.757 to 0.802 ns) come from the tile's own output cells over 250 to
+   300 um of wire, with no row near the tile's pins.
 #. met5's capacity below the tile row. ``fastroute.tcl`` asks for an
    adjustment of 0.05 there, but the flow sources the file at the
    floorplan and the database keeps layer adjustments alone, so global
@@ -514,8 +519,11 @@ and setup at sign-off (t73, s19). These points stay open:
    sources the file again, applies it. The file's comment now says so
    (commit cf6d126); the setting stays, as t73's layout was judged with it.
 #. Utilization rule. t73's rows for logic were 50.06% full, 0.06 points
-   inside the rule. The RTL with the reset mends synthesizes 388 fewer
-   cells, and t78's rows are 49.5% full (236,126 of 477,381 um2), outside
-   it, so the rule stands open on the pending list. The next floorplan
-   change takes at least 5,130 um2 of rows for logic away, sized from the
-   rule and the measured cells.
+   inside the rule. The RTL with the reset mends synthesizes fewer cells,
+   and without the crosstalk buffers the repair after placement adds
+   fewer, so t95's rows are 49.0% full (233,703 of 477,381 um2; t89's
+   49.4%), outside the rule, which stands open on the pending list. A west
+   bus channel 20 um taller took 13,884 um2 of rows away and the fill to
+   51.1% (t97), but the issue logic then moved into the spine and detailed
+   routing did not converge. Taking away rows that the placer leaves
+   empty, with a new layout and sign-off, is the next step.
