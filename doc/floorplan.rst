@@ -504,26 +504,24 @@ and setup at sign-off (t73, s19). These points stay open:
    routes (``post_global_route.tcl``), with margins of 15%, before the
    setup repair and after the hold repair, and the layout tool's repairs
    give no buffers against crosstalk, which no limit asks for and which
-   had filled the spine's rows (``tools/top_repair.tcl``). On t89 the
-   spine's first global route ended 1,413 tracks over with 68 gcell edges
-   short of tracks, and 372 pins stayed over the slew limit at sign-off
-   (s22); with both changes the first route ends 180 tracks over with
-   none short, and 25 pins stay over at s24, none over 0.802 ns
-   (``runs/t90_t97_spine_repair.rst``). Four output nets of tile 1
-   (0.757 to 0.802 ns) come from the tile's own output cells over 250 to
-   300 um of wire, with no row near the tile's pins.
+   would fill the spine's rows (``tools/top_repair.tcl``). The first
+   global route of t95's placement ends 180 tracks over the router's
+   capacity with no gcell edge short, and s24 leaves 25 pins over the slew
+   limit at ss, none over 0.802 ns (``runs/t90_t97_spine_repair.rst``).
+   Four output nets of tile 1 (0.757 to 0.802 ns) come from the tile's own
+   output cells over 250 to 300 um of wire, with no row near the tile's
+   pins.
 #. met5's capacity below the tile row. ``fastroute.tcl`` asks for an
    adjustment of 0.05 there, but the flow sources the file at the
    floorplan and the database keeps layer adjustments alone, so global
    routing runs with met5 in full everywhere and only the ECO, which
    sources the file again, applies it. The file's comment now says so
    (commit cf6d126); the setting stays, as t73's layout was judged with it.
-#. Utilization rule. t73's rows for logic were 50.06% full, 0.06 points
-   inside the rule. The RTL with the reset mends synthesizes fewer cells,
-   and without the crosstalk buffers the repair after placement adds
-   fewer, so t95's rows are 49.0% full (233,703 of 477,381 um2; t89's
-   49.4%), outside the rule, which stands open on the pending list. A west
-   bus channel 20 um taller took 13,884 um2 of rows away and the fill to
-   51.1% (t97), but the issue logic then moved into the spine and detailed
-   routing did not converge. Taking away rows that the placer leaves
-   empty, with a new layout and sign-off, is the next step.
+#. Utilization rule. The top's rows for logic are 49.0% full at
+   placement on t95 (233,703 of 477,381 um2), outside the rule, which
+   stands open on the pending list; the repair after placement adds no
+   buffers against crosstalk. A west bus channel 20 um taller took
+   13,884 um2 of rows away and the fill to 51.1% (t97), but the issue
+   logic then moved into the spine and detailed routing did not converge.
+   Taking away rows that the placer leaves empty, with a new layout and
+   sign-off, is the next step.

@@ -10,15 +10,15 @@ whole width, and two clocks from the chip PLL. The sensor's placement,
 supply and interface timing are covered for the analog team in
 `Sensor placement and supply <sensor.rst>`_.
 
-The block is not signed off. Run s22 (``make signoff`` on commit
-3fab195, the RTL with the clocked reset and run t89's layout) signs off
-the tile, and the top's sign-off is open on slew at 372 pins at ss and 9
-at tt while every other check passes. Figures on this page come from s22
-unless a row names another run. Figures that rest on the SRAM's
+The block is not signed off. Run s24 (``make signoff``'s steps on commit
+6428429, the RTL with the clocked reset and run t95's layout) signs off
+the tile, and the top's sign-off is open on slew at 25 pins at ss while
+every other check passes. Figures on this page come from s24 unless a row
+names another run. Figures that rest on the SRAM's
 typical-only view, on the sensor's single set of figures or on the 5 mW
 per SRAM of the power analysis are marked as estimates. Positions on the
 layout were read from s21's final layout, and the floorplan that fixes
-them is unchanged in s22.
+them is unchanged in s24.
 
 Outline and orientation
 -----------------------
@@ -145,14 +145,15 @@ synchronizer, so every path between them is an ordinary timed path. The
 chip must deliver both with their rising edges together at the block's
 pins. The block assumes no skew between the two pins, and any skew that
 the chip leaves counts one for one against the paths that cross. These
-paths have a worst setup slack at ss of +2.087 ns from ``clk`` to
-``axi_clk`` and +1.229 ns from ``axi_clk`` to ``clk``, and a worst hold
-slack at ff of +0.099 ns and +0.818 ns (flat timing of both levels). So
-``axi_clk`` may reach its pin up to 0.099 ns after ``clk``, where the
-hold of the paths into ``axi_clk`` binds, and up to 0.818 ns before it,
+paths have a worst setup slack at ss of +3.005 ns from ``clk`` to
+``axi_clk`` and +1.894 ns from ``axi_clk`` to ``clk``, and a worst hold
+slack at ff of +0.111 ns and +0.680 ns (flat timing of both levels). So
+``axi_clk`` may reach its pin up to 0.111 ns after ``clk``, where the
+hold of the paths into ``axi_clk`` binds, and up to 0.680 ns before it,
 where the hold of the paths into ``clk`` binds. Inside the block the
-sign-off's mean clock arrival over the ``axi_clk`` registers lies
-0.15 ns after that over the ``clk`` registers at ss, tt and ff.
+sign-off's mean clock arrival over the ``axi_clk`` port registers lies
+0.036 ns (ss), 0.089 ns (tt) and 0.106 ns (ff) after that over the
+``clk`` port registers.
 
 Setup uncertainty is 3% of each period (0.27 ns on ``clk``, 0.54 ns on
 ``axi_clk``, 1.2 ns in shift) and hold uncertainty 0.05 ns. In shift the
@@ -279,14 +280,14 @@ each SRAM.
 =================================== ======= ======= =====
 Figure                              VDD     VSS     Limit
 =================================== ======= ======= =====
-Top's worst node (``u_ctx_sram4``)  1.272%  1.233%  2.0%
-Top at the tile pins plus the tile  0.626%  0.630%  3%
+Top's worst node (``u_ctx_sram4``)  1.271%  1.231%  2.0%
+Top at the tile pins plus the tile  0.626%  0.629%  3%
 (worst tile)
-Sensor supply pins                  0.667%  0.672%  2%
+Sensor supply pins                  0.659%  0.665%  2%
 =================================== ======= ======= =====
 
 The sensor's supply pins leave 1.33% of the 2% limit to the chip's grid
-up to the strap ends. The block drew 224 mW on the same workload, also an
+up to the strap ends. The block drew 223 mW on the same workload, also an
 estimate.
 
 Routing blockages and the sensor keep-out
@@ -354,23 +355,22 @@ What was run
 ========================================= ============================================ ==========
 Check                                     Result                                       Run
 ========================================= ============================================ ==========
-Sign-off of the tile                      SIGNOFF PASS, setup +0.175 ns, hold          s22
+Sign-off of the tile                      SIGNOFF PASS, setup +0.175 ns, hold          s24
                                           +0.016 ns
-Sign-off of the top                       open on electrical (slew at 372 pins at ss   s22
-                                          and 9 at tt), setup +0.340 ns, hold
-                                          +0.027 ns at every corner, DRC, LVS and
-                                          antennas clean
-Flat timing across both levels            setup +0.283 ns (ss), hold +0.027 ns (ff)    s22
-Tile budgets in the four places           52 of 64 met, the tiles' margins absorb the  s22
+Sign-off of the top                       open on electrical (slew at 25 pins at ss),  s24
+                                          setup +0.363 ns, hold +0.025 ns at every
+                                          corner, DRC, LVS and antennas clean
+Flat timing across both levels            setup +0.300 ns (ss), hold +0.025 ns (ff)    s24
+Tile budgets in the four places           60 of 64 met, the tiles' margins absorb the  s24
                                           rest
-Static drop                               as above                                     s22
-Sensor interface timing at its pins       setup +7.432 ns, hold +0.174 ns (worst over  s22
+Static drop                               as above                                     s24
+Sensor interface timing at its pins       setup +7.026 ns, hold +0.094 ns (worst over  s24
                                           both modes and three corners)
-Sensor keep-out on the final layout       clean                                        s22
-Scan shift through all 32 chains          pass                                         s22
-Scan capture, one edge in test mode       equal to the RTL at both levels, without     s22
+Sensor keep-out on the final layout       clean                                        s24
+Scan shift through all 32 chains          pass                                         s24
+Scan capture, one edge in test mode       equal to the RTL at both levels, without     s24
                                           delays and with routed delays at ss and ff
-Hand-off views read back                  every view read; models within 0.012 ns of   s22
+Hand-off views read back                  every view read; models within 0.012 ns of   s24
                                           flat timing at every port and corner
 ========================================= ============================================ ==========
 

@@ -23,7 +23,7 @@ that rows and rails stop cleanly at the keep-out. The rule check accepts 1 um ac
 
 Measured on the final layout of run s21 (commit 780e68e, t79's layout
 built again), from the sensor's COMPONENTS line and the size in its LEF.
-The floorplan script fixes the sensor, and s22's layout (t89) has it at
+The floorplan script fixes the sensor, and s24's layout (t95) has it at
 the same origin. The distances to the cells around it below were measured
 on s21 and not again:
 
@@ -70,7 +70,7 @@ the keep-out on met4, and on s21's layout one of them also on met5.
 ``make check-keepout-final`` holds the final layout to three rules:
 
 ======================================= ================================== ======
-Rule                                    Meaning                            s22
+Rule                                    Meaning                            s24
 ======================================= ================================== ======
 ``sensor_ring_cells``                   no cell overlaps the sensor or     pass
                                         the ring
@@ -147,6 +147,8 @@ the top and nothing is shared with the tile.
 ==================== ======== ======== ======= ===================================
 Run                  VDD      VSS      Limit   Layout
 ==================== ======== ======== ======= ===================================
+s24                  0.659%   0.665%   2%      t95's layout built again, the
+                                               RTL with the clocked reset
 s22                  0.667%   0.672%   2%      t89's layout built again, the
                                                RTL with the clocked reset
 s21                  0.666%   0.671%   2%      t79's layout built again, the
@@ -167,7 +169,7 @@ The figures are estimates, for these reasons:
   the power of their own run.
 * Each net is fed at both ends of every met5 strap at the die's edges
   (148 points) and nowhere else. The chip's grid up to those points is
-  taken as ideal, so its drop adds. With 0.672% in the block (s22), the
+  taken as ideal, so its drop adds. With 0.665% in the block (s24), the
   chip's grid may drop 1.33% before the sensor's pins reach 2%.
 * Each supply pin of a macro is one node joined to all its shapes. The
   drop along the sensor's own met4 straps, from the via at 26.8 um to
@@ -200,25 +202,25 @@ from code, done     no change before 1.0 ns, 0.9 ns with the  against 0.05 ns of
 The sensor timing check (``make check-sensor-timing``) extracts the final
 layout at each corner with the kit's rules and times every path to and
 from the sensor's pins in both modes, with the tile's and the SRAM's
-views and 5% on-chip variation. Slack in ns, run s22:
+views and 5% on-chip variation. Slack in ns, run s24:
 
 ========= ===== ======= ======= ======= ======== ======== ========
 Pins      Check func ss func tt func ff shift ss shift tt shift ff
 ========= ===== ======= ======= ======= ======== ======== ========
-code[9:0] setup +8.303  +9.454  +9.969  +29.687  +30.838  +31.353
-code[9:0] hold  +1.861  +1.398  +1.177  +1.861   +1.398   +1.177
-done      setup +7.432  +9.156  +9.743  +28.816  +30.540  +31.127
-done      hold  +2.286  +1.551  +1.264  +2.286   +1.551   +1.264
-enable    setup +12.771 +14.050 +14.514 +34.155  +35.434  +35.898
-enable    hold  +1.724  +0.653  +0.272  +1.724   +0.653   +0.272
-select    setup +13.108 +14.217 +14.640 +34.492  +35.601  +36.024
-select    hold  +1.347  +0.513  +0.174  +1.347   +0.513   +0.174
-start     setup +12.759 +14.051 +14.510 +34.143  +35.435  +35.894
-start     hold  +1.742  +0.657  +0.277  +1.742   +0.657   +0.277
+code[9:0] setup +7.606  +9.077  +9.728  +28.990  +30.461  +31.112
+code[9:0] hold  +1.683  +1.270  +1.089  +1.683   +1.270   +1.089
+done      setup +7.026  +8.842  +9.537  +28.410  +30.226  +30.921
+done      hold  +2.600  +1.787  +1.446  +2.600   +1.787   +1.446
+enable    setup +13.249 +14.292 +14.699 +34.633  +35.676  +36.083
+enable    hold  +1.229  +0.413  +0.108  +1.229   +0.413   +0.108
+select    setup +13.191 +14.255 +14.672 +34.575  +35.639  +36.056
+select    hold  +1.170  +0.398  +0.094  +1.170   +0.398   +0.094
+start     setup +13.133 +14.228 +14.660 +34.517  +35.612  +36.044
+start     hold  +1.229  +0.425  +0.113  +1.229   +0.425   +0.113
 ========= ===== ======= ======= ======= ======== ======== ========
 
-The worst setup slack is +7.432 ns at ``done`` (func, ss), into the
-temperature code register, and the worst hold slack +0.174 ns at
+The worst setup slack is +7.026 ns at ``done`` (func, ss), into the
+temperature code register, and the worst hold slack +0.094 ns at
 ``select`` (func, ff). The check's report lists each pin with the far end
 of its worst path.
 
@@ -231,14 +233,14 @@ What the figures rest on
 ===================================== =================================================
 Figure                                Rests on
 ===================================== =================================================
-placement                             the final DEFs of s21 and s22, the sensor's LEF size, and a
+placement                             the final DEFs of s21 and s24, the sensor's LEF size, and a
                                       die of 2,450 by 2,040 um
-keep-out                              the rule check on the final DEF of s22, and on its
+keep-out                              the rule check on the final DEF of s24, and on its
                                       placed DEF for the routing obstructions
-static drop at the pins               s22 at tt, 1.80 V; the workload's power; 5 mW per
+static drop at the pins               s24 at tt, 1.80 V; the workload's power; 5 mW per
                                       SRAM and 1.2 mA for the sensor (estimates); feeds
                                       at the strap ends; one node per supply pin
-interface timing                      s22's sensor timing check, extracted at each corner; the
+interface timing                      s24's sensor timing check, extracted at each corner; the
                                       sensor's single set of figures and the SRAM's
                                       typical view, each derated by 10% (estimates)
 ===================================== =================================================

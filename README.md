@@ -16,7 +16,7 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (run s22, commit 3fab195)](doc/images/ixf_top_routed.png)
+![Top level after routing (run s24, commit 6428429)](doc/images/ixf_top_routed.png)
 
 ## Release 1.0
 
@@ -146,40 +146,41 @@ others not, and a dropped result could write register 0. Now:
 The synchronous-reset check now also fails where a checked flip-flop
 takes an asynchronously asserted reset: 192 violations on the RTL before,
 none now. The testbench, the model and the unit tests check the reset
-table's new edges. The top was laid out again by new runs of the whole
-flow ([runs/t80_t89_clocked_reset.rst](runs/t80_t89_clocked_reset.rst)).
-The first routed one, t81, ended with 1,236 pins over the slew limit, and
-five attempts at more buffering before detailed routing each overflowed
-global routing. t89, on the final RTL with the first global route allowed
-to go on past a few gcell edges short of tracks, routed clean. The ECO is
-a stage of the flow and ran on the new layout, so no ECO script or metal
-patch is left over.
+table's new edges.
 
-`make signoff` judged commit 3fab195 on the project's build folder (run
-s22, [runs/s22_signoff.rst](runs/s22_signoff.rst)): the top's layout built
-again from the global route on, the tile's from earlier in the session,
-the whole sign-off of each level and every own check. Its record check
-failed on the changed count of excepted endpoints until the figures were
-recorded again (commit d2d274c). `make signoff` on a fresh clone of
-d2d274c from an empty build folder then built both final DEFs byte for
-byte again and gave every figure of s22 with the record passing (run s23,
-[runs/s23_signoff.rst](runs/s23_signoff.rst)).
+The top's layout flow repairs slew and load on the global routes, with
+margins of 15%, before the setup repair and again after the hold repair.
+The layout tool's repairs give no buffers against crosstalk, which no
+limit asks for ([tools/top_repair.tcl](tools/top_repair.tcl)). The layout
+reads copies of the tile's timing views whose hold checks at the
+configuration, issue, operand and result-row inputs are raised to the
+early side of the tile's port budgets, so that the hold repairs aim at
+them; sign-off reads the tile's own views. The ECO's design repair keeps
+10% of the slew and load limits in hand. The ECO is a stage of the flow,
+so no ECO script or metal patch is left over. The runs behind the layout
+are in [runs/](runs/README.rst) (t80 to t89 for the clocked reset, t90 to
+t97 for the flow above).
 
-| Figure | s21 (780e68e) | s22 (3fab195) |
+`make signoff`'s steps judged commit 6428429 on the project's build
+folder, with the top's sign-off recording its figures (run s24,
+[runs/s24_signoff.rst](runs/s24_signoff.rst), 54 minutes): both levels'
+layouts, the whole sign-off of each and every own check.
+
+| Figure | s21 (780e68e) | s24 (6428429) |
 |---|---|---|
 | ixf_tile verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (setup +0.175, hold +0.016 ns) |
 | ixf_top verdict | SIGNOFF OPEN: electrical, 29 passed | SIGNOFF OPEN: electrical, 29 passed |
-| top setup / hold at sign-off | +0.321 / +0.023 ns | +0.340 / +0.027 ns |
-| top pins over the slew limit | 37 at ss | 372 at ss and 9 at tt, on 153 nets of the spine |
+| top setup / hold at sign-off | +0.321 / +0.023 ns | +0.363 / +0.025 ns |
+| top pins over the slew limit | 37 at ss, none at tt | 25 at ss, none at tt or ff |
 | top pins over the load limit | 0 | 0 |
-| flat timing, setup ss / hold ff | +0.300 / +0.023 ns | +0.283 / +0.027 ns |
-| tile budgets met | 53 of 64 | 52 of 64 |
-| sensor pins, setup / hold | +7.383 / +0.116 ns | +7.432 / +0.174 ns |
+| flat timing, setup ss / hold ff | +0.300 / +0.023 ns | +0.300 / +0.025 ns |
+| tile budgets met | 53 of 64 | 60 of 64 |
+| placed top's rows for logic | 49.5% (t78) | 49.0% |
+| sensor pins, setup / hold | +7.383 / +0.116 ns | +7.026 / +0.094 ns |
 
-Main's head is not a release: the top is open on electrical with ten
-times s21's slew pins, 12 tile budget figures are missed, and the placed
-top's utilization is under its rule (all in
-[signoff/pending](signoff/pending)).
+Main's head is not a release: the top is open on electrical (25 slew
+pins at ss), 4 tile budget figures are missed, and the placed top's
+utilization is under its rule (all in [signoff/pending](signoff/pending)).
 
 ## Status
 
@@ -187,8 +188,8 @@ The RTL was frozen at commit f46af2a, with the outline of 2,450 by
 2,040 um computed in the floorplan chapter and now held as a goal in both
 levels' locked limits. Commit 8cb6b7b changed the top's RTL after the
 freeze for the three reset defects above, and commits 7f19b23 to d0a31a1
-for the clocked reset. Figures below come from run s22, `make signoff`
-on commit 3fab195, unless a row says otherwise; the release's are under Release 1.0 and in
+for the clocked reset. Figures below come from run s24, `make signoff`'s
+steps on commit 6428429, unless a row says otherwise; the release's are under Release 1.0 and in
 [runs/s18_release.rst](runs/s18_release.rst).
 
 Closed:
@@ -208,41 +209,37 @@ Closed:
 - constraints by mode, and the sign-off configurations of both levels;
 - the tile from synthesis to GDS, signed off;
 - the top from synthesis to GDS with its ECO: setup, hold (with the
-  ECO's hold round), clocks, DRC, antennas, LVS, drop, bench, coverage,
-  mutants and the record pass at sign-off;
+  ECO's hold round), clocks, DRC, antennas, LVS, drop, bench, coverage
+  and mutants pass at sign-off, whose figures s24 recorded;
 - flat timing across both levels at ss and ff, with the worst slack of
   the paths between `clk` and `axi_clk`, the static drop at the sensor's
   supply pins and summed over the levels, the sensor's interface timing
   at its pins, the scan shift and the scan capture simulations at both
   levels, the synchronous-reset check, and the keep-out and utilization
   rules on the final layouts;
-- the hand-off views and their read-back (`make handoff` on s22's build: every view read back, the timing models within 0.012 ns of flat timing at every port and corner).
+- the hand-off views and their read-back (`make handoff` on s24's build: every view read back, the timing models within 0.012 ns of flat timing at every port and corner).
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- slew over the limit at 372 pins at ss and 9 at tt, on 153 nets of the
-  spine between y = 800 and 1,600 um (worst 1.489 ns against 0.75 ns).
-  The clocked reset's netlist meets timing at placement, so the repair
-  after the tree rebuilds less of the spine's buffering than t78's did,
-  and the ECO cannot buffer the long nets on the routed wires. Margins
-  for slew at placement, after the tree or on the global routes, a setup
-  margin after the tree and a wire length limit each overflowed global
-  routing (t83 to t87). The spine's floorplan, whose bus band has no
-  routing margin, is the next step;
-- 12 of the 64 tile budget figures in the four places: ten early
-  arrivals, missed by up to 0.221 ns (tile 1's configuration data), and
-  two late ones (tile 3's operand bus by 0.010 ns and its results by
-  0.014 ns), which the tiles' own margins absorb (flat setup and hold
-  pass). The ECO's hold round gives delay only to pins under the tile
-  view's hold margin, not to the budget's 0.2 ns, and delay cells at every
-  early input did not route (t54 in the views, t77 in the ECO);
-- the placed top's utilization: its rows for logic are 49.4% full
-  against 55 +- 5% (t89, built again by s22), since the RTL after the
-  reset mends synthesizes about 300 fewer cells than before them and
-  t73's floorplan had left 0.06 points of margin. The floorplan and scan
-  rule check reports it as open from the pending list. A floorplan change
-  that takes at least 5,790 um2 of rows for logic away is the next step,
-  with a new layout and sign-off.
+- slew over the limit at 25 pins at ss (worst 0.802 ns against 0.75 ns),
+  none at tt or ff: four output nets of tile 1, which the tile's own
+  output cells drive over 250 to 300 um of wire to the spine with no row
+  near the tile's pins (10 pins); three halves of the returning chain, a
+  `buf_16` over 1.15 mm each (8 pins); three delay cells that the hold
+  repair put ahead of tile 2's configuration pins (6 pins); one buffer
+  input in the spine;
+- 4 of the 64 tile budget figures in the four places: the early arrival
+  of the chain hop into tiles 1, 2 and 3 (worst 0.140 ns short at tile 2),
+  which comes straight from the neighbouring tile across a cell-free gap
+  where no delay cell can stand, and tile 2's results, 0.123 ns over their
+  late budget. The tiles' own margins absorb them (flat setup and hold
+  pass);
+- the placed top's utilization: its rows for logic are 49.0% full against
+  55 +- 5% (s24), and 49.4% on t89, since the repair after placement no
+  longer adds buffers against crosstalk. A west bus channel 20 um taller
+  took the fill to 51.1% but did not route (t97). Taking away rows that
+  the placer leaves empty, with a new layout and sign-off, is the next
+  step.
 
 Not covered, and known:
 
@@ -268,7 +265,16 @@ Not covered, and known:
   their reset at once or at the slave's reset edge, or that the tiles
   clear one edge early. The acknowledge rule of a context access in a
   fabric reset is checked only in the periphery unit test, and the
-  four-state reset check has no reset in mid-run.
+  four-state reset check has no reset in mid-run;
+- the layout reaches the early tile budgets only through its own copies
+  of the tile's views, whose hold checks it raises; the budgets are judged
+  by the own check on flat timing, not by the sign-off command, which
+  reads the tile's own views;
+- the top's slew figure depends on the layout more than on the flow: t92
+  and t96, whose flows differ only in the views at two pin groups, ended
+  with 27 and 126 pins over the limit, since t96's ECO spent its rounds on
+  setup. s24's figure is t95's layout, and a change that moves the
+  placement has to be judged by a new sign-off.
 
 Tried this pass and not kept (runs t50 to t53,
 [runs/t50_t53_closure.rst](runs/t50_t53_closure.rst)): a column of repeater
@@ -298,8 +304,9 @@ with 353 pins at or over a limit against t48's 271, since the spine's
 rose from 76 to 154. Its sign-off gave 298 slew pins against 203 and no
 load pin, and its tile budgets 56 of 64 against 53 (tile 0's reset and
 tile 3's operands met, tile 3's results 0.050 ns over). Early-side windows in the views cost 581 hold
-buffers in the spine (t54). The next step is the spine's floorplan, whose
-bus band is 190 um high where its worst cut's wires ask for 217 um.
+buffers in the spine (t54). What filled the spine then was the repairs'
+buffers against crosstalk, which the flow no longer adds (t91, in
+[runs/t90_t97_spine_repair.rst](runs/t90_t97_spine_repair.rst)).
 
 Figures below name their run in [runs/](runs/README.rst).
 
@@ -307,23 +314,23 @@ Figures below name their run in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.175 ns, signed off | s22 |
-| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s22 |
-| Setup: top | slack >= 0 | +0.340 ns | s22 |
-| Hold at every corner: top | slack >= 0 | +0.027 ns | s22 |
-| Flat timing across both levels, ss and ff | met | setup +0.283 ns, hold +0.027 ns; between the clocks setup +1.229 ns, hold +0.099 ns | s22 |
-| Tile budgets in all four places | met | 52 of 64 figures met; late: tile 3's operands -0.010 ns, tile 3's results -0.014 ns; early: worst -0.221 ns (config_data at tile 1) | s22 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s22 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s22 |
-| Static drop per rail, summed over the levels | within 3% | 0.630% VSS, 0.626% VDD (VSS: top 0.620% at tile 2, tile 0.010%) | s22 |
-| Static drop in the top (its share) | within 2% | 1.272% VDD, 1.233% VSS, fed at the die edge | s22 |
-| Static drop at the sensor's supply pins | within 2% | 0.667% VDD, 0.672% VSS | s22 |
-| Sensor interface timing at the macro pins | met | setup +7.432 ns (done, func ss), hold +0.174 ns (select, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s22 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s22 |
-| Design rules (slew, load) | none over | 372 pins over slew at ss and 9 at tt (open), none over load | s22 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s22 |
-| Channels between tiles | at most 40 um | 39.56 um | s22 |
-| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,494 synthesized at five rows (tile 19,218, top 16,622) | s22 |
+| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.175 ns, signed off | s24 |
+| Hold at every corner: tile | slack >= 0 | +0.016 ns, signed off | s24 |
+| Setup: top | slack >= 0 | +0.363 ns | s24 |
+| Hold at every corner: top | slack >= 0 | +0.025 ns | s24 |
+| Flat timing across both levels, ss and ff | met | setup +0.300 ns, hold +0.025 ns; between the clocks setup +1.894 ns, hold +0.111 ns | s24 |
+| Tile budgets in all four places | met | 60 of 64 figures met; late: tile 2's results -0.123 ns; early: the chain hop into tiles 1 to 3, worst -0.140 ns (tile 2) | s24 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s24 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s24 |
+| Static drop per rail, summed over the levels | within 3% | 0.629% VSS, 0.626% VDD (VSS: top 0.619% at tile 2, tile 0.010%) | s24 |
+| Static drop in the top (its share) | within 2% | 1.271% VDD, 1.231% VSS, fed at the die edge | s24 |
+| Static drop at the sensor's supply pins | within 2% | 0.659% VDD, 0.665% VSS | s24 |
+| Sensor interface timing at the macro pins | met | setup +7.026 ns (done, func ss), hold +0.094 ns (select, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s24 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s24 |
+| Design rules (slew, load) | none over | 25 pins over slew at ss (open), none at tt or ff, none over load | s24 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s24 |
+| Channels between tiles | at most 40 um | 39.56 um | s24 |
+| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,494 synthesized at five rows (tile 19,218, top 16,622) | s24 |
 
 ## Building and testing
 
@@ -359,7 +366,8 @@ both levels, the sensor's interface timing, keep-out and utilization). It
 is not part of CI. On a fresh clone of the release commit ac0849d it ran
 through in 105 minutes (run s18), on commit 294cbd6 in 94 minutes
 (run s20), on commit 780e68e in 58 minutes (run s21) and on commit
-d2d274c in 52 minutes (run s23). `make handoff`
+d2d274c in 52 minutes (run s23); its steps took 54 minutes on the project's
+build folder at commit 6428429 (run s24). `make handoff`
 then writes the hand-off views (see Release 1.0) in about a minute.
 
 Other targets are listed by `make help`. The main ones:
