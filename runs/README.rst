@@ -132,6 +132,7 @@ t95                       top      ECO            +0.306  0.000   0.031   180   
 t96                       top      ECO            +0.315  0.000   0.032   12       0      not recorded
 t97                       top      DRT (stopped)  --      --      --      1,712    16,012 not recorded
 s24 (t95 again)           top      GDS            +0.306  0.000   0.025   --       0      323,274 all cells
+s25 (t95 again)           top      GDS            +0.306  0.000   0.025   --       0      323,274 all cells
 ========================= ======== ============== ======= ======= ======= ======== ====== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -294,3 +295,7 @@ s24 is ``make signoff``'s steps on the project's build folder at commit
 6428429, with the top's sign-off recording its figures, which built t95's
 layout again from the floorplan on (the same final DEF); its hold is
 sign-off's. Its excerpts are in ``s24_signoff.rst``.
+
+s25 is ``make signoff`` on the same build folder at commit 8a8f4c2, with
+s24's figures recorded: no layout stage was redone, every figure equals
+s24's and the record check passes (``s25_signoff.rst``).

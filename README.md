@@ -164,7 +164,10 @@ t97 for the flow above).
 `make signoff`'s steps judged commit 6428429 on the project's build
 folder, with the top's sign-off recording its figures (run s24,
 [runs/s24_signoff.rst](runs/s24_signoff.rst), 54 minutes): both levels'
-layouts, the whole sign-off of each and every own check.
+layouts, the whole sign-off of each and every own check. `make signoff`
+on the same build at commit 8a8f4c2 then gave every figure again with
+the record check passing (run s25, 52 minutes, top `SIGNOFF OPEN`: 30
+passed, open on electrical).
 
 | Figure | s21 (780e68e) | s24 (6428429) |
 |---|---|---|
@@ -354,8 +357,8 @@ checks and simulations beside the tile's flow, the tile's own checks
 beside the top's flow, and the top's checks side by side once it is
 built. It ends with a line `ci: N passed, N failed` (37 steps). The last
 clean run of `.ci/run` (a fresh clone, an empty HOME) passed every step
-on commit 9f5c74d, whose flow, constraints and RTL are those of s22 and
-s23 (`ci: 37 passed, 0 failed`, 29 minutes). The commits after it change
+on commit 5d04ecf, whose flow, constraints and RTL are those of s24
+(`ci: 37 passed, 0 failed`, 36 minutes). The commits after it change
 only records and documents.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
