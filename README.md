@@ -370,7 +370,9 @@ is not part of CI. On a fresh clone of the release commit ac0849d it ran
 through in 105 minutes (run s18), on commit 294cbd6 in 94 minutes
 (run s20), on commit 780e68e in 58 minutes (run s21) and on commit
 d2d274c in 52 minutes (run s23); its steps took 54 minutes on the project's
-build folder at commit 6428429 (run s24). `make handoff`
+build folder at commit 6428429 (run s24), and `make signoff` 52 minutes on
+the same build at commit 8a8f4c2 with no layout stage redone (run s25).
+`make handoff`
 then writes the hand-off views (see Release 1.0) in about a minute.
 
 Other targets are listed by `make help`. The main ones:
