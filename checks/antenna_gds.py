@@ -12,6 +12,13 @@ ANTENNADIFFAREARATIO. Thickness and limits are read from the technology
 LEF at run time. Nets joined to tap diffusion (the supplies, and tie-cell
 outputs, which reach their supply through poly) are not judged.
 
+A net's perimeter on a layer is summed over the groups that the layout's
+hierarchy holds its shapes in, each group merged on its own: the top
+cell's own wires, each routed block's own wires (a cell placed in the top
+that holds via cells), the via cells' pads (cells named VIA_ that the top
+or a block places) and the shapes of every other cell. So a via pad that
+lies on a wire adds its own perimeter.
+
 Gates are poly over diffusion; diffusion that poly does not cover is the
 drains and diodes. Metal is each layer's drawing and pin shapes.
 
@@ -53,6 +60,10 @@ GDS = {
 # routing layers, bottom up, each with the cut above it
 STACK = [("li1", "mcon"), ("met1", "via"), ("met2", "via2"), ("met3", "via3"),
          ("met4", "via4"), ("met5", None)]
+
+
+METALS = [metal for metal, _ in STACK]
+GROUPS = ["top", "block", "via", "cell"]
 
 
 def fail(message):
@@ -186,33 +197,82 @@ class Placements:
         return f"{prefix}? (no cell)"
 
 
+def split_groups(layout, top):
+    """Moves each metal shape to a layer of its group (GROUPS).
+
+    Returns {(metal, group): [(layer, datatype), ...]} and the number of
+    cells in each group."""
+    levels = {top.cell_index()}
+    for inst in top.each_inst():
+        child = layout.cell(inst.cell_index)
+        if any(layout.cell(grand.cell_index).name.startswith("VIA_") for grand in child.each_inst()):
+            levels.add(child.cell_index())
+    vias = set()
+    for index in levels:
+        for inst in layout.cell(index).each_inst():
+            if layout.cell(inst.cell_index).name.startswith("VIA_"):
+                vias.add(inst.cell_index)
+    specs = {}
+    counts = dict.fromkeys(GROUPS, 0)
+    for cell in layout.each_cell():
+        index = cell.cell_index()
+        group = ("top" if index == top.cell_index() else "block" if index in levels
+                 else "via" if index in vias else "cell")
+        counts[group] += 1
+        for metal in METALS:
+            for layer, datatype in GDS[metal]:
+                source = layout.find_layer(layer, datatype)
+                if source is None:
+                    continue
+                target_spec = (layer + 100 * (1 + GROUPS.index(group)), datatype)
+                target = layout.layer(*target_spec)
+                specs.setdefault((metal, group), set()).add(target_spec)
+                if not cell.shapes(source).is_empty():
+                    cell.move(source, target)
+    return {key: sorted(value) for key, value in specs.items()}, counts
+
+
 def check(args, tech):
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.cell(args.top)
     if top is None:
         fail(f"no cell {args.top} in {args.gds}")
+    group_specs, group_counts = split_groups(layout, top)
+    print("antenna_gds: cells by group: " + ", ".join(f"{k} {v}" for k, v in group_counts.items()),
+          file=sys.stderr)
     l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, top, []))
     l2n.threads = args.threads
 
     regions = {}
+    groups = {}
     for name, specs in GDS.items():
-        parts = []
-        for layer, datatype in specs:
-            index = layout.find_layer(layer, datatype)
-            if index is not None:
-                parts.append(l2n.make_polygon_layer(index, f"{name}_{datatype}"))
-        if not parts:
-            if name in ("diff", "tap", "poly", "licon", "li1", "mcon", "met1"):
-                fail(f"the GDS has no {name} layer")
-            # a layout routed below met5 has no shapes above its top layer
-            parts.append(l2n.make_polygon_layer(layout.layer(), f"{name}_none"))
-        region = parts[0]
-        if len(parts) > 1:
-            for part in parts[1:]:
-                region = region + part
-            l2n.register(region, name)
-        regions[name] = region
+        if name in METALS:
+            keys = [(f"{name}_{group}", group_specs.get((name, group), [])) for group in GROUPS]
+        else:
+            keys = [(name, specs)]
+        for key, key_specs in keys:
+            parts = []
+            for layer, datatype in key_specs:
+                index = layout.find_layer(layer, datatype)
+                if index is not None:
+                    parts.append(l2n.make_polygon_layer(index, f"{key}_{datatype}"))
+            if not parts:
+                if name in ("diff", "tap", "poly", "licon"):
+                    fail(f"the GDS has no {name} layer")
+                # a group with no shape on this layer
+                parts.append(l2n.make_polygon_layer(layout.layer(), f"{key}_none"))
+            region = parts[0]
+            if len(parts) > 1:
+                for part in parts[1:]:
+                    region = region + part
+                l2n.register(region, key)
+            regions[key] = region
+        if name in METALS:
+            groups[name] = [regions[f"{name}_{group}"] for group in GROUPS]
+    for metal in ("li1", "met1"):
+        if not any(group_specs.get((metal, group)) for group in GROUPS):
+            fail(f"the GDS has no {metal} layer")
     gate = regions["poly"] & regions["diff"]
     drain = regions["diff"] - regions["poly"]
     l2n.register(gate, "gate")
@@ -231,17 +291,24 @@ def check(args, tech):
     l2n.connect(regions["poly"], regions["licon"])
     l2n.connect(drain, regions["licon"])
     l2n.connect(regions["tap"], regions["licon"])
-    l2n.connect(regions["licon"], regions["li1"])
+    for part in groups["li1"]:
+        l2n.connect(regions["licon"], part)
     below = None
     for metal, cut in STACK:
         # the nets as metal is laid: layers up to it, with the cut above it
-        # joined to it alone (that cut's own nets)
-        l2n.connect(regions[metal])
-        if below is not None:
-            l2n.connect(regions[below], regions[metal])
+        # joined to it alone (that cut's own nets); the metal's groups are
+        # one conductor
+        parts = groups[metal]
+        for number, part in enumerate(parts):
+            l2n.connect(part)
+            for other in parts[number + 1:]:
+                l2n.connect(part, other)
+            if below is not None:
+                l2n.connect(regions[below], part)
+            if cut is not None:
+                l2n.connect(part, regions[cut])
         if cut is not None:
             l2n.connect(regions[cut])
-            l2n.connect(regions[metal], regions[cut])
         below = cut
         if metal not in args.layers:
             continue
@@ -250,11 +317,14 @@ def check(args, tech):
         side_floor = min(y for _, y in tech[metal]["side"])
         area_floor = min(y for _, y in tech[cut]["area"]) if cut is not None else -1.0
         expression = (
-            "var g = area; var s = perimeter(m) * t; var c = area(v); var dd = area(d);"
+            "var g = area; var s = (perimeter(m0) + perimeter(m1) + perimeter(m2) + perimeter(m3)) * t;"
+            "var c = area(v); var dd = area(d);"
             "put('gate', g); put('side', s); put('cut', c); put('diff', dd); put('id', net.cluster_id);"
             "skip(area(tp) > 0 || g <= 0 || (s / g <= sf && (af < 0 || c / g <= af)))")
-        cut_region = regions[cut] if cut is not None else regions[metal]
-        found = l2n.evaluate_nets(gate, {"m": regions[metal], "v": cut_region, "d": drain, "tp": regions["tap"]},
+        cut_region = regions[cut] if cut is not None else groups[metal][0]
+        secondary = {f"m{number}": part for number, part in enumerate(groups[metal])}
+        secondary.update({"v": cut_region, "d": drain, "tp": regions["tap"]})
+        found = l2n.evaluate_nets(gate, secondary,
                                   expression, {"t": tech[metal]["thickness"], "sf": side_floor, "af": area_floor})
         # One entry a net as laid: the results go into the layout under the
         # cells that hold their nets, and each instance path counts apart.

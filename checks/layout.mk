@@ -107,8 +107,9 @@ check-antenna-top:
 
 check-antenna-gds: check-antenna-tile check-antenna-top
 
-# The check must find the three bare gates of its bad case on met2 (one of
-# them twice placed, one whose diode joins only on met3) and nothing else,
+# The check must find the four bare gates of its bad case on met2 (one of
+# them twice placed, one whose diode joins only on met3, one whose wire
+# passes only with its via pads merged into it) and nothing else,
 # pass its good case (a diode on met1, a supply net), and fail as unable to
 # run on a cell that the GDS lacks.
 ANTENNA_CASES = $(LAYOUT_CHECK_BUILD)/antenna_cases
@@ -117,9 +118,10 @@ check-antenna-gds-selftest:
 	@$(ANTENNA_PYTHON) tests/cases/antenna_gds/make_cases.py $(ANTENNA_CASES)
 	@$(ANTENNA_PYTHON) checks/antenna_gds.py --gds $(ANTENNA_CASES)/bad.gds --top antenna_cases \
 	  --tech-lef $(ANTENNA_TECH_LEF) --threads 1 > $(ANTENNA_CASES)/bad.txt 2>&1; status=$$?; cat $(ANTENNA_CASES)/bad.txt; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL antenna_gds: 3 violations (met2 3);" $(ANTENNA_CASES)/bad.txt \
-	    && [ "$$(grep -c -E '^  met2: ratio 94[0-9] against 400, .* at \((0\.50|20\.50|80\.50), 0\.25\)' $(ANTENNA_CASES)/bad.txt)" -eq 3 ]; then \
-	    echo "antenna_gds selftest: the bad case fails on its three gates"; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL antenna_gds: 4 violations (met2 4);" $(ANTENNA_CASES)/bad.txt \
+	    && [ "$$(grep -c -E '^  met2: ratio 94[0-9] against 400, .* at \((0\.50|20\.50|80\.50), 0\.25\)' $(ANTENNA_CASES)/bad.txt)" -eq 3 ] \
+	    && grep -q -E '^  met2: ratio 42[0-9] against 400, .* at \(120\.50, 0\.25\)' $(ANTENNA_CASES)/bad.txt; then \
+	    echo "antenna_gds selftest: the bad case fails on its four gates"; \
 	  else echo "antenna_gds selftest: FAIL, the bad case was not caught as expected (exit $$status)"; exit 1; fi
 	@$(ANTENNA_PYTHON) checks/antenna_gds.py --gds $(ANTENNA_CASES)/good.gds --top antenna_cases \
 	  --tech-lef $(ANTENNA_TECH_LEF) --threads 1 > $(ANTENNA_CASES)/good.txt 2>&1; status=$$?; cat $(ANTENNA_CASES)/good.txt; \

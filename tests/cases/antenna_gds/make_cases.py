@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
 """Writes the antenna check's test layouts (sky130 GDS layers).
 
-bad.gds holds three gates, each in a cell of its own, each behind 100 um
-of met2 (side-area ratio about 990 against 400 on met2):
+bad.gds holds five gates, each in a cell of its own, the first four
+behind 100 um of met2 (side-area ratio about 940 against 400 on met2):
   bare   no diffusion on the net: a violation on met2;
   diode  a diode joined by met1 beside the gate: no violation;
   high   the same diode joined only through met3: a violation on met2,
          none on met3;
   supply the gate tied to a net with tap diffusion (a supply): not judged.
+  pads   a gate whose 40 um of met2 lies in the top cell, with ten via
+         cells (VIA_M1M2_PR) whose met2 pads lie on the wire: merged into
+         one outline the ratio is about 382, with each group (the gate's
+         cell, the top's wire, the via pads) merged apart about 427, a
+         violation on met2.
 The bare and diode cells are placed twice, so that one net in two
 instances counts twice. good.gds holds the diode and supply cells alone.
 """
@@ -36,7 +41,7 @@ def stack(cell, layout, x, y, top):
         box(cell, layout, "met3", x - 0.4, y - 0.4, x + 0.4, y + 0.4)
 
 
-def gate_cell(layout, name, diode):
+def gate_cell(layout, name, diode, wire=True):
     cell = layout.create_cell(name)
     # gate: poly 0.15 x 0.5 over diffusion, contacted on the poly beyond it
     box(cell, layout, "diff", 0.0, 0.0, 1.0, 0.5)
@@ -44,7 +49,8 @@ def gate_cell(layout, name, diode):
     box(cell, layout, "licon", 0.415, 0.9, 0.585, 1.07)
     stack(cell, layout, 0.5, 1.0, "met2")
     # 100 um of met2 from the gate's contact
-    box(cell, layout, "met2", 0.36, 1.0, 0.64, 101.0)
+    if wire:
+        box(cell, layout, "met2", 0.36, 1.0, 0.64, 101.0)
     if diode == "tap":
         box(cell, layout, "tap", 2.0, 0.0, 2.5, 0.5)
         box(cell, layout, "licon", 2.165, 0.165, 2.335, 0.335)
@@ -78,6 +84,17 @@ def main(folder):
         cell = gate_cell(layout, f"case_{name}", diode)
         for x, y in places:
             top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(db.DVector(x, y))))
+    # the pads case: the wire in the top cell, via cells on it
+    x = 120.0
+    cell = gate_cell(layout, "case_pads", None, wire=False)
+    top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(db.DVector(x, 0))))
+    box(top, layout, "met2", x + 0.43, 1.0, x + 0.57, 41.0)
+    via = layout.create_cell("VIA_M1M2_PR")
+    box(via, layout, "met1", -0.15, -0.15, 0.15, 0.15)
+    box(via, layout, "via", -0.075, -0.075, 0.075, 0.075)
+    box(via, layout, "met2", -0.07, -0.15, 0.07, 0.15)
+    for number in range(10):
+        top.insert(db.DCellInstArray(via.cell_index(), db.DTrans(db.DVector(x + 0.5, 5.0 + 3.0 * number))))
     layout.write(f"{folder}/bad.gds")
 
     good = db.Layout()
