@@ -16,7 +16,11 @@ at each pin:
   to the pin through layers up to X;
 - ANTENNAPARTIALCUTAREA c LAYER V: the area of the cut V above X on it.
 
-A layer's value counts from that layer up. An input with no gate behind it
+A side area is summed over the groups that the block's hierarchy holds
+the net's shapes in, each merged on its own: the block's own wires, the
+via cells' pads (cells named VIA_ that the block places) and the other
+cells' shapes, as the top's GDS check counts them. A layer's value counts
+from that layer up. An input with no gate behind it
 at any layer gets ANTENNAGATEAREA 0.06, as every input of a cell or macro
 must carry one. Any other antenna line of the abstract is dropped.
 
@@ -50,6 +54,30 @@ GDS = {
 STACK = [("li1", "mcon"), ("met1", "via"), ("met2", "via2"), ("met3", "via3"),
          ("met4", "via4"), ("met5", None)]
 UNREAD_GATE = 0.06
+METALS = [metal for metal, _ in STACK]
+GROUPS = ["own", "via", "cell"]
+
+
+def split_groups(layout, top):
+    """Moves each metal shape to a layer of its group (GROUPS); returns
+    {(metal, group): [(layer, datatype), ...]}."""
+    vias = {inst.cell_index for inst in top.each_inst()
+            if layout.cell(inst.cell_index).name.startswith("VIA_")}
+    specs = {}
+    for cell in layout.each_cell():
+        index = cell.cell_index()
+        group = "own" if index == top.cell_index() else "via" if index in vias else "cell"
+        for metal in METALS:
+            for layer, datatype in GDS[metal]:
+                source = layout.find_layer(layer, datatype)
+                if source is None:
+                    continue
+                target_spec = (layer + 100 * (1 + GROUPS.index(group)), datatype)
+                target = layout.layer(*target_spec)
+                specs.setdefault((metal, group), set()).add(target_spec)
+                if not cell.shapes(source).is_empty():
+                    cell.move(source, target)
+    return {key: sorted(value) for key, value in specs.items()}
 
 
 def thicknesses(path):
@@ -95,23 +123,35 @@ def measure(gds, top_name, pins, thickness, threads):
     if top is None:
         raise SystemExit(f"abstract_antenna: no cell {top_name} in {gds}")
     dbu = layout.dbu
+    group_specs = split_groups(layout, top)
     l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, top, []))
     l2n.threads = threads
     regions = {}
+    groups = {}
     for name, specs in GDS.items():
-        parts = [l2n.make_polygon_layer(layout.find_layer(*spec), f"{name}_{spec[1]}")
-                 for spec in specs if layout.find_layer(*spec) is not None]
-        if not parts:
-            # a block routed below met5 has no shapes above its top layer
-            if name in ("diff", "poly", "licon", "li1", "mcon", "met1", "via", "met2"):
-                raise SystemExit(f"abstract_antenna: the GDS has no {name} layer")
-            parts = [l2n.make_polygon_layer(layout.layer(), f"{name}_empty")]
-        region = parts[0]
-        for part in parts[1:]:
-            region = region + part
-        if len(parts) > 1:
-            l2n.register(region, name)
-        regions[name] = region
+        if name in METALS:
+            keys = [(f"{name}_{group}", group_specs.get((name, group), [])) for group in GROUPS]
+        else:
+            keys = [(name, specs)]
+        for key, key_specs in keys:
+            parts = [l2n.make_polygon_layer(layout.find_layer(*spec), f"{key}_{spec[1]}")
+                     for spec in key_specs if layout.find_layer(*spec) is not None]
+            if not parts:
+                if name in ("diff", "poly", "licon", "mcon", "via"):
+                    raise SystemExit(f"abstract_antenna: the GDS has no {name} layer")
+                # a group with no shape on this layer
+                parts = [l2n.make_polygon_layer(layout.layer(), f"{key}_empty")]
+            region = parts[0]
+            for part in parts[1:]:
+                region = region + part
+            if len(parts) > 1:
+                l2n.register(region, key)
+            regions[key] = region
+        if name in METALS:
+            groups[name] = [regions[f"{name}_{group}"] for group in GROUPS]
+    for metal in ("li1", "met1", "met2"):
+        if not any(group_specs.get((metal, group)) for group in GROUPS):
+            raise SystemExit(f"abstract_antenna: the GDS has no {metal} layer")
     gate = regions["poly"] & regions["diff"]
     drain = regions["diff"] - regions["poly"]
     l2n.register(gate, "gate")
@@ -121,19 +161,26 @@ def measure(gds, top_name, pins, thickness, threads):
     l2n.connect(gate, regions["poly"])
     l2n.connect(regions["poly"], regions["licon"])
     l2n.connect(drain, regions["licon"])
-    l2n.connect(regions["licon"], regions["li1"])
+    for part in groups["li1"]:
+        l2n.connect(regions["licon"], part)
 
     # figures[pin][metal] = (gate, diff, side, cut), each on the pin's net
     # formed from the layers up to metal
     figures = {pin: {} for pin in pins}
     below = None
     for metal, cut in STACK:
-        l2n.connect(regions[metal])
-        if below is not None:
-            l2n.connect(regions[below], regions[metal])
+        # the metal's groups are one conductor
+        parts = groups[metal]
+        for number, part in enumerate(parts):
+            l2n.connect(part)
+            for other in parts[number + 1:]:
+                l2n.connect(part, other)
+            if below is not None:
+                l2n.connect(regions[below], part)
+            if cut is not None:
+                l2n.connect(part, regions[cut])
         if cut is not None:
             l2n.connect(regions[cut])
-            l2n.connect(regions[metal], regions[cut])
         below = cut
         if metal == "li1":
             continue
@@ -142,14 +189,15 @@ def measure(gds, top_name, pins, thickness, threads):
             layer, x, y = info["shape"]
             if [m for m, _ in STACK].index(layer) > [m for m, _ in STACK].index(metal):
                 continue
-            net = l2n.probe_net(regions[layer], db.DPoint(x, y))
+            net = l2n.probe_net(groups[layer][0], db.DPoint(x, y))
             if net is None:
                 raise SystemExit(f"abstract_antenna: no {layer} shape at pin {pin} ({x}, {y})")
 
             def area(region):
                 return l2n.shapes_of_net(net, region, True).area() * dbu * dbu
 
-            side = l2n.shapes_of_net(net, regions[metal], True).perimeter() * dbu * thickness[metal]
+            side = sum(l2n.shapes_of_net(net, part, True).perimeter()
+                       for part in groups[metal]) * dbu * thickness[metal]
             figures[pin][metal] = (area(gate), area(drain), side, area(regions[cut]) if cut else 0.0)
         l2n.reset_extracted()
     return figures

@@ -56,6 +56,11 @@ export POST_CTS_TCL = $(IXF_FLOW)/ixf_tile/post_cts.tcl
 
 # stage: route
 export PRE_GLOBAL_ROUTE_TCL = $(IXF_FLOW)/ixf_tile/pre_global_route.tcl
+# antenna rounds below the limits after detailed routing (post_detail_route.tcl)
+export POST_DETAIL_ROUTE_TCL = $(IXF_FLOW)/ixf_tile/post_detail_route.tcl
+export IXF_ANTENNA_MARGIN = 30
+export IXF_ANTENNA_DIFF_MARGIN = 15
+export IXF_ANTENNA_ROUNDS = 3
 
 # stage: final
 # Metal fill is left to the top, which fills over the tiles with its own.

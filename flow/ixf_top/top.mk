@@ -82,6 +82,7 @@ TOP_PLACE_INPUTS = $(addprefix flow/ixf_top/,pre_global_place.tcl chain_repeater
 TOP_CTS_INPUTS = flow/ixf_top/post_cts.tcl flow/ixf_top/tile_clock.tcl flow/ixf_top/axi_clock.tcl flow/ixf_top/case_trees.tcl
 TOP_GRT_INPUTS = flow/ixf_top/post_global_route.tcl flow/ixf_top/case_trees.tcl
 TOP_ECO_INPUTS = tools/top_eco.tcl tools/top.mk flow/ixf_top/fastroute.tcl flow/common/tie_padding.tcl flow/ixf_top/clock_reaim.tcl \
+  flow/common/antenna_margin.tcl \
   flow/ixf_top/report.tcl
 TOP_FINAL_INPUTS = flow/common/pin_drawing.py flow/common/hole_fill.py
 
