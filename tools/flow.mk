@@ -192,7 +192,8 @@ $(TILE_BUILD)/cts.done: $(TILE_BUILD)/placed.done $(TILE_BUILD)/cts.stamp
 	@grep -E "^(setup|hold|cells|Design area)" $(TILE_REPORTS)/cts_timing.rpt
 	touch $@
 
-TILE_ROUTE_INPUTS = flow/ixf_tile/pre_global_route.tcl flow/common/tie_padding.tcl
+TILE_ROUTE_INPUTS = flow/ixf_tile/pre_global_route.tcl flow/ixf_tile/post_detail_route.tcl flow/common/antenna_margin.tcl \
+  flow/common/tie_padding.tcl
 
 $(TILE_BUILD)/route.stamp: $(TILE_ROUTE_INPUTS) FORCE
 	$(call stamp,sha256sum $(TILE_ROUTE_INPUTS); $(call config_section,$(TILE_CONFIG),route))

@@ -22,9 +22,11 @@ top_report = cd $(IXF_TOP_RESULTS) && IXF_TOP_STEP=$(1) \
 # its rounds keep 0.3 ns of setup in hand.
 IXF_ECO_SETUP_MARGIN ?= 0.30
 IXF_ECO_HOLD_MARGIN ?= 0.03
-# The ECO's antenna repair keeps 10% below the limits, in at most three
+# The ECO's antenna rounds repair against limits 30% lower where no
+# diffusion has joined a net and 25% lower where it has, in at most three
 # rounds of repair and detailed routing (top_eco.tcl).
-IXF_ECO_ANTENNA_MARGIN ?= 10
+IXF_ECO_ANTENNA_MARGIN ?= 30
+IXF_ECO_ANTENNA_DIFF_MARGIN ?= 25
 IXF_ECO_ANTENNA_ROUNDS ?= 3
 top_eco = cd $(IXF_TOP_RESULTS) && IXF_ECO_INPUT=$(1) IXF_ECO_OUTPUT=$(2) \
   IXF_SLOW_LIBS="$$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
@@ -33,7 +35,8 @@ top_eco = cd $(IXF_TOP_RESULTS) && IXF_ECO_INPUT=$(1) IXF_ECO_OUTPUT=$(2) \
   MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 REPORTS_DIR=$(IXF_TOP_REPORTS) \
   IXF_FLOW=$(IXF_ROOT)/flow IXF_FLOW_DIR=$(IXF_ROOT)/flow/ixf_top IXF_FLOW_SDC=$(IXF_ROOT)/$(TOP_SDC) \
   IXF_ECO_SETUP_MARGIN=$(IXF_ECO_SETUP_MARGIN) IXF_ECO_HOLD_MARGIN=$(IXF_ECO_HOLD_MARGIN) \
-  IXF_ECO_ANTENNA_MARGIN=$(IXF_ECO_ANTENNA_MARGIN) IXF_ECO_ANTENNA_ROUNDS=$(IXF_ECO_ANTENNA_ROUNDS) \
+  IXF_ECO_ANTENNA_MARGIN=$(IXF_ECO_ANTENNA_MARGIN) IXF_ECO_ANTENNA_DIFF_MARGIN=$(IXF_ECO_ANTENNA_DIFF_MARGIN) \
+  IXF_ECO_ANTENNA_ROUNDS=$(IXF_ECO_ANTENNA_ROUNDS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
   $(LAYPNR) -no_init -exit -threads $(IXF_TOP_THREADS) $(IXF_ROOT)/tools/top_eco.tcl \
   > $(IXF_TOP_REPORTS)/eco.log 2>&1 || { tail -20 $(IXF_TOP_REPORTS)/eco.log; exit 1; }

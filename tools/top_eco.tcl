@@ -52,36 +52,26 @@ set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routin
 source $::env(IXF_FLOW_DIR)/clock_reaim.tcl
 report_state reaimed
 
-# Antenna rounds: each repairs the nets over the antenna rules, or within
-# IXF_ECO_ANTENNA_MARGIN percent of them, and routes the cells that it
-# adds, at most IXF_ECO_ANTENNA_ROUNDS times. The tiles' abstract carries,
+# Antenna rounds: the router's repair and a detailed route, against the
+# antenna limits lowered by IXF_ECO_ANTENNA_MARGIN percent where no
+# diffusion has joined a net and by IXF_ECO_ANTENNA_DIFF_MARGIN percent
+# where it has, at most IXF_ECO_ANTENNA_ROUNDS times; the limits are then
+# put back (flow/common/antenna_margin.tcl). The tiles' abstract carries,
 # layer by layer, the gates, diffusion and metal behind each tile pin,
-# measured on the tile's GDS, so this check sees the nets into the tiles as
-# laid. The margin covers this check's wire model, which reads up to about
-# 5% under the GDS's own perimeters (954.9 against 1,007 measured on the
-# net into tile 2's operand_c[91] of t95's layout).
+# measured on the tile's GDS as the GDS check counts it. The margins cover
+# the router's count of the top's own wires, which reads less than the GDS
+# check, which counts each via pad apart: on t100's top, of the 1,456 gate
+# pins over 60% of a limit on the GDS that the router names alike, the GDS
+# read a median 1.03 times the router's figure; at most 1.25 on pins near
+# a limit with no diffusion (1.80 on one at 78% of it), and 1.34 where
+# diffusion had joined.
+source $::env(IXF_FLOW)/common/antenna_margin.tcl
 proc antenna_rounds {label} {
-  set block [ord::get_db_block]
-  set round 0
-  set nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_${label}_0.log]
-  utl::info FLW 956 "$label: $nets nets over the antenna rules"
-  while {$round < $::env(IXF_ECO_ANTENNA_ROUNDS)} {
-    set before [llength [$block getInsts]]
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(IXF_ECO_ANTENNA_MARGIN)
-    set added [expr {[llength [$block getInsts]] - $before}]
-    # a repair on detailed routes may also lay bridges, which add no cell
-    if {$added == 0 && ($nets == 0 || $round > 0)} {
-      break
-    }
-    incr round
-    set ::drc_report $::env(REPORTS_DIR)/eco_antenna_drc_${label}_$round.rpt
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -output_drc $::drc_report
-    set nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_${label}_$round.log]
-    utl::info FLW 957 "$label, antenna round $round: $added cells added, $nets nets over the rules after it"
-  }
-  utl::info FLW 958 "$label: $nets nets over the antenna rules left after $round antenna rounds"
-  return $round
+  set ::drc_report $::env(REPORTS_DIR)/eco_antenna_drc_$label.rpt
+  return [antenna_margin_rounds $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $::env(IXF_ECO_ANTENNA_MARGIN) \
+    $::env(IXF_ECO_ANTENNA_DIFF_MARGIN) $::env(IXF_ECO_ANTENNA_ROUNDS) \
+    {detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $::drc_report} \
+    $label]
 }
 
 # Antenna rounds on the routed database before the timing rounds, so that
