@@ -62,6 +62,8 @@ ci:
 # the top reads only the tile's views, and the own checks run three at a
 # time.
 SIGNOFF_THREADS ?= 8
+# --record after a new layout, whose figures the top's record check compares
+SIGNOFF_TOP_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
@@ -70,7 +72,7 @@ signoff:
 	$(MAKE) --no-print-directory top-final; top=$$?; wait; \
 	tail -3 $(BUILD)/signoff_tile.log; \
 	[ $$top -eq 0 ] && [ "$$(cat $(BUILD)/signoff_tile.status)" = 0 ]
-	signoff run signoff/ixf_top.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/ixf_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_TOP_ARGS)
 	$(MAKE) --no-print-directory -j 3 -O check-flat-timing check-tile-budgets check-ir-drop \
 	  scan-shift-tile scan-shift-top scan-capture-tile scan-capture-top check-sensor-timing \
 	  check-keepout-final check-utilization-final check-antenna-tile check-antenna-top

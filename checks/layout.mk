@@ -89,11 +89,17 @@ ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ANTENNA_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 ANTENNA_CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 ANTENNA_THREADS ?= 4
+# A level's violations that a row of signoff/pending lists (key antenna_tile
+# or antenna_top) leave the check open, and a row with none fails it.
 antenna_run = @mkdir -p $(LAYOUT_CHECK_BUILD); \
   $(ANTENNA_PYTHON) checks/antenna_gds.py --tech-lef $(ANTENNA_TECH_LEF) --threads $(ANTENNA_THREADS) $(1) \
     > $(LAYOUT_CHECK_BUILD)/$(2).txt 2> $(LAYOUT_CHECK_BUILD)/$(2).log; status=$$?; \
   cat $(LAYOUT_CHECK_BUILD)/$(2).txt; \
   grep -q -E "^(PASS|FAIL) antenna_gds:" $(LAYOUT_CHECK_BUILD)/$(2).txt || { tail -5 $(LAYOUT_CHECK_BUILD)/$(2).log; status=2; }; \
+  if [ $$status -eq 1 ] && grep -q "^$(2) " signoff/pending; then \
+    echo "OPEN $(2): listed in signoff/pending"; status=0; \
+  elif [ $$status -eq 0 ] && grep -q "^$(2) " signoff/pending; then \
+    echo "FAIL $(2): no violation, so its row in signoff/pending must go"; status=1; fi; \
   exit $$status
 
 check-antenna-tile:

@@ -65,9 +65,11 @@ proc antenna_side_limits {tables plain_factor diff_factor} {
 }
 
 # Rounds of the router's repair and detailed routing against the lowered
-# limits, at most `rounds`; route_command routes in detail. Returns the
-# number of rounds run. The LEF's limits are back in force on return.
-proc antenna_margin_rounds {tech_lef margin diff_margin rounds route_command label} {
+# limits, at most `rounds`, then at most two at the limits themselves for
+# nets left over them; route_command routes in detail, and repair_args go
+# to repair_antennas. Returns the number of rounds run. The LEF's limits
+# are back in force on return.
+proc antenna_margin_rounds {tech_lef margin diff_margin rounds route_command label {repair_args {}}} {
   set block [ord::get_db_block]
   set tables [antenna_side_tables $tech_lef]
   antenna_side_limits $tables [expr {1.0 - $margin / 100.0}] [expr {1.0 - $diff_margin / 100.0}]
@@ -77,7 +79,7 @@ proc antenna_margin_rounds {tech_lef margin diff_margin rounds route_command lab
   while {$nets > 0 && $round < $rounds} {
     incr round
     set before [llength [$block getInsts]]
-    repair_antennas sky130_fd_sc_hd__diode_2
+    repair_antennas sky130_fd_sc_hd__diode_2 {*}$repair_args
     set added [expr {[llength [$block getInsts]] - $before}]
     uplevel #0 $route_command
     set nets [check_antennas]
@@ -86,5 +88,16 @@ proc antenna_margin_rounds {tech_lef margin diff_margin rounds route_command lab
   antenna_side_limits $tables 1.0 1.0
   set faults [check_antennas]
   utl::info FLW 970 "$label: after $round antenna rounds, $nets nets within the margins and $faults over the limits"
+
+  # a round's detailed route can leave nets over the limits themselves
+  set extra 0
+  while {$faults > 0 && $extra < 2} {
+    incr extra
+    incr round
+    repair_antennas sky130_fd_sc_hd__diode_2 {*}$repair_args
+    uplevel #0 $route_command
+    set faults [check_antennas]
+    utl::info FLW 971 "$label, antenna round $round at the limits: $faults nets over them after it"
+  }
   return $round
 }
