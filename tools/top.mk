@@ -22,6 +22,11 @@ top_report = cd $(IXF_TOP_RESULTS) && IXF_TOP_STEP=$(1) \
 # its rounds keep 0.3 ns of setup in hand.
 IXF_ECO_SETUP_MARGIN ?= 0.30
 IXF_ECO_HOLD_MARGIN ?= 0.03
+# The rounds judge hold on the max rules' parasitics at both corners, which
+# read hold about 0.06 ns better than each corner's own extraction (t108:
+# +0.046 against -0.017 ns), so they aim 0.10 ns above it and leave the
+# hold round, which keeps 0.03 ns, few endpoints.
+IXF_ECO_ROUNDS_HOLD_MARGIN ?= 0.10
 # The ECO's antenna rounds repair against limits 30% lower where no
 # diffusion has joined a net and 25% lower where it has, in at most three
 # rounds of repair and detailed routing (top_eco.tcl).
@@ -35,6 +40,7 @@ top_eco = cd $(IXF_TOP_RESULTS) && IXF_ECO_INPUT=$(1) IXF_ECO_OUTPUT=$(2) \
   MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 REPORTS_DIR=$(IXF_TOP_REPORTS) \
   IXF_FLOW=$(IXF_ROOT)/flow IXF_FLOW_DIR=$(IXF_ROOT)/flow/ixf_top IXF_FLOW_SDC=$(IXF_ROOT)/$(TOP_SDC) \
   IXF_ECO_SETUP_MARGIN=$(IXF_ECO_SETUP_MARGIN) IXF_ECO_HOLD_MARGIN=$(IXF_ECO_HOLD_MARGIN) \
+  IXF_ECO_ROUNDS_HOLD_MARGIN=$(IXF_ECO_ROUNDS_HOLD_MARGIN) \
   IXF_ECO_ANTENNA_MARGIN=$(IXF_ECO_ANTENNA_MARGIN) IXF_ECO_ANTENNA_DIFF_MARGIN=$(IXF_ECO_ANTENNA_DIFF_MARGIN) \
   IXF_ECO_ANTENNA_ROUNDS=$(IXF_ECO_ANTENNA_ROUNDS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \

@@ -64,23 +64,27 @@ report_state reaimed
 # pins over 60% of a limit on the GDS that the router names alike, the GDS
 # read a median 1.03 times the router's figure; at most 1.25 on pins near
 # a limit with no diffusion (1.80 on one at 78% of it), and 1.34 where
-# diffusion had joined.
+# diffusion had joined. The rounds lay bridges as well as diodes: with
+# diodes alone they added 2,435 diodes in two rounds and left more nets
+# within the margins than before (t106).
 source $::env(IXF_FLOW)/common/antenna_margin.tcl
 proc antenna_rounds {label} {
-  set ::drc_report $::env(REPORTS_DIR)/eco_antenna_drc_$label.rpt
-  return [antenna_margin_rounds $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $::env(IXF_ECO_ANTENNA_MARGIN) \
+  set ::antenna_drc_report $::env(REPORTS_DIR)/eco_antenna_drc_$label.rpt
+  set rounds [antenna_margin_rounds $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $::env(IXF_ECO_ANTENNA_MARGIN) \
     $::env(IXF_ECO_ANTENNA_DIFF_MARGIN) $::env(IXF_ECO_ANTENNA_ROUNDS) \
-    {detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $::drc_report} \
+    {detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $::antenna_drc_report} \
     $label]
+  # the last detailed route's report is the one that the gate reads
+  if {$rounds > 0} {
+    set ::drc_report $::antenna_drc_report
+  }
+  return $rounds
 }
 
 # Antenna rounds on the routed database before the timing rounds, so that
-# the rounds' design repair sees the cells that they add, and the rounds
-# then repair the antenna faults of the nets that they route again
-# (repair_routed_timing's own antenna repair, without the margin). On the
-# first layout of the tile abstract with antenna figures, these rounds ran
-# after the hold round instead, and the cells that they added there took
-# the pins over the slew limit at ss from 25 to 52 (run t98).
+# the rounds' design repair sees the cells that they add (with the rounds
+# after the hold round alone, t98 ended with 52 pins over the slew limit
+# where t100 had 34).
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
 antenna_rounds routed
 
@@ -91,7 +95,7 @@ antenna_rounds routed
 # hand, so that the nets that it mends do not end at the limit itself,
 # where sign-off's own extraction may read them over it (43 pins over at
 # sign-off against 44 without the margins, on t91's routes in run t93).
-repair_routed_timing -rounds 8 -more_rounds -setup_margin $::env(IXF_ECO_SETUP_MARGIN) -hold_margin $::env(IXF_ECO_HOLD_MARGIN) \
+repair_routed_timing -rounds 8 -more_rounds -setup_margin $::env(IXF_ECO_SETUP_MARGIN) -hold_margin $::env(IXF_ECO_ROUNDS_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] -route_args $route_args -design_args [list -slew_margin 10 -cap_margin 10]
 
 report_state rounds
@@ -149,7 +153,25 @@ foreach path [find_timing_paths -path_delay min -slack_max $::env(IXF_ECO_HOLD_M
 }
 utl::info FLW 949 "[llength $endpoints] endpoints under the hold margin take a delay cell, $skipped have too little setup"
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+proc drc_count {file} {
+  set count 0
+  if {[file exists $file]} {
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $report
+  }
+  return $count
+}
+
+# The round is a trial: its detailed route, for a few dozen nets in a spine
+# whose global routes overflow, can fail to converge (1,469 violations at
+# its first pass and 1,628 at its last, t108), and is then taken back.
 if {[llength $endpoints] > 0} {
+  begin_trial
   set before [net_pins]
   set placed {}
   foreach inst [$block getInsts] {
@@ -195,10 +217,18 @@ if {[llength $endpoints] > 0} {
   }
   utl::info FLW 947 "$changed nets routed again after the hold round"
   global_route -end_incremental
-  set drc_report $::env(REPORTS_DIR)/eco_hold_drc.rpt
+  set hold_report $::env(REPORTS_DIR)/eco_hold_drc.rpt
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $drc_report
-  extract_corners hold
+    -output_drc $hold_report
+  set left [drc_count $hold_report]
+  if {$left > 0} {
+    end_trial -undo
+    utl::warn FLW 972 "the hold round's detailed route left $left violations: the round is taken back"
+  } else {
+    end_trial -keep
+    set drc_report $hold_report
+    extract_corners hold
+  }
 }
 
 # The hold round and the timing rounds route nets again: once more on those.
@@ -207,16 +237,7 @@ if {[antenna_rounds final] > 0} {
 }
 
 # router violations left after the last detailed route, for the flow's gate
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-}
+set violations [drc_count $drc_report]
 set metrics [open $::env(REPORTS_DIR)/eco_route.json w]
 puts $metrics "{\"detailedroute__route__drc_errors\": $violations}"
 close $metrics
