@@ -10,21 +10,19 @@ whole width, and two clocks from the chip PLL. The sensor's placement,
 supply and interface timing are covered for the analog team in
 `Sensor placement and supply <sensor.rst>`_.
 
-The block is not signed off. Run s26 (``make signoff``'s steps on commit
-cf2ee16, the RTL with the clocked reset and run t100's layout, after the
-antenna mend) signs off the tile. The top's sign-off, run again as s27
-with the pending list brought up to date, is open on slew at 34 pins at
-ss and on the sign-off command's antenna check, which takes the tiles'
-gate areas as standing on every layer (a ``tool:`` item; the project's
-check of the antenna rule on both levels' GDS finds no violation), while
-every other check passes. The table under What was run gives s27's
-figures; figures in the text come from s24 (t95's layout, the same
-floorplan and RTL, before the antenna mend) unless they name another
-run. Figures that rest on the SRAM's
-typical-only view, on the sensor's single set of figures or on the 5 mW
-per SRAM of the power analysis are marked as estimates. Positions on the
-layout were read from s21's final layout, and the floorplan that fixes
-them is unchanged in s24.
+The block is not signed off. Run s28 (``make signoff`` on commit
+a998d41, on the tile of run t105 and the top of run t109) signs off the
+tile. The top's sign-off is open on slew at 179 pins at ss and on the
+antenna rule, and the project's check of that rule on the GDS finds 8
+violations at the top's own gates (none in the tiles), while every other
+check of the sign-off passes. Flat timing across both levels misses setup
+by 0.082 ns at one recovery check into tile 0. The table under What was
+run gives s28's figures; figures in the text come from s24 (t95's
+layout, the same floorplan and RTL) unless they name another run. Figures
+that rest on the SRAM's typical-only view, on the sensor's single set of
+figures or on the 5 mW per SRAM of the power analysis are marked as
+estimates. Positions on the layout were read from s21's final layout, and
+the floorplan that fixes them is unchanged in s28.
 
 Outline and orientation
 -----------------------
@@ -361,28 +359,29 @@ What was run
 ========================================= ============================================ ==========
 Check                                     Result                                       Run
 ========================================= ============================================ ==========
-Sign-off of the tile                      SIGNOFF PASS, setup +0.175 ns, hold          s26
-                                          +0.016 ns
-Sign-off of the top                       open on electrical (slew at 34 pins at ss)   s27
-                                          and on its antenna check (``tool:``),
-                                          setup +0.437 ns, hold +0.034 ns at every
-                                          corner, DRC and LVS clean
-Antenna rule on both levels' GDS          no violation, the macros' own metal and      s27
-                                          gates included
-Flat timing across both levels            setup +0.300 ns (ss), hold +0.034 ns (ff)    s27
-Tile budgets in the four places           60 of 64 met, the tiles' margins absorb the  s27
-                                          rest
-Static drop                               sensor pins 0.653% VDD, 0.659% VSS; both     s27
-                                          levels summed within 0.628%
-Sensor interface timing at its pins       setup +7.016 ns, hold +0.121 ns (worst over  s27
+Sign-off of the tile                      SIGNOFF PASS, setup +0.179 ns, hold          s28
+                                          +0.015 ns
+Sign-off of the top                       open on electrical (slew at 179 pins at ss)  s28
+                                          and on antenna (6 nets at its own gates
+                                          and 59 at tile pins, ``tool:``), setup
+                                          +0.070 ns, hold +0.072 ns at every corner,
+                                          DRC and LVS clean
+Antenna rule on both levels' GDS          tile clean; top 8 violations at its own      s28
+                                          gates, the macros' own metal and gates
+                                          included
+Flat timing across both levels            setup -0.082 ns (ss, one recovery check),    s28
+                                          hold +0.072 ns (ff)
+Tile budgets in the four places           59 of 64 met                                 s28
+Static drop                               sensor pins 0.663% VDD, 0.669% VSS; both     s28
+                                          levels summed within 0.631%
+Sensor interface timing at its pins       setup +7.398 ns, hold +0.105 ns (worst over  s28
                                           both modes and three corners)
-Sensor keep-out on the final layout       clean                                        s27
-Scan shift through all 32 chains          pass                                         s27
-Scan capture, one edge in test mode       equal to the RTL at both levels, without     s27
+Sensor keep-out on the final layout       clean                                        s28
+Scan shift through all 32 chains          pass                                         s28
+Scan capture, one edge in test mode       equal to the RTL at both levels, without     s28
                                           delays and with routed delays at ss and ff
-Hand-off views read back                  every view read; models within 0.012 ns of   s24
-                                          flat timing at every port and corner (not
-                                          run on t100's layout)
+Hand-off views read back                  every view read; models within 0.009 ns of   s28
+                                          flat timing at every port and corner
 ========================================= ============================================ ==========
 
 These were not run: timing of the block in the chip with the chip's

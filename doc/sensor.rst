@@ -147,8 +147,10 @@ the top and nothing is shared with the tile.
 ==================== ======== ======== ======= ===================================
 Run                  VDD      VSS      Limit   Layout
 ==================== ======== ======== ======= ===================================
-s27                  0.653%   0.659%   2%      t100's layout (the antenna
-                                               mend), the same floorplan
+s28                  0.663%   0.669%   2%      t109's layout, the same
+                                               floorplan
+s27                  0.653%   0.659%   2%      t100's layout, the same
+                                               floorplan
 s24                  0.659%   0.665%   2%      t95's layout built again, the
                                                RTL with the clocked reset
 s22                  0.667%   0.672%   2%      t89's layout built again, the
@@ -224,8 +226,8 @@ start     hold  +1.229  +0.425  +0.113  +1.229   +0.425   +0.113
 The worst setup slack is +7.026 ns at ``done`` (func, ss), into the
 temperature code register, and the worst hold slack +0.094 ns at
 ``select`` (func, ff). The check's report lists each pin with the far end
-of its worst path. On t100's layout (run s27) the worst were +7.016 ns
-at ``done`` (func, ss) and +0.121 ns at ``enable`` (func, ff); the table
+of its worst path. On t109's layout (run s28) the worst were +7.398 ns
+at ``done`` (func, ss) and +0.105 ns at ``select`` (func, ff); the table
 above was not written again for it.
 
 In shift both clocks run at 40 ns and the sensor's paths carry the same

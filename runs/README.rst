@@ -138,6 +138,18 @@ t99                       top      ECO            +0.222  0.000   0.029   164   
 t100                      top      ECO            +0.353  0.000   0.029   164      0      not recorded
 s26 (t100 again)          top      GDS            +0.353  0.000   0.034   --       0      313,970 all cells
 s27 (t100 again)          top      GDS            +0.353  0.000   0.034   --       0      313,970 all cells
+t101                      tile     GDS            +0.111  0.000   0.108   --       0      not recorded
+t102                      tile     GDS            +0.111  0.000   0.110   --       0      not recorded
+t103                      tile     GDS            +0.117  0.000   0.113   --       0      not recorded
+t104                      tile     GDS            +0.111  0.000   0.111   --       0      not recorded
+t105                      tile     GDS            +0.116  0.000   0.108   --       0      not recorded
+t105                      top      ECO (failed)   --      --      --      273      1,727  not recorded
+t106                      top      ECO (stopped)  --      --      --      273      --     not recorded
+t107                      top      ECO (failed)   --      --      --      273      1,403  not recorded
+t108                      top      ECO (failed)   --      --      --      273      1,628  not recorded
+t109                      top      ECO            -0.043  -0.043  0.039   273      0      not recorded
+s28 (t105 again)          tile     GDS            +0.179  0.000   0.015   --       0      238,861 all cells
+s28 (t109 again)          top      GDS            +0.070  0.000   0.072   --       0      327,015 all cells
 ========================= ======== ============== ======= ======= ======= ======== ====== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -318,3 +330,20 @@ cf2ee16, with the top's sign-off recording its figures, on t100's layout
 again with the pending list brought up to date. Their WNS is that of the
 flow's report after the ECO (sign-off read +0.437 ns), and their hold is
 sign-off's. Both are in ``s26_s27_signoff.rst``.
+
+t101 to t109 are recorded in ``t101_t109_antenna_margin.rst``: the
+antenna check on the GDS counting a net's side area by the hierarchy's
+groups, and the antenna repair against the limits less a margin. t101 to
+t105 redo the tile's route stage, whose own report gives their WNS and
+hold; t105 then built the top again from its floorplan, and t106 to t109
+redo the top's ECO on t105's routed database. Their overflow is that of
+the top's first global route in t105, the DRC column the router's
+violations at the end of the failed hold rounds, and t109's WNS and hold
+those of the flow's report after the ECO. t105's tile and t109's top are
+kept.
+
+s28 is ``make signoff SIGNOFF_TOP_ARGS=--record`` on the project's build
+folder at commit a998d41, on t105's tile and t109's top (no layout stage
+redone), with the top's sign-off recording its figures. Its WNS and hold
+are sign-off's. It is in ``s28_signoff.rst``.
+
