@@ -316,7 +316,13 @@ slack that signoff/pending does not list. The steps run in lanes side by
 side at pinned thread counts, at most 15 threads at once: the source
 checks and simulations beside the tile's flow, the tile's own checks
 beside the top's flow, and the top's checks side by side once it is
-built. It ends with a line `ci: N passed, N failed` (40 steps). @CI@
+built. It ends with a line `ci: N passed, N failed` (40 steps). The last
+clean run of `.ci/run` (a fresh clone, an empty HOME) passed every step
+on commit a998d41, whose flow, constraints and RTL are those of s28
+(`ci: 40 passed, 0 failed`, 58 minutes, part of it beside s28; its top's
+final DEF is t109's byte for byte). The commits after it change
+documents, records and signoff/pending: reasons, and rows for own checks
+that CI does not run (flat timing and tile budgets).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the tile beside the top's flow and then that of the top,
