@@ -168,6 +168,8 @@ proc buffer_only_areas {block} {
   # rows below the east channel, for the buffers of tile 3's buses, and the
   # islands under the pin groups of tiles 0 and 3
   lappend areas east_strip $::fp(east_strip)
+  # the bus band's lowest rows, for the buffers of the buses into tiles 1 and 2
+  lappend areas band_buffers $::fp(band_buffers)
   lappend areas pin_island_0 [pin_island 0] pin_island_3 [pin_island 3]
 
   # columns of the chain's repeaters

@@ -78,11 +78,11 @@ set ::fp(keepout) [list \
   [expr {$::fp(sensor_ly) + $::fp(sensor_h) + $::fp(sensor_ring)}]]
 
 # Spine and bus channels. The register file, writeback and schedule sit
-# under tiles 1 and 2, in rows below a cell-free bus band of 190 um that
-# carries the buses along the tiles' south pins. The buses to tiles 0 and 3
-# run west and east in cell-free channels. The rows below the west channel
-# hold the issue logic beside the core ports, and those below the east
-# channel only buffers.
+# under tiles 1 and 2, in rows below a bus band of 190 um that carries the
+# buses along the tiles' south pins, cell-free but for its lowest rows. The
+# buses to tiles 0 and 3 run west and east in cell-free channels. The rows
+# below the west channel hold the issue logic beside the core ports, and
+# those below the east channel only buffers.
 set ::fp(spine_ly) $::fp(band_uy)
 set ::fp(spine_uy) $::fp(tile_ly)
 set ::fp(channel_h) 340.0
@@ -99,8 +99,17 @@ set ::fp(west_channel) [list $::fp(core_lx) [expr {$::fp(tile_ly) - $::fp(west_c
   $::fp(spine_lx) $::fp(tile_ly)]
 set ::fp(east_channel) [list $::fp(spine_ux) $::fp(channel_ly) $::fp(core_ux) $::fp(tile_ly)]
 set ::fp(east_strip) [list $::fp(spine_ux) $::fp(spine_ly) $::fp(core_ux) $::fp(channel_ly)]
-set ::fp(bus_band) [list $::fp(spine_lx) [expr {$::fp(tile_ly) - $::fp(bus_band_h)}] \
+# The band's lowest 27.2 um keep rows for buffers only. The design repair
+# after placement buffers the bus nets into tiles 1 and 2 where the rows
+# end below the band, with about 1,700 buffers of 18,000 um2 in all; in
+# the spine's own top rows they took the sites that the antenna repair and
+# the ECO's timing rounds need beside the spine's gates
+# (runs/t110_bus_band_buffers.rst).
+set ::fp(band_buffer_h) 27.2
+set ::fp(bus_band) [list $::fp(spine_lx) [expr {$::fp(tile_ly) - $::fp(bus_band_h) + $::fp(band_buffer_h)}] \
   $::fp(spine_ux) $::fp(tile_ly)]
+set ::fp(band_buffers) [list $::fp(spine_lx) [expr {$::fp(tile_ly) - $::fp(bus_band_h)}] \
+  $::fp(spine_ux) [expr {$::fp(tile_ly) - $::fp(bus_band_h) + $::fp(band_buffer_h)}]]
 
 # Tiles 0 and 3 have their clock, reset, scan and configuration pins in the
 # middle of their south edges, from 218 to 310 um along them, over the bus
