@@ -155,8 +155,12 @@ module retire_path
 
 endmodule
 
-// the same without the context rule, where a latency of 3 reaches the schedule
-module retire_path_any_latency
+// the same without the context rule and with every class at latency 3,
+// which the rule would read as 4, so that each dispatch enters slot 2
+// directly. With only the rule dropped and the latencies left free, the
+// difference takes over a hundred cycles and a latency-3 class at the right
+// one, and eqcheck's search ended undecided in about half of its runs.
+module retire_path_latency_3
   import ixf_pkg::*;
 (
   input  logic                          clk,
@@ -201,6 +205,15 @@ module retire_path_any_latency
   input  logic [4*CLASS_BITS-1:0]       class_desc
 );
 
-  retire_path #(.CONTEXT_RULE(1'b0)) u_path (.*);
+  logic [4*CLASS_BITS-1:0] desc;
+
+  always_comb begin
+    desc = class_desc;
+    for (int c = 0; c < 4; c++) begin
+      desc[CLASS_BITS*c+CLASS_LATENCY +: LATENCY_BITS] = LATENCY_BITS'(3);
+    end
+  end
+
+  retire_path #(.CONTEXT_RULE(1'b0)) u_path (.class_desc(desc), .*);
 
 endmodule

@@ -65,11 +65,12 @@ else
 fi
 
 # The proof of mutant 3 rests on the context rule, so the mutant must show
-# at the writeback where a latency of 3 reaches the schedule.
-if step_ok slot_class_reset_head_any_latency 0; then
+# at the writeback where a latency of 3 reaches the schedule (every class
+# at latency 3, with the rule dropped).
+if step_ok slot_class_reset_head_latency_3 0; then
   echo "bad case  mutant 3 with a class of latency 3: caught, not equivalent"
 else
-  echo "bad case  mutant 3 with a class of latency 3: NOT CAUGHT ($(step_text slot_class_reset_head_any_latency))"
+  echo "bad case  mutant 3 with a class of latency 3: NOT CAUGHT ($(step_text slot_class_reset_head_latency_3))"
   failed=1
 fi
 
