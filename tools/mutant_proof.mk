@@ -21,14 +21,15 @@ mutant-proof-reset:
 # The reset value of slot_class left open (x in the golden, which the frozen
 # RTL has to match whatever it holds), the mutant itself and every bit at 1
 # must be equivalent under the context rule. The mutant must be found not
-# equivalent where a latency of 3 is let through, and so must both bad cases.
+# equivalent where every class has a latency of 3 and the rule is dropped,
+# and so must both bad cases.
 mutant-proof-retire:
 	@mkdir -p $(MUTANT_PROOF_BUILD)
 	@$(call mutant_proof_step,slot_class_reset_any,$(MUTANT_RESET_RUN) retire_path $(MUTANT_PROOF_BUILD)/slot_class_reset_any tests/cases/mutant_proof/slot_class_reset_any.patch 0 golden)
 	@for name in $(MUTANT_RETIRE_CASES); do \
 	  $(call mutant_proof_step,$$name,$(MUTANT_RESET_RUN) retire_path $(MUTANT_PROOF_BUILD)/$$name tests/cases/mutant_proof/$$name.patch 0); \
 	done
-	@$(call mutant_proof_step,slot_class_reset_head_any_latency,$(MUTANT_RESET_RUN) retire_path_any_latency $(MUTANT_PROOF_BUILD)/slot_class_reset_head_any_latency tests/cases/mutant_proof/slot_class_reset_head.patch 1)
+	@$(call mutant_proof_step,slot_class_reset_head_latency_3,$(MUTANT_RESET_RUN) retire_path_latency_3 $(MUTANT_PROOF_BUILD)/slot_class_reset_head_latency_3 tests/cases/mutant_proof/slot_class_reset_head.patch 1)
 	@for name in $(MUTANT_RETIRE_BAD); do \
 	  $(call mutant_proof_step,$$name,$(MUTANT_RESET_RUN) retire_path $(MUTANT_PROOF_BUILD)/$$name tests/cases/mutant_proof/$$name.patch 1); \
 	done

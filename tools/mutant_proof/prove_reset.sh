@@ -5,14 +5,15 @@
 # usage: prove_reset.sh TOP WORK_DIR PATCH EXPECTED [golden]
 # TOP is config_path (the context loader and the tiles' configuration
 # registers), retire_path (the issue unit with the tiles' result row
-# registers and the writeback register) or retire_path_any_latency (the
-# same without the context rule). The reference of the frozen RTL is written
-# by gatesyn ref, the patched copy is written the same way and lowered to
-# Yosys gate cells, and eqcheck compares them. With 'golden' the patched copy
-# is the reference and the frozen RTL the candidate, so that an x in the
-# patch is a value that the frozen RTL has to match whatever it holds
-# (golden_x: free). Exit 0 when eqcheck exits with EXPECTED (0 for
-# EQUIVALENT, 1 for NOT-EQUIVALENT), 2 for anything else.
+# registers and the writeback register) or retire_path_latency_3 (the
+# same without the context rule and with every class at latency 3). The
+# reference of the frozen RTL is written by gatesyn ref, the patched copy
+# is written the same way and lowered to Yosys gate cells, and eqcheck
+# compares them. With 'golden' the patched copy is the reference and the
+# frozen RTL the candidate, so that an x in the patch is a value that the
+# frozen RTL has to match whatever it holds (golden_x: free). Exit 0 when
+# eqcheck exits with EXPECTED (0 for EQUIVALENT, 1 for NOT-EQUIVALENT), 2
+# for anything else.
 
 set -u
 
@@ -31,7 +32,7 @@ case "$top" in
     harness=config_path
     sources="rtl/ixf_pkg.sv rtl/ixf_ctx_loader.sv rtl/ixf_tile_config.sv rtl/ixf_clock_gate.sv"
     ;;
-  retire_path|retire_path_any_latency)
+  retire_path|retire_path_latency_3)
     harness=retire_path
     sources="rtl/ixf_pkg.sv rtl/ixf_schedule.sv rtl/ixf_issue.sv rtl/ixf_writeback.sv"
     ;;
