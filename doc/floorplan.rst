@@ -17,8 +17,8 @@ with the RTL (see Outline rule).
     north +---------------------------------------------------------------+
           |R| tile0      | tile1      | tile2      | tile3             |R|
           +---------------------------------------------------------------+
-          | west bus channel | bus band (no cells)   | east bus channel   |
-    core  |  (no cells)  [i] |                       |  (no cells)  [i]   |
+          | west bus channel |bus band, no cells but | east bus channel   |
+    core  |  (no cells)  [i] |buffer rows at its foot|  (no cells)  [i]   |
     ports +------------------+  register file,       +--------------------+
     west  | issue logic      |  writeback, schedule  | buffers only       |
           +---------------------------------------------------------------+
@@ -154,12 +154,14 @@ south-east corner, 60 um beside     logic      AXI slave and the loader's SRAM s
 the channel between the SRAM rows
 west bus channel, 265 um            none       buses to tile 0, core ports
 east bus channel, 340 um            none       buses to tile 3
-bus band under tiles 1 and 2, 190um none       buses along the tiles' south pins
+bus band under tiles 1 and 2, upper none       buses along the tiles' south pins
+162.8 um of its 190 um
 gaps between tiles, tile row        none       chain hops, returning chain's vias
 margins beyond the repeater columns
 SRAM gaps that only address pins    none       address and control wires
 face, slot around the sensor
 rows below the east channel         buffers    buffers of tile 3's buses
+bus band's lowest 27.2 um           buffers    buffers of the buses into tiles 1 and 2
 upper row's data channels, channel  buffers    read data, clock tree between the
 between the SRAM rows                          spine and the SRAM band
 islands of 120 by 50 um under the   buffers    clock and pin buffers of tiles 0 and 3,
@@ -235,9 +237,10 @@ Spine
 
 The spine runs from the top of the SRAM band (950 um) to the tile row
 (1,431 um). Its rows take the lower 280 um, above a 10 um cut over the
-SRAMs, and a cell-free bus band of 190 um lies above them, under tiles 1
-and 2. The west bus channel, 265 um high, and the east one, 340 um high,
-continue the band under tiles 0 and 3.
+SRAMs, and a bus band of 190 um lies above them, under tiles 1 and 2,
+cell-free but for its lowest 27.2 um, whose rows take only buffers. The
+west bus channel, 265 um high, and the east one, 340 um high, continue
+the band under tiles 0 and 3.
 
 The band's height comes from the wires that cross the worst cut, the gap
 between tile 0 and tile 1. Every operand bit is one net to all four tiles,
@@ -291,6 +294,14 @@ channel is lowered, by 75 um. The issue logic gets 48,000 um2 more rows
 beside the core ports and tile 0, the rows for logic are 50.1% full at
 placement, and t73 routed with no gcell edge short and no router
 violation.
+
+The design repair after placement buffers the bus nets into tiles 1 and 2
+where the rows end below the band: about 1,700 buffers of 18,000 um2. In
+the spine's own top rows they filled 97% of the sites at placement and
+99% after the ECO (t109), so that the antenna repair had no site for a
+diode or a repeater beside the spine's gates. The band's lowest 27.2 um
+(ten rows) therefore keep rows for buffers only, and the spine's top rows
+end the ECO at 45 to 95% (t110, ``runs/t110_bus_band_buffers.rst``).
 
 Power grid
 ~~~~~~~~~~

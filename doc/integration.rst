@@ -10,19 +10,20 @@ whole width, and two clocks from the chip PLL. The sensor's placement,
 supply and interface timing are covered for the analog team in
 `Sensor placement and supply <sensor.rst>`_.
 
-The block is not signed off. Run s28 (``make signoff`` on commit
-a998d41, on the tile of run t105 and the top of run t109) signs off the
-tile. The top's sign-off is open on slew at 179 pins at ss and on the
-antenna rule, and the project's check of that rule on the GDS finds 8
-violations at the top's own gates (none in the tiles), while every other
-check of the sign-off passes. Flat timing across both levels misses setup
-by 0.082 ns at one recovery check into tile 0. The table under What was
-run gives s28's figures; figures in the text come from s24 (t95's
-layout, the same floorplan and RTL) unless they name another run. Figures
+The block is not signed off. Run s29 (``make signoff`` on commit
+6586533, on the tile of run t105 and the top of run t110) signs off the
+tile. The top's sign-off is open on slew at 4 pins at ss and on the
+antenna item, whose 54 nets are all at tile pins that the sign-off
+command judges on the wrong layers; the project's check of the antenna
+rule on both levels' GDS finds no violation, and every other check of
+the sign-off passes. Flat timing across both levels passes. The table
+under What was run gives s29's figures; figures in the text come from
+s24 (t95's layout, the same RTL) unless they name another run. Figures
 that rest on the SRAM's typical-only view, on the sensor's single set of
 figures or on the 5 mW per SRAM of the power analysis are marked as
 estimates. Positions on the layout were read from s21's final layout, and
-the floorplan that fixes them is unchanged in s28.
+the floorplan that fixes them is unchanged in s29 but for the bus band's
+lowest 27.2 um, which hold rows for buffers from t110 on.
 
 Outline and orientation
 -----------------------
@@ -359,28 +360,26 @@ What was run
 ========================================= ============================================ ==========
 Check                                     Result                                       Run
 ========================================= ============================================ ==========
-Sign-off of the tile                      SIGNOFF PASS, setup +0.179 ns, hold          s28
+Sign-off of the tile                      SIGNOFF PASS, setup +0.179 ns, hold          s29
                                           +0.015 ns
-Sign-off of the top                       open on electrical (slew at 179 pins at ss)  s28
-                                          and on antenna (6 nets at its own gates
-                                          and 59 at tile pins, ``tool:``), setup
-                                          +0.070 ns, hold +0.072 ns at every corner,
-                                          DRC and LVS clean
-Antenna rule on both levels' GDS          tile clean; top 8 violations at its own      s28
-                                          gates, the macros' own metal and gates
-                                          included
-Flat timing across both levels            setup -0.082 ns (ss, one recovery check),    s28
-                                          hold +0.072 ns (ff)
-Tile budgets in the four places           59 of 64 met                                 s28
-Static drop                               sensor pins 0.663% VDD, 0.669% VSS; both     s28
-                                          levels summed within 0.631%
-Sensor interface timing at its pins       setup +7.398 ns, hold +0.105 ns (worst over  s28
+Sign-off of the top                       open on electrical (slew at 4 pins at ss)    s29
+                                          and on antenna (54 nets, all at tile pins,
+                                          ``tool:``), setup +0.382 ns, hold
+                                          +0.075 ns at every corner, DRC and LVS
+                                          clean
+Antenna rule on both levels' GDS          clean on both, the macros' own metal and     s29
+                                          gates included
+Flat timing across both levels            setup +0.286 ns (ss), hold +0.075 ns (ff)    s29
+Tile budgets in the four places           60 of 64 met                                 s29
+Static drop                               sensor pins 0.653% VDD, 0.660% VSS; both     s29
+                                          levels summed within 0.628%
+Sensor interface timing at its pins       setup +6.619 ns, hold +0.098 ns (worst over  s29
                                           both modes and three corners)
-Sensor keep-out on the final layout       clean                                        s28
-Scan shift through all 32 chains          pass                                         s28
-Scan capture, one edge in test mode       equal to the RTL at both levels, without     s28
+Sensor keep-out on the final layout       clean                                        s29
+Scan shift through all 32 chains          pass                                         s29
+Scan capture, one edge in test mode       equal to the RTL at both levels, without     s29
                                           delays and with routed delays at ss and ff
-Hand-off views read back                  every view read; models within 0.009 ns of   s28
+Hand-off views read back                  every view read; models within 0.008 ns of   s29
                                           flat timing at every port and corner
 ========================================= ============================================ ==========
 

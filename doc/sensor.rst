@@ -147,6 +147,8 @@ the top and nothing is shared with the tile.
 ==================== ======== ======== ======= ===================================
 Run                  VDD      VSS      Limit   Layout
 ==================== ======== ======== ======= ===================================
+s29                  0.653%   0.660%   2%      t110's layout, the bus band's
+                                               lowest rows for buffers
 s28                  0.663%   0.669%   2%      t109's layout, the same
                                                floorplan
 s27                  0.653%   0.659%   2%      t100's layout, the same
@@ -226,9 +228,10 @@ start     hold  +1.229  +0.425  +0.113  +1.229   +0.425   +0.113
 The worst setup slack is +7.026 ns at ``done`` (func, ss), into the
 temperature code register, and the worst hold slack +0.094 ns at
 ``select`` (func, ff). The check's report lists each pin with the far end
-of its worst path. On t109's layout (run s28) the worst were +7.398 ns
-at ``done`` (func, ss) and +0.105 ns at ``select`` (func, ff); the table
-above was not written again for it.
+of its worst path. On t110's layout (run s29) the worst were +6.619 ns
+at ``done`` (func, ss) and +0.098 ns at ``enable`` (func, ff), and on
+t109's (run s28) +7.398 ns at ``done`` and +0.105 ns at ``select``; the
+table above was not written again for them.
 
 In shift both clocks run at 40 ns and the sensor's paths carry the same
 figures against a longer period.

@@ -150,6 +150,9 @@ t108                      top      ECO (failed)   --      --      --      273   
 t109                      top      ECO            -0.043  -0.043  0.039   273      0      not recorded
 s28 (t105 again)          tile     GDS            +0.179  0.000   0.015   --       0      238,861 all cells
 s28 (t109 again)          top      GDS            +0.070  0.000   0.072   --       0      327,015 all cells
+t110                      top      GDS            +0.305  0.000   0.035   164      0      not recorded
+s29 (t105 again)          tile     GDS            +0.179  0.000   0.015   --       0      238,861 all cells
+s29 (t110 again)          top      GDS            +0.382  0.000   0.075   --       0      318,882 all cells
 ========================= ======== ============== ======= ======= ======= ======== ====== =====================
 
 Records: ``r01_synthesis.rst``, ``r03_tile_route.rst``,
@@ -346,4 +349,16 @@ s28 is ``make signoff SIGNOFF_TOP_ARGS=--record`` on the project's build
 folder at commit a998d41, on t105's tile and t109's top (no layout stage
 redone), with the top's sign-off recording its figures. Its WNS and hold
 are sign-off's. It is in ``s28_signoff.rst``.
+
+t110 is recorded in ``t110_bus_band_buffers.rst``: the bus band's lowest
+27.2 um become rows for the repair's buffers, so that the spine's top
+rows keep sites for the antenna repair and the ECO. Its WNS and hold are
+those of the flow's report after the ECO, and its overflow that of its
+first global route. It was built in a checkout of its own and is kept.
+
+s29 is ``make signoff SIGNOFF_TOP_ARGS=--record`` on the project's build
+folder at commit 6586533, on t105's tile and t110's top, which it built
+again from the floorplan to the same final DEF, with the top's sign-off
+recording its figures. Its WNS and hold are sign-off's. It is in
+``s29_signoff.rst``.
 

@@ -19,16 +19,16 @@ ixf_top,bench_alu_latency_cycles,4
 ixf_top,bench_context_load_cycles,20
 ixf_top,bench_cycles,3004
 ixf_top,bench_issue_rate,1
-ixf_top,cell_area_um2,327015
+ixf_top,cell_area_um2,318882
 ixf_top,core_area_um2,3.93226e+06
 ixf_top,die_area_um2,4.998e+06
-ixf_top,excepted_endpoints,206
+ixf_top,excepted_endpoints,204
 ixf_top,exceptions,11
-ixf_top,hold_slack_ns,0.072288
+ixf_top,hold_slack_ns,0.075349
 ixf_top,max_delays_ns,66.934
 ixf_top,period_ns,8.978
-ixf_top,power_mw,223.933
-ixf_top,setup_slack_ns,0.069995
+ixf_top,power_mw,221.319
+ixf_top,setup_slack_ns,0.381874
 ixf_top,synth_cells,16622
-ixf_top,timed_endpoints,22362
-ixf_top,wire_length_um,4.52357e+06
+ixf_top,timed_endpoints,22361
+ixf_top,wire_length_um,4.27268e+06

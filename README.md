@@ -16,7 +16,7 @@ four times, and the top `ixf_top`. The specification is in
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings in [doc/design_review.rst](doc/design_review.rst).
 
-![Top level after routing (run t109, commit a998d41, judged by s28)](doc/images/ixf_top_routed.png)
+![Top level after routing (run t110, commit 74829d3, judged by s29)](doc/images/ixf_top_routed.png)
 
 ## Release 1.0
 
@@ -88,9 +88,12 @@ table's edges, and the synchronous-reset check fails where a checked
 flip-flop takes an asynchronously asserted reset.
 
 The top's floorplan has a third column of repeater rows between tiles 1
-and 2 with a `buf_16` halfway along each returning chain wire, and a west
-bus channel of 265 um. Each tile chain pin has a receiver and a driver,
-and every SRAM data output a buffer. The flow repairs slew and load on
+and 2 with a `buf_16` halfway along each returning chain wire, a west
+bus channel of 265 um, and rows for buffers only in the lowest 27.2 um of
+the bus band under tiles 1 and 2, where the design repair after placement
+buffers the buses into those tiles, so that the spine's own top rows keep
+sites for the antenna repair and the ECO (t110). Each tile chain pin has
+a receiver and a driver, and every SRAM data output a buffer. The flow repairs slew and load on
 the global routes with margins of 15%, before the setup repair and again
 after the hold repair, and its repairs give no buffers against crosstalk,
 which no limit asks for ([tools/top_repair.tcl](tools/top_repair.tcl)).
@@ -123,40 +126,42 @@ areas behind it, measured on the tile's GDS by the same count
 ([flow/common/abstract_antenna.py](flow/common/abstract_antenna.py)). No
 ECO script or metal patch stands outside the flow.
 
-`make signoff` judged commit a998d41 on the project's build folder (run
-s28, [runs/s28_signoff.rst](runs/s28_signoff.rst)): both levels' layouts
-(t105's tile and t109's top, in
-[runs/t101_t109_antenna_margin.rst](runs/t101_t109_antenna_margin.rst)),
-the whole sign-off of each and the own checks. It stopped at the flat
-setup miss, and the other own checks then ran with `make -k`, and
-`make handoff` after them.
+`make signoff SIGNOFF_TOP_ARGS=--record` judged commit 6586533 on the
+project's build folder (run s29, [runs/s29_signoff.rst](runs/s29_signoff.rst)):
+both levels' layouts (t105's tile, and t110's top, in
+[runs/t110_bus_band_buffers.rst](runs/t110_bus_band_buffers.rst), which
+it built again there from the floorplan to the same final DEF), the
+whole sign-off of each and the own checks. It stopped at flat setup,
+which now passes while its pending row still stood, and the other own
+checks then ran with `make -k`, and `make handoff` after them. The
+commits made during the run change only the mutant proof.
 
-| Figure | Release 1.0 (s18, ac0849d) | s28 (a998d41) |
+| Figure | Release 1.0 (s18, ac0849d) | s29 (6586533) |
 |---|---|---|
 | ixf_tile verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (setup +0.179, hold +0.015 ns) |
-| ixf_top verdict | SIGNOFF OPEN: electrical | SIGNOFF OPEN: antenna, electrical; 28 passed |
-| top setup / hold at sign-off | +0.359 / +0.026 ns | +0.070 / +0.072 ns |
-| top pins over the slew limit at ss | 203 | 179, none at tt or ff |
+| ixf_top verdict | SIGNOFF OPEN: electrical | SIGNOFF OPEN: antenna (`tool:`), electrical; 28 passed |
+| top setup / hold at sign-off | +0.359 / +0.026 ns | +0.382 / +0.075 ns |
+| top pins over the slew limit at ss | 203 | 4, none at tt or ff |
 | top pins over the load limit | 1 | 0 |
-| antenna rule on the final GDS (own check, by the hierarchy's groups) | not checked | tile none, top 8 at its own gates |
-| flat timing, setup ss / hold ff | +0.311 / +0.026 ns | -0.082 / +0.072 ns |
-| tile budgets met | 53 of 64 | 59 of 64 |
-| sensor pins, setup / hold | +7.366 / +0.131 ns | +7.398 / +0.105 ns |
+| antenna rule on the final GDS (own check, by the hierarchy's groups) | not checked | no violation on either level |
+| flat timing, setup ss / hold ff | +0.311 / +0.026 ns | +0.286 / +0.075 ns |
+| tile budgets met | 53 of 64 | 60 of 64 |
+| sensor pins, setup / hold | +7.366 / +0.131 ns | +6.619 / +0.098 ns |
 
-Main's head is not a release: the top is open on electrical (179 slew
-pins at ss) and on antenna (8 violations at its own gates in the GDS, 6
-of them in the sign-off command's check as well), flat setup misses by
-0.082 ns at one recovery check into tile 0, 5 tile budget figures are
-missed, and the placed top's utilization is under its rule (all in
-[signoff/pending](signoff/pending)).
+Main's head is not a release: the top is open on electrical (4 slew pins
+at ss on two nets) and on the sign-off command's antenna item, whose 54
+nets are all at tile pins that it judges on the wrong layers (`tool:`;
+the own check on both levels' GDS finds no violation), 4 tile budget
+figures are missed, and the placed top's utilization is under its rule
+(all in [signoff/pending](signoff/pending)).
 
 ## Status
 
 The RTL was frozen at commit f46af2a, with the outline of 2,450 by
 2,040 um computed in the floorplan chapter and now held as a goal in both
 levels' locked limits. The top's RTL changed after the freeze for the
-resets (see Main). Figures below come from run s28, `make signoff` on
-the layouts of t105 (tile) and t109 (top) at commit a998d41, unless a row
+resets (see Main). Figures below come from run s29, `make signoff` on
+the layouts of t105 (tile) and t110 (top) at commit 6586533, unless a row
 says otherwise; the release's are under Release 1.0 and in
 [runs/s18_release.rst](runs/s18_release.rst).
 
@@ -173,49 +178,50 @@ Closed:
   loaded context keeps the interface's rules (`make check-mutant-proof`:
   equivalences from reset for the loader and for the schedule, and
   k-induction proofs on the tile, each with bad cases that it must
-  catch);
+  catch; the bad case of the schedule's mutant runs with every class at
+  latency 3, where eqcheck decides in seconds);
 - constraints by mode, and the sign-off configurations of both levels;
 - the tile from synthesis to GDS, signed off, with no violation of the
   process antenna rule in its GDS (own check);
 - the top from synthesis to GDS with its ECO: setup, hold, clocks, DRC,
   LVS, drop, bench, coverage and mutants pass at sign-off, whose figures
-  s28 recorded;
-- flat hold across both levels at ss and ff, the worst slack of the paths
-  between `clk` and `axi_clk`, the static drop at the sensor's supply pins
-  and summed over the levels, the sensor's interface timing at its pins,
-  the scan shift and the scan capture simulations at both levels, the
-  synchronous-reset check, and the keep-out rule on the final layouts;
-- the hand-off views and their read-back (`make handoff` on s28's build: every view read back, the timing models within 0.009 ns of flat timing at every port and corner).
+  s29 recorded;
+- the process antenna rule on both levels' final GDS (own check, standing
+  in for the sign-off command's antenna item, whose fault is listed);
+- flat timing across both levels, setup at ss and hold at ss and ff, the
+  worst slack of the paths between `clk` and `axi_clk`, the static drop at
+  the sensor's supply pins and summed over the levels, the sensor's
+  interface timing at its pins, the scan shift and the scan capture
+  simulations at both levels, the synchronous-reset check, and the
+  keep-out rule on the final layouts;
+- the hand-off views and their read-back (`make handoff` on s29's build:
+  every view read back, the timing models within 0.008 ns of flat timing
+  at every port and corner).
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- the process antenna rule at the top: 8 violations in its GDS (met4 5,
-  met3 2, via4 1; worst 1,213 against 400 on met4 at
-  `u_ctx_loader.read_data[70]`), all at the top's own gates in the spine,
-  against 123 on t100's layout counted the same way. The layout tool finds
-  six of them over the limits and its repair adds nothing for them, and
-  reads the other two just under. The sign-off command's antenna check
-  reports 65 nets, those six and 59 at tile pins that it judges on layers
-  below the one on which the pin's gate joins inside the tile (`tool:`);
-- slew over the limit at 179 pins at ss (worst 0.972 ns against 0.75 ns at
-  `u_ctx_loader.class_high[0][45]`), none at tt or ff, against 34 on t100.
-  The ECO's antenna rounds laid about 1,100 bridges and 340 diodes,
-  repeaters and load gates in the spine before its timing rounds, and
-  most of those rounds were undone because their cells did not route;
-- flat setup at ss: -0.082 ns at one endpoint, the recovery check of a
-  configuration flip-flop in tile 0 from the clocked reset, where
-  sign-off, which reads the tiles by their views, gives the top +0.070 ns.
-  The flow's own report after the ECO reads -0.043 ns;
-- 5 of the 64 tile budget figures in the four places: the early arrival
-  of the chain hop into tiles 1 and 2 (worst 0.143 ns short at tile 2),
+- slew over the limit at 4 pins on two nets at ss (worst 0.820 ns against
+  0.75 ns, an `or4_2` in the south-east corner driving 320 um of wire;
+  the other a hop of the tiles' returning chain at 0.759 ns), none at tt
+  or ff and none over the load limit. The ECO's design repair reads both
+  under its margin on its own extraction;
+- the sign-off command's antenna item (`tool:`): 54 nets, all at tile
+  pins, which it judges on layers below the one on which the pin's gate
+  joins inside the tile. The own check on both levels' GDS stands in and
+  finds no violation;
+- 4 of the 64 tile budget figures in the four places: the early arrival
+  of the chain hop into tiles 1 and 2 (worst 0.132 ns short at tile 1),
   which comes straight from the neighbouring tile across a cell-free gap
-  where no delay cell can stand, the results of tiles 0 and 2, 0.228 and
-  0.149 ns over their late budget, and tile 0's operands, 0.164 ns late;
-- the placed top's utilization: its rows for logic are 49.1% full against
-  55 +- 5% (t105's placement), since the repair after placement no longer
-  adds buffers against crosstalk. A west bus channel 20 um taller took
-  the fill to 51.1% but did not route (t97). Taking away rows that the
-  placer leaves empty, with a new layout and sign-off, is the next step.
+  where no delay cell can stand, and the operands of tiles 0 and 3, 0.063
+  and 0.096 ns late, where the layout times the tile by its view and not
+  by the budget (sign-off and flat setup pass);
+- the placed top's utilization: its rows for logic are 45.1% full against
+  55 +- 5% (t110's placement; best 49.4% on t89), since the repair after
+  placement no longer adds buffers against crosstalk and the buses'
+  buffers now stand in rows for buffers, which the rule does not count. A
+  west bus channel 20 um taller took the fill to 51.1% but did not route
+  (t97). Taking away rows that the placer leaves empty, with a new layout
+  and sign-off, is the next step.
 
 Not covered, and known:
 
@@ -250,8 +256,9 @@ Not covered, and known:
   and t96, whose flows differ only in the views at two pin groups, ended
   with 27 and 126 pins over the limit, since t96's ECO spent its rounds on
   setup; t98, t99 and t100, whose flows differ only in where the antenna
-  repairs run, ended with 52, 60 and 34, and t109 with 179. A change that
-  moves the placement or the ECO has to be judged by a new sign-off;
+  repairs run, ended with 52, 60 and 34, t109 with 179 and t110 with 4. A
+  change that moves the placement or the ECO has to be judged by a new
+  sign-off;
 - the antenna check on the GDS is the project's own, on KLayout's netlist
   extraction: it holds each layer's partial side-area ratio and the area
   ratio of the cut above it to the technology LEF's limits at the
@@ -276,24 +283,24 @@ Attempts that were not kept, with their figures, are recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.179 ns, signed off | s28 |
-| Hold at every corner: tile | slack >= 0 | +0.015 ns, signed off | s28 |
-| Setup: top | slack >= 0 | +0.070 ns | s28 |
-| Hold at every corner: top | slack >= 0 | +0.072 ns | s28 |
-| Flat timing across both levels, ss and ff | met | setup -0.082 ns at one recovery check into tile 0 (open), hold +0.072 ns; between the clocks setup +2.973 ns, hold +0.202 ns | s28 |
-| Tile budgets in all four places | met | 59 of 64 figures met; late: the results of tiles 0 and 2, -0.228 and -0.149 ns, tile 0's operands -0.164 ns; early: the chain hop into tiles 1 and 2, worst -0.143 ns (tile 2) | s28 |
-| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s28 |
-| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s28 |
-| Static drop per rail, summed over the levels | within 3% | 0.631% VSS, 0.628% VDD (VSS: top 0.621% at tile 2, tile 0.010%) | s28 |
-| Static drop in the top (its share) | within 2% | 1.270% VDD, 1.231% VSS, fed at the die edge | s28 |
-| Static drop at the sensor's supply pins | within 2% | 0.663% VDD, 0.669% VSS | s28 |
-| Sensor interface timing at the macro pins | met | setup +7.398 ns (done, func ss), hold +0.105 ns (select, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s28 |
-| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s28 |
-| Design rules (slew, load) | none over | 179 pins over slew at ss (open), none at tt or ff, none over load | s28 |
-| Process antenna rule, final GDS of both levels with the macros' own metal and gates | none over | tile none; top 8 at its own gates (open); the sign-off command's check reports those 6 that the layout tool also finds and 59 at tile pins (`tool:`) | s28 |
-| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s28 |
-| Channels between tiles | at most 40 um | 39.56 um | s28 |
-| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,494 synthesized at five rows (tile 19,218, top 16,622) | s28 |
+| Setup at ss, 1.60 V, 100 C with 5% OCV, both clocks, both modes: tile | slack >= 0 | +0.179 ns, signed off | s29 |
+| Hold at every corner: tile | slack >= 0 | +0.015 ns, signed off | s29 |
+| Setup: top | slack >= 0 | +0.382 ns | s29 |
+| Hold at every corner: top | slack >= 0 | +0.075 ns | s29 |
+| Flat timing across both levels, ss and ff | met | setup +0.286 ns (ss), hold +0.400 ns (ss) and +0.075 ns (ff); between the clocks setup +2.636 ns, hold +0.218 ns (ff) | s29 |
+| Tile budgets in all four places | met | 60 of 64 figures met; late: the operands of tiles 0 and 3, -0.063 and -0.096 ns; early: the chain hop into tiles 1 and 2, -0.132 and -0.022 ns | s29 |
+| One-row ALU instruction, issue to written result | <= 5 cycles | 4 cycles | bench, s29 |
+| Throughput, sustained | 1 instruction per cycle | 1.000 | bench, s29 |
+| Static drop per rail, summed over the levels | within 3% | 0.628% VSS, 0.625% VDD (VSS: top 0.618% at tile 2, tile 0.010%) | s29 |
+| Static drop in the top (its share) | within 2% | 1.268% VDD, 1.228% VSS, fed at the die edge | s29 |
+| Static drop at the sensor's supply pins | within 2% | 0.653% VDD, 0.660% VSS | s29 |
+| Sensor interface timing at the macro pins | met | setup +6.619 ns (done, func ss), hold +0.098 ns (enable, func ff); every pin in both modes at ss, tt and ff, on extracted parasitics; estimates, as the SRAM's view is typical-only and the sensor's views hold one set of figures | s29 |
+| Sensor keep-out (no cell in the ring, no foreign met1 to met3 wire) | clean | clean on the final layout | s29 |
+| Design rules (slew, load) | none over | 4 pins over slew at ss (open), none at tt or ff, none over load | s29 |
+| Process antenna rule, final GDS of both levels with the macros' own metal and gates | none over | none on either level; the sign-off command's check reports 54 nets, all at tile pins (`tool:`) | s29 |
+| Block area | under 7 mm2 | 5.00 mm2 (2,450 x 2,040 um, 1.20:1) | s29 |
+| Channels between tiles | at most 40 um | 39.56 um | s29 |
+| Cells, four tiles and the top | planned 93,795 (the specification's Size section; the requirements estimated about 105,000) | 93,494 synthesized at five rows (tile 19,218, top 16,622) | s29 |
 
 ## Building and testing
 
@@ -331,11 +338,11 @@ timing, tile budgets, drop at the sensor, scan shift and scan capture at
 both levels, the sensor's interface timing, keep-out, utilization and the
 antenna rule on both levels' GDS). After a new layout, `make signoff
 SIGNOFF_TOP_ARGS=--record` lets the top's sign-off record its figures.
-It is not part of CI. On the project's build folder at commit a998d41,
-with the layouts current, it took 54 minutes (run s28) and stopped at the
-flat setup miss, which the pending list did not list then; the other own
-checks then ran with `make -k` (s28). On a fresh clone it has taken 52 to
-105 minutes (runs s18 to s23). `make handoff` then writes the hand-off
+It is not part of CI. On the project's build folder at commit 6586533,
+which rebuilt the top from its floorplan, it took 51 minutes (run s29) and
+stopped at flat setup, which passed while its pending row still stood;
+the other own checks then ran with `make -k` (s29). On a fresh clone it
+has taken 52 to 105 minutes (runs s18 to s23). `make handoff` then writes the hand-off
 views (see Release 1.0).
 
 Other targets are listed by `make help`. The main ones:
