@@ -203,8 +203,10 @@ Open (each stands in [signoff/pending](signoff/pending)):
 - slew over the limit at 4 pins on two nets at ss (worst 0.820 ns against
   0.75 ns, an `or4_2` in the south-east corner driving 320 um of wire;
   the other a hop of the tiles' returning chain at 0.759 ns), none at tt
-  or ff and none over the load limit. The ECO's design repair reads both
-  under its margin on its own extraction;
+  or ff and none over the load limit. The ECO's own extraction gives the
+  first net 0.075 pF against sign-off's 0.104 pF, so its repair reads it
+  within its margin; the second is one of the chain's held wires, which
+  the repair leaves;
 - the sign-off command's antenna item (`tool:`): 54 nets, all at tile
   pins, which it judges on layers below the one on which the pin's gate
   joins inside the tile. The own check on both levels' GDS stands in and
@@ -325,11 +327,10 @@ checks and simulations beside the tile's flow, the tile's own checks
 beside the top's flow, and the top's checks side by side once it is
 built. It ends with a line `ci: N passed, N failed` (40 steps). The last
 clean run of `.ci/run` (a fresh clone, an empty HOME) passed every step
-on commit a998d41, whose flow, constraints and RTL are those of s28
-(`ci: 40 passed, 0 failed`, 58 minutes, part of it beside s28; its top's
-final DEF is t109's byte for byte). The commits after it change
-documents, records and signoff/pending: reasons, and rows for own checks
-that CI does not run (flat timing and tile budgets).
+on commit ed9a19f, whose flow, constraints, RTL and pending list are
+those of s29 (`ci: 40 passed, 0 failed`, 38 minutes; both levels' final
+DEFs are t105's and t110's byte for byte). The commits after it change
+documents, records and the reason of the slew row in signoff/pending.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the tile beside the top's flow and then that of the top,
